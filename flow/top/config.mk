@@ -74,13 +74,24 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
-export CTS_CLUSTER_SIZE = 16
+# Leaf clusters stay small and local: the stock settings let one leaf clock registers 400 um apart (a bank's
+# logic in the middle channel and its read registers at the SRAM pins), and put the four slices' clock pins,
+# 760 um apart, on one leaf net 2.3 mm long, at 0.6 to 1 ns of slew. The macro sinks (slices and the banks'
+# clock gates) get the same diameter, and long branches a buffer every 200 um. CTS_ARGS replaces the flow's
+# own arguments, so its two defaults are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
+	-sink_clustering_size 16 -sink_clustering_max_diameter 60 \
+	-macro_clustering_size 4 -macro_clustering_max_diameter 60
 
 # ROUTING
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/slice/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# One round of electrical repair on the routed wires, then the touched nets are routed again
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_detail_route.tcl
+export ECO_SLEW_MARGIN = 15
+export ECO_CAP_MARGIN = 20
 
 # FINISHING
 # The slices' own GDS goes into the top's, so that the top's layout is the whole macro

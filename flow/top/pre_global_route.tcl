@@ -10,3 +10,10 @@ set_global_routing_layer_adjustment met2 0.05
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.0
 set_global_routing_layer_adjustment met5 0.1
+
+# REPAIR MARGINS
+# The repair after global routing aims below the SDC's 0.5 ns slew and the Liberty's capacitance, since
+# antenna diodes and the detours of detailed routing add load after it. A slew margin of 40% kept
+# repair_design looping on the placed top until it crashed; 15% finished.
+set ::env(SLEW_MARGIN) 15
+set ::env(CAP_MARGIN) 20
