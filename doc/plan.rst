@@ -94,7 +94,16 @@ The SRAM columns keep their own pitch, with about 77 um between macros, and stro
 Clocks
 ------
 
-``clk`` enters on the west edge and feeds one tree per level. At the top, the tree takes the slices' insertion delay from their timing views (about 1.8 to 2.0 ns at ss), so that top registers, SRAM clock pins and slice registers are balanced as flat timing sees them. The clock gates of the bank engines and of each macropixel's counters and timers stay in the tree, with ``scan_en`` forcing them open in scan shift.
+``clk`` enters on the west edge and feeds one tree per level. At the top, the tree takes the slices' insertion delay from their timing views (about 1.8 ns at ss), so that top registers, SRAM clock pins and slice registers are balanced as flat timing sees them. The clock gates of the bank engines and of each macropixel's counters and timers stay in the tree, with ``scan_en`` forcing them open in scan shift.
+
+The top's tree is the stock builder's, with leaf clusters of at most 16 sinks and 60 um, a buffer every 200 um on long branches, and a rework after it in ``flow/top/post_cts.tcl``, all found by query:
+
+* The SRAM clock pins leave the clock net before the tree is built, since the builder gave macros a tree of their own that clocked them well ahead of the registers. Each then gets a ``clkbuf_4`` beside it, fed from the nearest leaf of its bank's gated tree.
+* The slices and the banks' clock gates form the builder's macro tree. The buffer that drives each group is moved to the middle of its loads, and the chain of single-load buffers above it is spread on the line from the branch above (the builder had put both branch points on the die's south edge, 1 mm from their loads). Each slice clock pin gets a ``clkbuf_16`` right under it, so that the slice sees the sharp edge that its views were written with.
+* Registers left on branch nets move to the nearest leaf below. A leaf over the SDC's fanout of 20 or wider than 120 um is split at the largest gap between its sinks, and a leaf buffer far from its registers (the read registers along an SRAM edge, 450 um from the bank's gated tree) moves to their middle.
+* Sign-off holds the registers on port paths within 0.5 ns of the mean clock arrival. The stream and command registers at the east end sit at the far corner of the register tree; a leaf whose port registers are more than 0.3 ns late is fed one level higher, and buffers left with no load are removed.
+
+Timing repair then runs on the reworked tree.
 
 Power
 -----
@@ -104,7 +113,7 @@ A slice uses met1 rails and met4 straps, which are also its supply pins. The top
 Scan
 ----
 
-Every flop is a scan flop. A slice has 4 chains of about 635 flops, stitched by location onto its ``scan_in`` and ``scan_out`` ports, and reached through the top's ``scan_in[15:0]`` and ``scan_out[15:0]``. The top's own flops are to take ``scan_in[23:16]`` and ``scan_out[23:16]``. In the current layout they are scan flops but not yet stitched, which is listed as open.
+Every flop is a scan flop. A slice has 4 chains of about 635 flops, stitched by location onto its ``scan_in`` and ``scan_out`` ports, and reached through the top's ``scan_in[15:0]`` and ``scan_out[15:0]``. The top's own flops form 8 chains of 403 and 404 flops on ``scan_in[23:16]`` and ``scan_out[23:16]``, stitched by location after global placement by the same script as the slice's.
 
 Derived sizes and margins
 -------------------------

@@ -40,23 +40,21 @@ def run(command, log, timeout, environment=None, directory=ROOT):
     return result
 
 
-# A level's netlist and SPEF per corner: the sign-off run's, else the flow's final ones, else with
-# --placed a netlist written from the latest database and no parasitics
+# A level's netlist and SPEF per corner: the sign-off run's, else with --placed a netlist written from the
+# latest database and no parasitics. The flow's own 6_final.spef is one extraction for every corner, and
+# timing both levels on it once gave a 0.44 ns worse hold figure at ff than the corner's own extraction, so it
+# is not used.
 def views(name, placed, chosen, scratch):
     layout = SIGNOFF / name / "layout/final.v"
-    if not placed and not chosen and layout.exists():
+    if not placed and not chosen:
+        if not layout.exists():
+            fail(f"{name}: no sign-off layout {layout}; run the sign-off command first, or use --placed")
         spef = {corner: SIGNOFF / name / f"parasitics/{corner}.spef" for corner in SIDES}
         missing = [str(path) for path in spef.values() if not path.exists()]
         if missing:
             fail(f"{name}: sign-off layout without parasitics {' '.join(missing)}")
+        print(f"flat_timing: {name} from {layout}, parasitics of each corner from the sign-off run")
         return layout, spef, True
-    final = RESULTS[name] / "6_final.v"
-    if not placed and not chosen:
-        if not final.exists():
-            fail(f"{name}: no final netlist ({layout} or {final}); use --placed for a placed estimate")
-        if not (RESULTS[name] / "6_final.spef").exists():
-            fail(f"{name}: {final} has no 6_final.spef beside it")
-        return final, {corner: RESULTS[name] / "6_final.spef" for corner in SIDES}, True
 
     database = chosen or next((RESULTS[name] / stage for stage in PLACED if (RESULTS[name] / stage).exists()), None)
     if not database or not database.exists():

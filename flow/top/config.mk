@@ -86,6 +86,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 # ROUTING
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+# More rounds to clear the last local overflows before giving up
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/slice/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # One round of electrical repair on the routed wires, then the touched nets are routed again

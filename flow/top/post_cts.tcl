@@ -358,9 +358,84 @@ puts "Leaf buffers moved to the middle of their registers: $centred"
 global_connect
 detailed_placement
 
+# PORT REGISTERS
+# Sign-off holds the registers on port paths within 0.5 ns of the mean clock arrival. The stream and command
+# registers at the east end sit at the far corner of the register tree and came out about 0.5 ns late. A leaf
+# whose port registers are more than 0.3 ns late is fed one level higher in the tree; a buffer left with no
+# load is removed.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+proc clock_arrivals {} {
+  set sum 0
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    dict set arrivals [get_full_name $pin] $arrival
+    set sum [expr {$sum + $arrival}]
+  }
+  return [list [expr {$sum / [dict size $arrivals]}] $arrivals]
+}
+proc port_register_clocks {} {
+  set found [dict create]
+  set inputs [lsearch -all -inline -not -glob [lmap port [all_inputs -no_clocks] { get_full_name $port }] scan_*]
+  foreach path [find_timing_paths -from [get_ports $inputs] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects [get_property $path endpoint]] -filter "is_clock==1"] {
+      dict set found [get_full_name $pin] 1
+    }
+  }
+  set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] { get_full_name $port }] scan_*]
+  foreach path [find_timing_paths -to [get_ports $outputs] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects [get_property $path startpoint]] -filter "is_clock==1"] {
+      dict set found [get_full_name $pin] 1
+    }
+  }
+  return [dict keys $found]
+}
+lassign [clock_arrivals] mean arrivals
+set late_leaves [dict create]
+set worst 0
+foreach pin [port_register_clocks] {
+  if {![dict exists $arrivals $pin] || [string match u_slice* $pin] || [string match */u_macro/* $pin]} continue
+  set lateness [expr {[dict get $arrivals $pin] - $mean}]
+  set worst [expr {max($worst, abs($lateness))}]
+  if {$lateness > 0.3} { dict set late_leaves [get_full_name [get_nets -of_objects [get_pins $pin]]] 1 }
+}
+puts [format "post_cts: mean register clock arrival %.3f ns, port registers up to %.3f ns from it" $mean $worst]
+set hopped 0
+foreach name [dict keys $late_leaves] {
+  set leaf [$block findNet [string map {/ \\/} $name]]
+  if {$leaf eq "NULL"} { error "post_cts: no net $name" }
+  set buffer [[driver_of $leaf] getInst]
+  set parent [driver_of [[$buffer findITerm A] getNet]]
+  if {$parent eq "" || [[$parent getInst] findITerm A] eq "NULL"} continue
+  set grandparent [[[$parent getInst] findITerm A] getNet]
+  if {[loads_of $grandparent] >= $::max_fanout} continue
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $grandparent
+  incr hopped
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm X] getNet]
+  if {$output ne "NULL" && ([loads_of $output] > 0 || [llength [$output getBTerms]] > 0)} continue
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} { odb::dbNet_destroy $output }
+  incr removed
+}
+estimate_parasitics -placement
+lassign [clock_arrivals] mean arrivals
+set worst 0
+foreach pin [port_register_clocks] {
+  if {![dict exists $arrivals $pin] || [string match u_slice* $pin] || [string match */u_macro/* $pin]} continue
+  set worst [expr {max($worst, abs([dict get $arrivals $pin] - $mean))}]
+}
+puts [format "post_cts: %d late leaves fed one level higher, %d idle buffers removed; mean %.3f ns, port registers up to %.3f ns from it" $hopped $removed $mean $worst]
+
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, which exists only once the tree is built
-set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 repair_timing_helper
