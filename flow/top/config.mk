@@ -90,10 +90,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/slice/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-# One round of electrical repair on the routed wires, then the touched nets are routed again
+# The electrical state of the routed wires, before fill
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_detail_route.tcl
-export ECO_SLEW_MARGIN = 15
-export ECO_CAP_MARGIN = 20
 
 # FINISHING
 # The slices' own GDS goes into the top's, so that the top's layout is the whole macro

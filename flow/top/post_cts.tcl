@@ -434,6 +434,23 @@ foreach pin [port_register_clocks] {
 }
 puts [format "post_cts: %d late leaves fed one level higher, %d idle buffers removed; mean %.3f ns, port registers up to %.3f ns from it" $hopped $removed $mean $worst]
 
+# CLOCK WIRES
+# The moves above leave long clock wires: the macro branches (0.94 ns of slew at the clock gates on the first
+# try), the leaves fed one level higher (0.82 ns), and the clock port's own net to the two tree roots (1.0 ns).
+# repair_clock_nets buffers each clock net longer than 500 um; left to itself it takes the length from the
+# Liberty's 1.5 ns slew limit (3,160 um) and buffers none of them.
+repair_clock_nets -max_wire_length 500
+global_connect
+detailed_placement
+estimate_parasitics -placement
+lassign [clock_arrivals] mean arrivals
+set worst 0
+foreach pin [port_register_clocks] {
+  if {![dict exists $arrivals $pin] || [string match u_slice* $pin] || [string match */u_macro/* $pin]} continue
+  set worst [expr {max($worst, abs([dict get $arrivals $pin] - $mean))}]
+}
+puts [format "post_cts: clock wires buffered; mean %.3f ns, port registers up to %.3f ns from it" $mean $worst]
+
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, which exists only once the tree is built
 source $::env(TOP_SDC)

@@ -15,7 +15,8 @@ set_global_routing_layer_adjustment met5 0.1
 
 # REPAIR MARGINS
 # The repair after global routing aims below the SDC's 0.5 ns slew and the Liberty's capacitance, since
-# antenna diodes and the detours of detailed routing add load after it. A slew margin of 40% kept
-# repair_design looping on the placed top until it crashed; 15% finished.
-set ::env(SLEW_MARGIN) 15
-set ::env(CAP_MARGIN) 20
+# antenna diodes and the detours of detailed routing add load after it: the first routed top with a 15% margin
+# still had data nets at 0.6 to 1.2 ns after detailed routing. A slew margin of 40% kept repair_design looping on
+# the placed top until it crashed; 30% finished on the clock tree database (1,456 slew repairs, 837 buffers).
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 30
