@@ -74,6 +74,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
+# Clock nets longer than this get a repeater after the rework in post_cts.tcl
+export CLOCK_WIRE_UM ?= 1000
 # Leaf clusters stay small and local: the stock settings let one leaf clock registers 400 um apart (a bank's
 # logic in the middle channel and its read registers at the SRAM pins), and put the four slices' clock pins,
 # 760 um apart, on one leaf net 2.3 mm long, at 0.6 to 1 ns of slew. The macro sinks (slices and the banks'
@@ -90,8 +92,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/slice/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-# The electrical state of the routed wires, before fill
-export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_detail_route.tcl
 
 # FINISHING
 # The slices' own GDS goes into the top's, so that the top's layout is the whole macro

@@ -6,12 +6,14 @@ source $::env(PROJECT_DIR)/flow/slice/padding.tcl
 # channels between SRAM columns, beside the wide supply straps. Derating those two layers left no capacity at
 # the SRAM edges (985 overflows at 0.35 and 0.1), so they take almost none; met1 keeps its derating for pin access.
 # With the top's own scan chains stitched, met3 at 0.1 left 179 overflows where slice 3's south-edge pins and
-# the scan-out wires meet the port strip (x 2,430 um); at 0.0 the same database routed with none.
-set_global_routing_layer_adjustment met1 0.45
+# the scan-out wires meet the port strip (x 2,430 um); at 0.0 the same database routed with none. With the
+# clock wires buffered and 825 hold buffers, met3 overflowed again (37); met1 at 0.3 and met5 at 0.0 gave the
+# earlier database 0 overflow at 20% usage, against 22% with met1 at 0.45.
+set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.05
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
-set_global_routing_layer_adjustment met5 0.1
+set_global_routing_layer_adjustment met5 0.0
 
 # REPAIR MARGINS
 # The repair after global routing aims below the SDC's 0.5 ns slew and the Liberty's capacitance, since
