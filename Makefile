@@ -193,7 +193,7 @@ top-grt: top-cts
 	$(call top_stage,grt,cts,flow/top/pre_global_route.tcl flow/slice/post_global_route.tcl,ROUTING,5_1_grt.odb 5_1_grt.sdc,do-5_1_grt)
 
 top-route: top-grt
-	$(call top_stage,route,grt,flow/top/post_detail_route.tcl flow/slice/padding.tcl,,5_route.odb 5_route.sdc,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call top_stage,route,grt,flow/slice/padding.tcl,,5_route.odb 5_route.sdc,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The slices' GDS is merged in, so it must exist first
 top-finish: top-route slice-finish
