@@ -46,12 +46,12 @@ The plan was reviewed before design work by readers who had only the requirement
      - The SRAM pin map in the plan was wrong, and the address and mask pins carry a 0.04 ns transition limit that no cell meets at the slow corner.
      - Medium
      - The plan gives the real pin map, strong drivers sit in tapped rows within about 60 um of each pin group, and the pins are held to the SDC's limit as listed macro pins.
-     - Placed top: drivers 16 to 26 um from their pins (run T6); the top's electrical check is not run yet
+     - Placed top: drivers 16 to 26 um from their pins (run T6). Routed top: the address and mask pins, held to the SDC's 0.5 ns as listed macro pins, have at most 0.101 ns of slew at ss (sign-off electrical check, run T13); one data-in pin, ``u_bank0/u_sram/u_macro/din0[22]``, has 0.514 ns and is among the listed slew misses
    * - DR-8
      - The 1,088 ``pix_`` ports ran from the die pins to the slice pins with no top-level cell.
      - Medium
      - A two-row strip of top-level port buffers under the pins, each buffer under its pin.
-     - Placed top with one buffer under each pin (run T6); the electrical check and flat timing are not run yet
+     - Placed top with one buffer under each pin (run T6). Routed top: no pin of the strip is over a slew, capacitance or fanout limit (sign-off electrical check, run T13); flat winner-to-enable timing in ``runs/top_closure.rst``
    * - DR-9
      - At 50% utilization before scan, the slice lands near 70% after scan, tree, repair and the neighbour hold-off change, above what routes on met1 to met4.
      - Medium

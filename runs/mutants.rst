@@ -34,3 +34,5 @@ Mutants that time out in the equivalence proof are redrawn, so one seed's counts
 - the drain turn register, a round-robin pointer that never advances and a register that loads every cycle, which change only timing or update order that the specification leaves free.
 
 Not tested: a histogram count reaching 65,535, output-buffer count bits of 4,096 and above, and frame-number bits above about bit 4.
+
+The whole sign-off run of the top in run T13 drew its own mutants and left two survivors, of kinds listed above: ``u_bank5.newest_valid`` stuck at 0 under reset, in the logic of the older write-history entry's valid bit, and bit 0 of a slice queue buffer's next occupancy stuck at 0, in the logic of its second entry.

@@ -117,6 +117,26 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - ``-``
      - 17,534 cells, 181,056 um2
      - ``top_placement.rst``, real slice views
+   * - T10
+     - top
+     - GDS, sign-off of timing, layout and logic
+     - +0.55
+     - 0
+     - +0.043
+     - 0
+     - 373 (met3 minimum area)
+     - 21,143 cells, 78.0%
+     - ``top_closure.rst``
+   * - T13
+     - top
+     - GDS, whole sign-off run
+     - +0.66
+     - 0
+     - +0.094
+     - 0
+     - 0 (router)
+     - 21,313 cells, 78.1%
+     - ``top_closure.rst``, ``tdc_readout_signoff.txt``, ``signoff.csv``
    * - F1
      - top RTL
      - mutants
