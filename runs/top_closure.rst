@@ -56,7 +56,7 @@ The SRAM address and mask pins, listed macro pins, had at most 0.102 ns of slew 
 Run T13
 -------
 
-T13 is the flow as committed: late port-register leaves fed one level higher, clock wires over 1,000 um buffered, the macro branches split, global-route repair 30% under the limits, met1 derated by 0.3, and no hook after detailed routing. ``make top-finish`` rebuilt it from the clock tree stage; global routing had no overflow (821 repair buffers, 4 hold buffers), detailed routing reached 0 violations, and three antenna rounds left 3 nets that the flow's own check also reports.
+T13 is the flow as committed: late port-register leaves fed one level higher, clock wires over 1,000 um buffered, the macro branches split, global-route repair 30% under the limits, met1 derated by 0.3, and no hook after detailed routing. ``make top-route`` built it from the clock tree stage in a build folder of its own (``TOP_BUILD``), beside the earlier runs, and ``make top-finish`` finished it after the folder was moved into place. Two stage stamps were recorded again by hand, each after an edit that the stage does not read: global placement's, when slew and capacitance margins were taken out of the placement section of the configuration again, and routing's, when the unused hook file was dropped from its inputs. A clean ``make`` rebuilds every stage; global routing had no overflow (821 repair buffers, 4 hold buffers), detailed routing reached 0 violations, and three antenna rounds left 3 nets that the flow's own check also reports.
 
 The sign-off command with ``--only timing,layout,logic`` (``build/signoff/t13_quick``) gave:
 
