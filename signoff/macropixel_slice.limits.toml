@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.4]
+
+# Outline at RTL freeze: 50% starting utilization after the scan swap, 1.6:1 (739.68 x 462.40 um)
+[[goal]]
+figure = "die_area_um2"
+max = 342100

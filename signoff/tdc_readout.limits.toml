@@ -90,3 +90,8 @@ min = 32
 [[goal]]
 figure = "bench_lost_updates"
 max = 0
+
+# Outline at RTL freeze: 3,300 x 1,520 um (2.2:1), set by the four slices, channels and SRAM columns
+[[goal]]
+figure = "die_area_um2"
+max = 5017000
