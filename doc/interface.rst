@@ -39,13 +39,57 @@ Winner words
 A winner word is sampled at the edge where ``pix_win_valid[m]`` is high, together with ``pix_win_subpixel`` and ``pix_win_code`` of that macropixel. The array presents at most one word per macropixel in any 4 consecutive cycles, and presents each shot's word no more than FRAME_GUARD − 4 cycles after the edge at which the shot's ``pix_arm`` pulse is first high. Words are accepted only once the readout is live (see Reset). Each accepted word is processed as follows, whatever the state of the subpixel's enable or its macropixel's enable.
 
 Bin mapping
-  The bin is (code − RANGE_OFFSET) shifted right by BIN_WIDTH. A word whose code is below RANGE_OFFSET, or whose bin is above 127, is dropped from the histogram and counted in its slice's DROP_COUNT. It still counts as a win and still starts the recharge timer.
+  The bin is (code − RANGE_OFFSET) shifted right by BIN_WIDTH. A word whose code is below RANGE_OFFSET, or whose bin is above 127, is dropped from the histogram and counted in its slice's DROP_COUNT. It still counts as a win, still starts the recharge timer and still holds off the subpixel's neighbours.
 
 Histogram
   The count of that bin in the macropixel's histogram of the current frame is incremented by one. Counts are 16 bits and saturate at 65,535.
 
 Recharge timer
   A word for subpixel s sampled at edge c loads the subpixel's 5-bit timer with HOLDOFF.RECHARGE at edge c+1. ``pix_enable`` of that subpixel is low after edges c+1 to c+R, where R is the recharge count, and follows its other terms again after edge c+R+1. With R = 0 a win leaves the enable alone. A word for a subpixel whose timer is still running reloads it. The winner-to-enable latency (2 edges) lies within the array's re-arm time of 4 cycles.
+
+Neighbour hold-off
+  A win also holds off the winner's edge-adjacent neighbours in the same macropixel, because afterpulses from the winner can fire them. The hold-off uses each neighbour's own timer and lasts HOLDOFF.NEIGHBOUR cycles, written N below. A word for subpixel s sampled at edge c loads the timer of every neighbour of s at edge c+1, the edge at which the winner's own timer loads. Let T be a subpixel's timer sampled at edge c+1 and T' the value that it would otherwise take there, which is T − 1 for T > 0 and 0 for T = 0. The neighbour's timer takes H = max(N, T'), so ``pix_enable`` of the neighbour is low after edges c+1 to c+H and follows its other terms again after edge c+H+1. A count that is already running, from the neighbour's own recharge or from an earlier hold-off, is therefore never shortened. The enable returns at the later of the edge at which it would have returned without the hold-off and edge c+N+1. With N = 0 a win holds off no neighbour, and with RECHARGE = 0 a win still holds off its neighbours. A neighbour's winner-to-enable latency is the winner's own, 2 edges, within the array's re-arm time of 4 cycles.
+
+  Subpixel s lies in row s div 4 and column s mod 4 of its macropixel's 4 × 4 grid (s = 4 × row + column), with row 0 nearest the readout and column 0 at the west end. The array presents ``pix_win_subpixel`` and takes ``pix_enable`` in this numbering. Two subpixels are neighbours when they share a side, that is, when they lie in one row and adjacent columns or in one column and adjacent rows. Diagonal subpixels are not neighbours, nor are subpixels 3 and 4, 7 and 8, or 11 and 12. A subpixel has two neighbours at a corner of the grid, three on a side and four inside. The table is the same whichever corner is row 0, column 0 and whichever way the rows run, because rotating or mirroring the grid keeps edge adjacency. Subpixels of different macropixels are never neighbours, in one slice or across slices.
+
+  ===  ===  ======  ===============
+  s    Row  Column  Neighbours
+  ===  ===  ======  ===============
+  0    0    0       1, 4
+  1    0    1       0, 2, 5
+  2    0    2       1, 3, 6
+  3    0    3       2, 7
+  4    1    0       0, 5, 8
+  5    1    1       1, 4, 6, 9
+  6    1    2       2, 5, 7, 10
+  7    1    3       3, 6, 11
+  8    2    0       4, 9, 12
+  9    2    1       5, 8, 10, 13
+  10   2    2       6, 9, 11, 14
+  11   2    3       7, 10, 15
+  12   3    0       8, 13
+  13   3    1       9, 12, 14
+  14   3    2       10, 13, 15
+  15   3    3       11, 14
+  ===  ===  ======  ===============
+
+  A macropixel has one winner word input, so it has at most one win at any edge, and no subpixel is both the winner and a neighbour of the winner at one edge. At every edge each timer of a macropixel takes exactly one of these values:
+
+  ======================================================  =================
+  Subpixel at edge c+1, for a word sampled at edge c      Timer after edge
+  ======================================================  =================
+  The winner                                              RECHARGE
+  A neighbour of the winner                               max(N, T')
+  Any other subpixel, and every subpixel with no word     T'
+  ======================================================  =================
+
+  The winner's own timer loads RECHARGE whatever it holds, as in the frozen design (before the neighbour hold-off). A subpixel that wins while it is held off therefore takes RECHARGE in place of the rest of its hold-off, which can end the hold-off early or extend it. The larger-count rule applies only to the timers of neighbours.
+
+  A hold-off is not a win. It does not count in the win counter, adds nothing to a histogram, and holds off no further subpixels. A win holds off its neighbours whatever the state of the enable terms of the winner or of its neighbours. A word from a masked subpixel, a word in a disabled macropixel (MACROPIXEL_ENABLE = 0) and a word dropped by bin mapping all hold off their neighbours like any other win. The timer of a masked or disabled neighbour loads and counts down in the same way. Its enable is already low, and if the mask clears or the macropixel is enabled while its timer runs, the enable stays low until the timer is 0, by the equation below. A word that is ignored because the readout is not live holds off nothing.
+
+  NEIGHBOUR is a slice register, like RECHARGE, and applies to all eight macropixels of its slice. A write to HOLDOFF changes RECHARGE and NEIGHBOUR at the same edge and follows the rule for every configuration write (see Registers). It applies to words sampled a few cycles after it has been accepted, and a word sampled close to it sees the old or the new value of both fields, which is free. A write never changes a running timer, so hold-offs loaded before NEIGHBOUR is written to 0 run to their end. A FRAME event leaves every timer running. A reset clears every timer and NEIGHBOUR, so a hold-off in progress ends with it, and ``pix_enable`` stays 0 after reset until software sets MACROPIXEL_ENABLE bits.
+
+  While NEIGHBOUR is 0 in every slice, the readout behaves at every port exactly as the frozen design, edge for edge. A test sequence that never writes a non-zero value to HOLDOFF bits 12:8 gives the same trace at every port in both.
 
 Win counter
   Every accepted word increments its subpixel's ``HOT_COUNT_WIDTH``-bit win counter (8 bits), which saturates at 255. At each frame event every counter above its slice's HOT_THRESHOLD sets its subpixel's hot mask for the whole of the next frame, every other subpixel's hot mask is cleared, and all counters clear.
@@ -54,7 +98,7 @@ The enable of subpixel s of macropixel m is registered and is
 
     ``pix_enable[16m+s]`` = MACROPIXEL_ENABLE[m] and not STATIC_MASK[m][s] and not HOT_MASK[m][s] and (timer of s is 0)
 
-where the configuration terms are those in force in the slice, and the timer term is as described above.
+where the configuration terms are those in force in the slice. The timer term covers both the recharge timer and the neighbour hold-off, which share the subpixel's one timer as described above.
 
 Command link
 ------------
@@ -113,14 +157,14 @@ Offset  Name                Access  Reset       Fields
 0x00    RANGE_OFFSET        RW      0           11:0 code of the lower edge of bin 0
 0x01    BIN_WIDTH           RW      0           2:0 right shift, 0 to 5; 6 and 7 are stored as 5
 0x02    HOT_THRESHOLD       RW      0xFF        7:0 win count above which a subpixel is masked
-0x03    HOLDOFF             RW      0           4:0 RECHARGE count; 12:8 reserved, read 0
+0x03    HOLDOFF             RW      0           4:0 RECHARGE count, 12:8 NEIGHBOUR count
 0x04    MACROPIXEL_ENABLE   RW      0           7:0 one bit per macropixel of the slice
 0x05    DROP_COUNT          RO      0           15:0 words dropped by bin mapping, saturating
 0x08+k  STATIC_MASK k       RW      0           15:0 one bit per subpixel of macropixel 8p+k
 0x10+k  HOT_MASK k          RO      0           15:0 hot mask of macropixel 8p+k
 ======  ==================  ======  ==========  ==============================================
 
-HOLDOFF bits 12:8 are reserved for a neighbour hold-off count. They ignore writes and read 0 in this design. A configuration write changes the slice's behaviour from the word sampled a few cycles after it has been accepted. Software writes the mapping and masks between frames, behind a FRAME.
+HOLDOFF.NEIGHBOUR (bits 12:8, reset value 0) is the neighbour hold-off count. It reads back as written, so a read of HOLDOFF returns RECHARGE in bits 4:0, NEIGHBOUR in bits 12:8 and 0 in the other bits. In the frozen design bits 12:8 ignore writes and read 0, and a win holds off no neighbour. A configuration write changes the slice's behaviour from the word sampled a few cycles after it has been accepted. Software writes the mapping and masks between frames, behind a FRAME.
 
 Readout stream
 --------------
@@ -190,5 +234,11 @@ Where requests meet
      - Ignored.
    * - Two wins of one subpixel while its timer runs
      - The timer reloads with RECHARGE.
+   * - Win of a subpixel while it is held off by a neighbour
+     - The timer loads RECHARGE, which can end the hold-off early or extend it.
+   * - Hold-off of a subpixel whose timer runs, from its own recharge or an earlier hold-off
+     - The timer takes the larger of NEIGHBOUR and the value it would otherwise take, so the enable returns at the later of the two ends.
+   * - Write to NEIGHBOUR while hold-offs run
+     - Running timers are left alone. The new count applies to later wins.
    * - Reset in the middle of traffic
      - Every count, pending read and stream word is discarded, and the readout clears its banks again.
