@@ -45,7 +45,7 @@ Histogram
   The count of that bin in the macropixel's histogram of the current frame is incremented by one. Counts are 16 bits and saturate at 65,535.
 
 Recharge timer
-  A word for subpixel s sampled at edge c loads the subpixel's 5-bit timer with HOLDOFF.RECHARGE at edge c+1. ``pix_enable`` of that subpixel is low after edges c+1 to c+R, where R is the recharge count, and follows its other terms again after edge c+R+1. With R = 0 a win leaves the enable alone. A word for a subpixel whose timer is still running reloads it. The winner-to-enable latency (2 edges) lies within the array's re-arm time of 4 cycles.
+  A word for subpixel s sampled at edge c loads the subpixel's 5-bit timer with HOLDOFF.RECHARGE at edge c+1. ``pix_enable`` of that subpixel is low after edges c+1 to c+R, where R is the recharge count, and follows its other terms again after edge c+R+1. With R = 0 a win of a subpixel whose timer is 0 leaves the enable alone. A word for a subpixel whose timer is still running reloads it, so a win can also end a neighbour hold-off early. The winner-to-enable latency (2 edges) lies within the array's re-arm time of 4 cycles.
 
 Neighbour hold-off
   A win also holds off the winner's edge-adjacent neighbours in the same macropixel, because afterpulses from the winner can fire them. The hold-off uses each neighbour's own timer and lasts HOLDOFF.NEIGHBOUR cycles, written N below. A word for subpixel s sampled at edge c loads the timer of every neighbour of s at edge c+1, the edge at which the winner's own timer loads. Let T be a subpixel's timer sampled at edge c+1 and T' the value that it would otherwise take there, which is T − 1 for T > 0 and 0 for T = 0. The neighbour's timer takes H = max(N, T'), so ``pix_enable`` of the neighbour is low after edges c+1 to c+H and follows its other terms again after edge c+H+1. A count that is already running, from the neighbour's own recharge or from an earlier hold-off, is therefore never shortened. The enable returns at the later of the edge at which it would have returned without the hold-off and edge c+N+1. With N = 0 a win holds off no neighbour, and with RECHARGE = 0 a win still holds off its neighbours. A neighbour's winner-to-enable latency is the winner's own, 2 edges, within the array's re-arm time of 4 cycles.
@@ -89,7 +89,7 @@ Neighbour hold-off
 
   NEIGHBOUR is a slice register, like RECHARGE, and applies to all eight macropixels of its slice. A write to HOLDOFF changes RECHARGE and NEIGHBOUR at the same edge and follows the rule for every configuration write (see Registers). It applies to words sampled a few cycles after it has been accepted, and a word sampled close to it sees the old or the new value of both fields, which is free. A write never changes a running timer, so hold-offs loaded before NEIGHBOUR is written to 0 run to their end. A FRAME event leaves every timer running. A reset clears every timer and NEIGHBOUR, so a hold-off in progress ends with it, and ``pix_enable`` stays 0 after reset until software sets MACROPIXEL_ENABLE bits.
 
-  While NEIGHBOUR is 0 in every slice, the readout behaves at every port exactly as the frozen design, edge for edge. A test sequence that never writes a non-zero value to HOLDOFF bits 12:8 gives the same trace at every port in both.
+  A sequence that never writes a non-zero value to HOLDOFF bits 12:8 gives the same trace at every port as the frozen design, edge for edge. Once NEIGHBOUR has been non-zero, hold-offs that were loaded before it returned to 0 still run to their end.
 
 Win counter
   Every accepted word increments its subpixel's ``HOT_COUNT_WIDTH``-bit win counter (8 bits), which saturates at 255. At each frame event every counter above its slice's HOT_THRESHOLD sets its subpixel's hot mask for the whole of the next frame, every other subpixel's hot mask is cleared, and all counters clear.

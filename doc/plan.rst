@@ -6,12 +6,25 @@ The readout is the digital back end of a 32-macropixel SPAD lidar line sensor in
 Levels
 ------
 
-=====================  ======================  =========  ==========================
-Level                  Module                  Instances  Own cells (estimate)
-=====================  ======================  =========  ==========================
-Top                    ``tdc_readout``         1          12,000
-Partition              ``macropixel_slice``    4          15,000 each
-=====================  ======================  =========  ==========================
+=====================  ======================  =========  ===============  ================
+Level                  Module                  Instances  Cells, estimate  Cells, planned
+=====================  ======================  =========  ===============  ================
+Top                    ``tdc_readout``         1          12,000           13,100
+Partition              ``macropixel_slice``    4          15,000 each      20,900 each
+=====================  ======================  =========  ===============  ================
+
+The estimates are the specification's. The planned sizes are the synthesized counts at an 8-bit hot counter (runs S4 and T13), before scan, clock tree and repair, and the locked cell limits of 30,000 and 24,000 are ceilings at twice the estimates, because synthesis settings alone move a count by half. Most of a slice is its eight macropixels, which hold a timer, a win counter and the enable logic for each of 128 subpixels:
+
+==================  ======  =====  ==================================================================
+Unit                Cells   Flops  Content
+==================  ======  =====  ==================================================================
+Macropixels (8)     17,293  2,064  Per subpixel a 5-bit timer, an 8-bit saturating win counter, its
+                                   threshold compare, hot mask and enable register (about 135 cells)
+Registers           1,581   231    Configuration, masks and the register bus
+Mapper              1,176   72     Bin mapping of the captured words
+Queues and buffers  786     170    The four bank queues and their buffers
+Other               15      1      Clock gates and glue
+==================  ======  =====  ==================================================================
 
 The slices are ``u_slice0`` to ``u_slice3``, and slice p serves macropixels 8p to 8p+7. The bank engines are ``u_bank0`` to ``u_bank7``, each with its memory at ``u_bank<b>/u_sram/u_macro``. The hot-pixel counter width ``HOT_COUNT_WIDTH`` is a package constant, because a hardened partition is instantiated with no parameter override. It was planned at 10 bits, with 8 to 12 allowed. The first synthesis gave about 21,700 slice cells at 10 bits against the 15,000 estimate, so we set it to 8, the allowed width nearest the estimate. A hot threshold then reaches 255 wins in a frame.
 
