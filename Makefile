@@ -242,8 +242,8 @@ top-clean:
 CHECKS = build/checks
 PLACED_TOP = --database tdc_readout=$(TOP_RESULTS)/$(TOP_STAGE).odb
 .PHONY: four-state four-state-rtl four-state-layout scan-shift-slice scan-shift-top flat-timing flat-timing-placed \
-	ir-sum level-checks level-checks-placed
-.PHONY: check-bugs four-state-bug scan-shift-bug flat-timing-bug ir-sum-bug level-checks-bug
+	ir-sum level-checks level-checks-placed budgets
+.PHONY: check-bugs four-state-bug scan-shift-bug flat-timing-bug ir-sum-bug level-checks-bug budgets-bug
 
 four-state: four-state-rtl
 	$(PYTHON) scripts/four_state_reset.py netlist
@@ -275,7 +275,12 @@ level-checks:
 level-checks-placed:
 	$(PYTHON) scripts/level_checks.py --placed $(PLACED_TOP)
 
-check-bugs: four-state-bug scan-shift-bug flat-timing-bug ir-sum-bug level-checks-bug
+# Slice port budgets from both levels' sign-off runs, written into the slice's budgets SDC and sign-off configuration
+BUDGETS = build/budgets
+budgets:
+	$(PYTHON) scripts/derive_budgets.py --apply --scratch $(BUDGETS)/derivation
+
+check-bugs: four-state-bug scan-shift-bug flat-timing-bug ir-sum-bug level-checks-bug budgets-bug
 
 four-state-bug:
 	mkdir -p $(CHECKS)
@@ -310,13 +315,134 @@ level-checks-bug:
 		> $(CHECKS)/level_checks_bug.txt 2>&1
 	grep -F "pix_enable[300] on north met2 at 1941.430, listed north met2 1942.350" $(CHECKS)/level_checks_bug.txt
 
+budgets-bug:
+	mkdir -p $(BUDGETS)
+	! $(PYTHON) scripts/derive_budgets.py --patch tests/faults/early_winner_words.patch \
+		--scratch $(BUDGETS)/fault > $(BUDGETS)/budgets_bug.txt 2>&1
+	grep -m1 "the slice cannot meet the top's boundary at pix_win_" $(BUDGETS)/budgets_bug.txt
+
+# ==============================================================================
+# LATE CHANGE (ECO)
+# The neighbour hold-off is kept as patches against the frozen sources, which make still builds as they are.
+# eco-sources copies the sources to build/eco/src and applies eco/rtl.patch, then every other patch in eco/ in
+# name order.
+ECO_BUILD = build/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_SOURCE_DIRS = rtl tb model tests
+ECO_PATCHES = eco/rtl.patch $(filter-out eco/rtl.patch,$(sort $(wildcard eco/*.patch)))
+ECO_HASH = $(ECO_BUILD)/sources.sha256
+.PHONY: eco-sources eco-force
+
+eco-sources: $(ECO_SRC)/sources.sha256
+
+# The hash is rewritten only when a source or a patch changes in content, so dates alone never rebuild the copy
+$(ECO_HASH): eco-force
+	mkdir -p $(@D)
+	find $(ECO_SOURCE_DIRS) -type f ! -path "*/__pycache__/*" | LC_ALL=C sort | xargs sha256sum > $@.new
+	sha256sum $(ECO_PATCHES) >> $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# A patch must apply exactly, because a hunk placed by offset or fuzz can land in the wrong place
+$(ECO_SRC)/sources.sha256: $(ECO_HASH)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_SOURCE_DIRS) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --forward --fuzz=0 --batch -d $(ECO_SRC) < $$patch || exit 1; done
+	! find $(ECO_SRC) -name "*.rej" -o -name "*.orig" | grep .
+	cp $< $@
+
+# SLICE ECO
+# The patched RTL is synthesised with the slice's own settings, the register cones that changed are copied into
+# the frozen routed slice, and ORFS finishes the result from 5_route.odb as usual.
+SLICE_ECO_BUILD = build/macropixel_slice_eco
+SLICE_ECO_RESULTS = $(SLICE_ECO_BUILD)/results/sky130hd/macropixel_slice/base
+SLICE_ECO_REPORTS = $(SLICE_ECO_BUILD)/reports/sky130hd/macropixel_slice/base
+SLICE_ECO_LOGS = $(SLICE_ECO_BUILD)/logs/sky130hd/macropixel_slice/base
+SLICE_ECO_WORK = $(SLICE_ECO_BUILD)/eco
+SLICE_ECO_SYNTH = $(ECO_BUILD)/slice_synth
+SLICE_ECO_NETLIST = $(SLICE_ECO_SYNTH)/results/sky130hd/macropixel_slice/base/1_2_yosys.v
+SLICE_ECO_RTL = $(patsubst rtl/%,$(CURDIR)/$(ECO_SRC)/rtl/%,$(SLICE_RTL))
+SLICE_ECO_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SLICE_ECO_HOLD_MARGIN = 0.05
+SLICE_ECO_LAYER_ADJUSTMENT = 0.1
+SLICE_ECO_CONGESTION_ITERATIONS = 10
+SLICE_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(SLICE_ECO_BUILD) NUM_CORES=$(NUM_CORES)
+SLICE_ECO_CONES = --frozen-synth $(SLICE_RESULTS)/1_2_yosys.v --new $(SLICE_ECO_NETLIST) --liberty $(SLICE_ECO_LIB)
+.PHONY: slice-eco slice-eco-paths
+
+slice-eco: $(SLICE_ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory slice-eco-paths
+
+$(SLICE_ECO_NETLIST): $(ECO_SRC)/sources.sha256 $(SLICE_CONFIG) constraints/macropixel_slice.sdc
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) \
+		WORK_HOME=$(CURDIR)/$(SLICE_ECO_SYNTH) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(SLICE_ECO_RTL)" \
+		do-yosys-canonicalize do-yosys
+
+$(SLICE_ECO_WORK)/patch.tcl: $(SLICE_ECO_NETLIST) $(SLICE_RESULTS)/6_final.v flow/eco/cone_patch.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/eco/cone_patch.py $(SLICE_ECO_CONES) --old $(SLICE_RESULTS)/6_final.v \
+		--positions $(SLICE_RESULTS)/6_final.def --scratch $(SLICE_ECO_WORK) --tcl $@ --report $(@D)/patch.txt
+
+# The patched netlist must match the new one at every register and output before it is routed
+$(SLICE_ECO_WORK)/eco_placed.odb: $(SLICE_ECO_WORK)/patch.tcl flow/eco/slice_eco.tcl $(SLICE_RESULTS)/5_route.odb
+	mkdir -p $(SLICE_ECO_REPORTS) $(SLICE_ECO_LOGS)
+	ECO_FROZEN=$(SLICE_RESULTS) ECO_PLACED=$@ ECO_REPORTS=$(SLICE_ECO_REPORTS) ECO_PATCH=$< \
+		ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) SLICE_FLOW_DIR=$(CURDIR)/flow/slice \
+		$(SLICE_OPENROAD) flow/eco/slice_eco.tcl > $(SLICE_ECO_LOGS)/5_1_eco_place.log 2>&1 \
+		|| { tail -20 $(SLICE_ECO_LOGS)/5_1_eco_place.log; exit 1; }
+	$(PYTHON) flow/eco/cone_patch.py --check $(SLICE_ECO_CONES) --old $(SLICE_ECO_REPORTS)/eco_patched.v \
+		--scratch $(SLICE_ECO_WORK)/check
+
+$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_WORK)/eco_placed.odb flow/eco/eco_route.tcl
+	mkdir -p $(@D)
+	ECO_FROZEN=$(SLICE_RESULTS) ECO_PLACED=$< ECO_RESULTS=$(@D) ECO_REPORTS=$(SLICE_ECO_REPORTS) \
+		ECO_LAYER_ADJUSTMENT=$(SLICE_ECO_LAYER_ADJUSTMENT) ECO_CONGESTION_ITERATIONS=$(SLICE_ECO_CONGESTION_ITERATIONS) \
+		SLICE_FLOW_DIR=$(CURDIR)/flow/slice \
+		$(SLICE_OPENROAD) flow/eco/eco_route.tcl > $(SLICE_ECO_LOGS)/5_2_eco_route.log 2>&1 \
+		|| { tail -20 $(SLICE_ECO_LOGS)/5_2_eco_route.log; exit 1; }
+	cp $(SLICE_RESULTS)/5_route.sdc $(@D)/5_route.sdc
+
+$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/5_route.odb $(SLICE_LYT) $(SLICE_FILL)
+	mkdir -p $(SLICE_ECO_BUILD)/kit
+	cp $(SLICE_LYT) $(SLICE_FILL) $(SLICE_ECO_BUILD)/kit/
+	$(SLICE_ECO_ORFS) do-finish do-gds KLAYOUT_TECH_FILE=$(abspath $(SLICE_ECO_BUILD)/kit/sky130hd.lyt) \
+		FILL_CONFIG=$(abspath $(SLICE_ECO_BUILD)/kit/fill.json)
+
+# Capture-to-timer slack before and after, each database on its own extracted parasitics (label, results, corner)
+define slice_eco_paths
+PATHS_LABEL=$(1) PATHS_DB=$(2)/6_final.odb PATHS_CORNER=$(3) PATHS_SPEF=$(SLICE_ECO_WORK)/$(1)_$(3).spef \
+	$(SLICE_OPENROAD) flow/eco/paths.tcl > $(SLICE_ECO_REPORTS)/paths_$(1)_$(3).txt 2>&1 \
+	|| { tail -20 $(SLICE_ECO_REPORTS)/paths_$(1)_$(3).txt; exit 1; }
+endef
+
+slice-eco-paths:
+	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call slice_eco_paths,frozen,$(SLICE_RESULTS),$(corner)); \
+		$(call slice_eco_paths,eco,$(SLICE_ECO_RESULTS),$(corner));)
+	grep -h "^paths:" $(SLICE_ECO_REPORTS)/paths_*.txt
+
 # ==============================================================================
 # CONTINUOUS INTEGRATION
 # Function checks, the slice through placement with its floorplan and scan check, and the early constraint
 # checks of both levels. A sign-off verdict of FAIL stops the run; PARTIAL is the best that these subsets give.
 CI_OUT = build/signoff/ci
+
+# Threads of the two halves, 14 in all on the 15-core CI machine
+CI_FUNCTION_CORES ?= 6
+CI_FLOW_CORES ?= 8
 .PHONY: ci ci-function ci-slice ci-top
-ci: ci-function ci-slice ci-top
+
+# The function checks run beside the flow as a shell job and not under make -j, because the jobserver would reach
+# ORFS and start its steps together. Their log is printed once both halves are done.
+ci:
+	mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory ci-function NUM_CORES=$(CI_FUNCTION_CORES) > $(CI_OUT)/function.log 2>&1 & \
+	function_job=$$!; \
+	$(MAKE) --no-print-directory ci-top NUM_CORES=$(CI_FLOW_CORES); flow_status=$$?; \
+	wait $$function_job; function_status=$$?; \
+	cat $(CI_OUT)/function.log; \
+	echo "ci: function checks exit $$function_status, slice and top exit $$flow_status"; \
+	[ $$function_status -eq 0 ] && [ $$flow_status -eq 0 ]
 
 ci-function:
 	signoff run signoff/tdc_readout.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_OUT)/function
@@ -350,19 +476,63 @@ signoff-top: top-finish
 own-checks:
 	$(MAKE) --no-print-directory -k four-state four-state-layout scan-shift-slice scan-shift-top flat-timing ir-sum level-checks
 
-HANDOFF = build/handoff
-handoff: top-finish
-	mkdir -p $(HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/tdc_readout.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/tdc_readout.v
-	cp $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/tdc_readout.sdc
-	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/macropixel_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/macropixel_slice.v
-	cp $(SLICE_VIEWS)/macropixel_slice.lef $(SLICE_VIEWS)/macropixel_slice_*.lib $(HANDOFF)/
-	cp constraints/tdc_readout.func.sdc constraints/tdc_readout.shift.sdc constraints/tdc_readout.sdc $(HANDOFF)/
+# HAND-OFF
+# VARIANT=eco writes the views of the late change from the databases under ECO_SLICE_RESULTS and ECO_TOP_RESULTS,
+# which make does not build.
+VARIANT ?= frozen
+ECO_SLICE_RESULTS ?= build/macropixel_slice_eco/results/sky130hd/macropixel_slice/base
+ECO_TOP_RESULTS ?= build/tdc_readout_eco/results
+HANDOFF_ROOT ?= build/handoff
+HANDOFF = $(HANDOFF_ROOT)/$(VARIANT)
+HANDOFF_LOGS = $(HANDOFF_ROOT)/logs/$(VARIANT)
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_SLICE_RESULTS = $(if $(filter eco,$(VARIANT)),$(ECO_SLICE_RESULTS),$(SLICE_RESULTS))
+HANDOFF_TOP_RESULTS = $(if $(filter eco,$(VARIANT)),$(ECO_TOP_RESULTS),$(TOP_RESULTS))
+HANDOFF_SOURCES = $(foreach results,$(HANDOFF_SLICE_RESULTS) $(HANDOFF_TOP_RESULTS),\
+	$(results)/6_final.odb $(results)/6_final.gds $(results)/6_final.v)
+# Every SDC goes along, so that the mode files find whatever they source
+HANDOFF_SDC = $(wildcard constraints/*.sdc)
+HANDOFF_VIEWS = $(foreach design,macropixel_slice tdc_readout,$(design).gds $(design).lef $(design).v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(design)_$(corner).lib $(design)_$(corner).spef)) \
+	$(HANDOFF_SDC) pin_order.tsv budgets.rst sources.sha256
+.PHONY: handoff-views
+
+handoff: $(if $(filter frozen,$(VARIANT)),top-finish)
+	$(MAKE) --no-print-directory handoff-views
+
+# Extraction and one openroad session a corner, the slice first, since the top's Liberty reads the slice's
+handoff-views:
+	@case "$(VARIANT)" in frozen|eco) ;; *) echo "handoff: VARIANT must be frozen or eco, not $(VARIANT)"; exit 1;; esac
+	@for source in $(HANDOFF_SOURCES); do \
+		test -s $$source || { echo "handoff: $$source is missing or empty ($(VARIANT) databases)"; exit 1; }; done
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF)/constraints $(HANDOFF_LOGS)
+	sha256sum $(HANDOFF_SOURCES) > $(HANDOFF)/sources.sha256
+
+	cp $(HANDOFF_SLICE_RESULTS)/6_final.gds $(HANDOFF)/macropixel_slice.gds
+	cp $(HANDOFF_SLICE_RESULTS)/6_final.v $(HANDOFF)/macropixel_slice.v
+	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF)/tdc_readout.gds
+	cp $(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF)/tdc_readout.v
+	cp $(HANDOFF_SDC) $(HANDOFF)/constraints/
 	cp flow/floorplan/pin_order.tsv doc/budgets.rst $(HANDOFF)/
-	$(foreach corner,ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80,\
-		cp $(SLICE_RESULTS)/6_final_$(corner).spef $(HANDOFF)/macropixel_slice_$(corner).spef;)
-	$(foreach corner,ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80,\
-		VIEW_CORNER=$(corner) HANDOFF=$(HANDOFF) $(TOP_OPENROAD) flow/top/handoff.tcl > $(HANDOFF)/views_$(corner).log 2>&1 \
-		|| { tail -20 $(HANDOFF)/views_$(corner).log; exit 1; };)
+
+	$(foreach corner,$(HANDOFF_CORNERS),\
+		HANDOFF_CORNER=$(corner) HANDOFF_DB=$(HANDOFF_SLICE_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) \
+		$(if $(filter ss_%,$(corner)),HANDOFF_LEF=$(HANDOFF_LOGS)/macropixel_slice_abstract.lef) \
+		$(TOP_OPENROAD) flow/slice/handoff.tcl > $(HANDOFF_LOGS)/macropixel_slice_$(corner).log 2>&1 \
+		|| { tail -20 $(HANDOFF_LOGS)/macropixel_slice_$(corner).log; exit 1; };)
+	$(PYTHON) flow/common/kit_views.py --abstract $(HANDOFF_LOGS)/macropixel_slice_abstract.lef \
+		$(HANDOFF)/macropixel_slice.lef
+
+	$(foreach corner,$(HANDOFF_CORNERS),\
+		HANDOFF_CORNER=$(corner) HANDOFF_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) \
+		$(if $(filter ss_%,$(corner)),HANDOFF_LEF=$(HANDOFF)/tdc_readout.lef) \
+		$(TOP_OPENROAD) flow/top/handoff.tcl > $(HANDOFF_LOGS)/tdc_readout_$(corner).log 2>&1 \
+		|| { tail -20 $(HANDOFF_LOGS)/tdc_readout_$(corner).log; exit 1; };)
+
+	@cd $(HANDOFF) && for view in $(HANDOFF_VIEWS); do \
+		test -s $$view || { echo "handoff: $(HANDOFF)/$$view is missing or empty"; exit 1; }; done
+	@cd $(HANDOFF) && for sourced in $$(sed -n 's|^\s*source \(constraints/[^ ]*\).*|\1|p' constraints/*.sdc); do \
+		test -s $$sourced || { echo "handoff: $$sourced is sourced by an SDC but missing"; exit 1; }; done
+	cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS) > manifest.sha256
+	cd $(HANDOFF) && ls -l $(HANDOFF_VIEWS) manifest.sha256

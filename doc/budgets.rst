@@ -2,12 +2,18 @@ Slice budgets and outline
 =========================
 
 The four macropixel slices are hardened and timed on their own, so every slice port carries a
-budget that the top level must honour. We derive these budgets from the top's locked port
-budgets and from what the top puts between its pins and the slice pins. Both levels run one
+budget that the top level must honour. A budget is an input or output delay counted from the
+mean clock arrival at the slice's registers (``at_mean_arrival clk``). Both levels run one
 clock, ``clk``, at 13.333 ns in the functional mode and at 40 ns in the shift mode. The flow
 constraints leave ``scan_en`` free, and the sign-off modes hold it at 0 (func) or 1 (shift).
 
-Port budgets
+The slice is built against the plan's budgets and signed off against budgets measured on the
+routed top. The plan's budgets stay in ``constraints/macropixel_slice.sdc``, which the slice's
+synthesis stage reads. The measured ones are written to
+``constraints/macropixel_slice.budgets.sdc``, which only the sign-off modes source after the
+main file, so new figures from the top never force a slice rebuild.
+
+Plan budgets
 ------------
 
 Each slice array pin lies directly below its top pin, about 43 um away, behind one buffer of
@@ -34,8 +40,84 @@ Slice ports                              Direction  Top budget  Allowance    Sli
 ``scan_out*``                            out        5.0 ns      1.5 ns       6.5 ns
 =======================================  =========  ==========  ===========  ============
 
-The minimum delays are 0 at both levels. The top's buffers and wires only add delay, so hold
-at the slice pins is never easier than we assume.
+The plan's minimum delays are 0 at both levels. They assume that the top's registers and the
+slices' registers are clocked together, which the routed top does not keep.
+
+Sign-off budgets
+----------------
+
+``make budgets`` measures each slice port on both levels' sign-off netlists and per-corner
+parasitics, in OpenSTA sessions for each mode and corner:
+
+- the slice alone, with every port delay set to 0 against its usual reference register;
+- the whole design, with the four slice copies in place.
+
+Both sessions read the slack at the pins inside the slice that carry the port (the loads of
+an input, the driver of an output), which are the pins that ``make flat-timing`` compares.
+A slack moves one for one with the port's delay, so the difference is the port's boundary,
+the delay at which the slice alone times the port exactly as the whole design does. For setup
+it is the slack alone less the flat slack, and for hold the flat slack less the slack alone.
+The worst of the four copies and the two modes counts.
+
+A group's budget is its worst boundary with a margin, rounded outward to 10 ps:
+
+==========  =========================  ==========
+Limit       Measured at                Margin
+==========  =========================  ==========
+Maximum     ss_100C_1v60               +0.10 ns
+Minimum     each corner on its own     -0.05 ns
+==========  =========================  ==========
+
+The slice alone then has at least the margin less slack than the whole design at every port,
+and the flat check finds no overrun. The maximum from ss_100C_1v60 serves every corner, which
+only makes setup at the faster corners harder for the slice. The minimum is measured at each
+corner, because the skew between the top's registers and the slices' registers scales with
+the insertion delay. In run T13 at ss_100C_1v60, the registers of ``u_slice0`` and ``u_slice3``
+are clocked 0.77 and 0.86 ns after the top's own, and at ff_n40C_1v95 0.28 and 0.30 ns after. The
+slice's own hold slack behind its input delay cells shrinks at ff_n40C_1v95 too, so one
+minimum for every corner would either ask more hold than the slice has at ff_n40C_1v95 or
+fall short of the flat figure at ss_100C_1v60. Flat timing judges ss_100C_1v60 and
+ff_n40C_1v95. The tt_025C_1v80 minimum is measured in the same way, because the slice also
+signs off at that corner.
+
+A minimum is never above 0. A positive minimum would take credit for the hold delay cells and
+long wires that the top puts in front of the slice pins, which a placed top or a new build of
+the top need not have. A maximum is at least 10 ps, because sign-off wants it above 0.
+
+Where the slice alone cannot meet its group's budget at a port, that port gets a budget from
+its own figures. Where even that is out of reach, ``make budgets`` names the ports and fails,
+and writes nothing. Such a port is then a matter for the top, since the slice layout is not
+rebuilt for a budget.
+
+``make budgets`` writes the budgets SDC and the port budgets section of the slice's sign-off
+configuration. In the configuration, each ``input_ns`` or ``output_ns`` gives the largest of
+the corner minimums and the maximum. Sign-off requires the SDC's minimum to be at most the
+first and its maximum at least the second, at every corner. The SDC picks the corner's minimum
+by the name of the one cell library that the session has loaded.
+
+Budgets from ``make budgets`` on run T13 with S5, in ns:
+
+===============================  =========  ========  ========  ======  ======  ======  ======
+Slice ports                      Direction  Plan max  Boundary  Max     Min ss  Min ff  Min tt
+===============================  =========  ========  ========  ======  ======  ======  ======
+``pix_win_*``                    in         5.3       6.57      6.68    -0.69   -0.28   -0.41
+``pix_win_valid[4]``             in         5.3       6.57      6.68    0       0       0
+``pix_enable*``, ``pix_arm*``    out        5.3       5.44      5.54    0       -0.03   -0.02
+``rst_n``, ``ctl_*``             in         0.4 T     1.33      1.44    -0.44   -0.19   -0.26
+``rsp_*``, ``upd_*``             out        0.4 T     3.29      3.39    0       -0.09   -0.08
+``scan_en``, ``scan_in*``        in         6.5       7.54      7.65    -0.51   -0.23   -0.32
+``scan_out*``                    out        6.5       9.21      9.32    0       0       0
+===============================  =========  ========  ========  ======  ======  ======  ======
+
+The boundary column is the worst setup boundary at ss_100C_1v60. ``pix_win_valid[4]`` has a
+budget of its own, because the group's minimum at ff_n40C_1v95 would leave it -0.094 ns of
+hold. The top pin in front of it carries a hold delay cell in every copy, so its own minimum
+comes out above 0 and is set to 0. The control budgets are the same in both modes, because the
+top's paths to the slice pins do not scale with the period.
+
+After a new sign-off run of either level, ``make budgets`` writes the budgets again, and the
+slice's timing is signed off again (``signoff run signoff/macropixel_slice.toml --only
+timing``) before ``make flat-timing``.
 
 Drivers, loads and limits
 -------------------------
