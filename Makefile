@@ -163,7 +163,8 @@ TOP_FLOORPLAN_INPUTS = flow/floorplan/geometry.json flow/floorplan/pin_order.tsv
 	flow/top/floorplan.py flow/top/plan.tcl flow/top/pins.tcl flow/top/macros.tcl flow/top/tapcell.tcl \
 	flow/top/rows.tcl flow/top/post_tapcell.tcl flow/top/port_buffers.tcl flow/top/read_registers.tcl \
 	flow/top/pdn.tcl flow/top/supply_pins.tcl flow/slice/scan_swap.tcl $(SLICE_LEF) build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-TOP_PLACE_INPUTS = flow/slice/scan_stitch.tcl flow/top/post_global_place.tcl flow/top/sram_drivers.tcl flow/slice/padding.tcl
+TOP_PLACE_INPUTS = flow/slice/scan_stitch.tcl flow/top/east_logic.tcl flow/top/post_global_place.tcl flow/top/sram_drivers.tcl \
+	flow/top/scan_nets.tcl flow/slice/padding.tcl
 
 # stage, stage before, input files, config sections, results, ORFS targets
 define top_stage
@@ -193,7 +194,7 @@ top-grt: top-cts
 	$(call top_stage,grt,cts,flow/top/pre_global_route.tcl flow/slice/post_global_route.tcl,ROUTING,5_1_grt.odb 5_1_grt.sdc,do-5_1_grt)
 
 top-route: top-grt
-	$(call top_stage,route,grt,flow/slice/padding.tcl,,5_route.odb 5_route.sdc,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call top_stage,route,grt,flow/slice/padding.tcl flow/top/route_eco.tcl flow/top/route_extract.tcl flow/top/pre_global_route.tcl,,5_route.odb 5_route.sdc,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The slices' GDS is merged in, so it must exist first
 top-finish: top-route slice-finish

@@ -74,16 +74,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
-# Clock nets longer than this get a repeater after the rework in post_cts.tcl
-export CLOCK_WIRE_UM ?= 1000
-# Leaf clusters stay small and local: the stock settings let one leaf clock registers 400 um apart (a bank's
-# logic in the middle channel and its read registers at the SRAM pins), and put the four slices' clock pins,
-# 760 um apart, on one leaf net 2.3 mm long, at 0.6 to 1 ns of slew. The macro sinks (slices and the banks'
-# clock gates) get the same diameter, and long branches a buffer every 200 um. CTS_ARGS replaces the flow's
-# own arguments, so its two defaults are repeated.
+# Mean clock insertion delay of the routed slice at ss (level checks); the slices' clock pins are tapped this
+# much ahead of the top's registers
+export SLICE_CLOCK_INSERTION_NS ?= 2.29
+# pre_cts.tcl builds the trunks and appends the list of local tree nets. CTS_ARGS replaces the flow's own
+# arguments, so its two defaults are repeated. Local clusters stay under the SDC's fanout of 20 and 60 um wide.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
-	-sink_clustering_size 16 -sink_clustering_max_diameter 60 \
-	-macro_clustering_size 4 -macro_clustering_max_diameter 60
+	-sink_clustering_size 16 -sink_clustering_max_diameter 60
 
 # ROUTING
 export MAX_ROUTING_LAYER = met5
@@ -92,6 +89,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/slice/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# Slew and antenna misses left after detailed routing are repaired before the fill cells go in
+export PRE_FILLCELL_TCL = $(TOP_FLOW_DIR)/route_eco.tcl
 
 # FINISHING
 # The slices' own GDS goes into the top's, so that the top's layout is the whole macro

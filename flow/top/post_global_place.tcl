@@ -1,4 +1,6 @@
 source $::env(TOP_FLOW_DIR)/sram_drivers.tcl
+source $::env(TOP_FLOW_DIR)/scan_nets.tcl
+source $::env(TOP_FLOW_DIR)/east_logic.tcl
 
 # FIXED CELLS
 # Port buffers and read registers are fixed only for global placement. Repair resizes them next, so the

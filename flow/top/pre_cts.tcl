@@ -1,5 +1,7 @@
 source $::env(PROJECT_DIR)/flow/slice/padding.tcl
 source $::env(TOP_FLOW_DIR)/plan.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
 
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocked the SRAMs well ahead of the registers.
@@ -16,3 +18,206 @@ foreach sram [instances_of [dict get $plan sram master]] {
   }
 }
 puts "SRAM clock pins set aside: [llength $sram_clock_pins]"
+
+# CLOCK TREE PLAN
+# Two trunks leave the clock pin on the west edge, each from its own first buffer, so that no root buffer adds
+# its 0.3 ns to both. The slice trunk runs in the channel under the slices to a
+# buffer below each slice's clock pin. The register trunk runs in the middle channel, between the SRAM rows, to
+# one node per SRAM column, and along the same channel to the east logic. Each trunk ends in an H, so that its
+# four ends see the same wire and the same number of buffers. Below a column node, one root takes the column's
+# free-running registers and one tap feeds each bank's clock gate; the tree builder grows the local trees below
+# those roots only. post_cts.tcl then delays whichever trunk is early, so that the slices' registers, which sit
+# about 2.3 ns below their clock pins, are clocked with the top's own.
+set ::trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set trunk_master $::trunk_master
+set gate_tap_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+set ::segment [to_dbu 800.0]
+set clock_net [$block findNet clk]
+set clock_port [$block findBTerm clk]
+
+proc um {dbu} { expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+
+# A buffer at (x, y), fed from input, driving a new clock net of the same name
+proc clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Buffers along a path of points, one at each point and repeaters at most a segment apart between them
+proc clock_path {name input points} {
+  set net $input
+  set index 0
+  lassign [lindex $points 0] last_x last_y
+  foreach point [lrange $points 1 end] {
+    lassign $point x y
+    set length [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    set steps [expr {max(1, int(ceil(double($length) / $::segment)))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      set fraction [expr {double($step) / $steps}]
+      set net [clock_buffer "${name}_$index" $::trunk_master $net \
+        [expr {$last_x + ($x - $last_x) * $fraction}] [expr {$last_y + ($y - $last_y) * $fraction}]]
+      incr index
+    }
+    set last_x $x
+    set last_y $y
+  }
+  return $net
+}
+
+# FLOOR POINTS
+set columns [dict get $plan columns]
+lassign [dict get $plan macro_halo] halo_x halo_y
+lassign [dict get $plan sram size] sram_width sram_height
+set north_y [to_dbu [dict get [lindex $columns 0] north y]]
+set south_top [to_dbu [expr {[dict get [lindex $columns 0] south y] + $sram_height}]]
+set middle_y [expr {($north_y + $south_top) / 2}]
+set slice_y [to_dbu [dict get $plan slice y]]
+set channel_y [expr {($north_y + [to_dbu $sram_height] + $slice_y) / 2}]
+set west_x [expr {([to_dbu [lindex [dict get $plan core] 0]] + [to_dbu [dict get [lindex $columns 0] sram_x]] - [to_dbu $halo_x]) / 2}]
+set column_x [lmap column $columns { to_dbu [expr {[dict get $column sram_x] + $sram_width / 2}] }]
+set east_edge [to_dbu [expr {[dict get [lindex $columns end] sram_x] + $sram_width + $halo_x}]]
+set pin_box [$clock_port getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+# SINKS BY GROUP
+# Registers go to the column whose band holds them (bands split halfway across the channels between SRAM
+# columns) or, east of the last SRAM column, to the east logic.
+set ::boundaries {}
+for {set index 0} {$index < [llength $columns] - 1} {incr index} {
+  set right [expr {[dict get [lindex $columns $index] sram_x] + $sram_width}]
+  set next [dict get [lindex $columns [expr {$index + 1}]] sram_x]
+  lappend ::boundaries [to_dbu [expr {($right + $next) / 2}]]
+}
+lappend ::boundaries $east_edge
+proc group_of {x} {
+  set index 0
+  foreach boundary $::boundaries {
+    if {$x < $boundary} { return "column$index" }
+    incr index
+  }
+  return east
+}
+
+global clock_groups slice_clock_pins
+set clock_groups [dict create]
+set slice_clock_pins {}
+set gates {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master getName] eq [dict get $plan slice master]} {
+    lappend slice_clock_pins $iterm
+  } elseif {[string match *dlclkp* [$master getName]]} {
+    lappend gates $iterm
+  } else {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend clock_groups [group_of $x] $iterm
+  }
+}
+if {[llength $slice_clock_pins] != [llength $columns]} { error "pre_cts: [llength $slice_clock_pins] slice clock pins" }
+if {[llength $gates] != 2 * [llength $columns]} { error "pre_cts: [llength $gates] clock gates" }
+dict for {group sinks} $clock_groups { puts "pre_cts: $group [llength $sinks] registers" }
+
+# SLICE TRUNK
+set slice_pins [lsort -integer -index 1 [lmap iterm $slice_clock_pins { list $iterm [lindex [$iterm getAvgXY] 1] }]]
+set slice_pin_x [lmap entry $slice_pins { lindex $entry 1 }]
+set centre_x [expr {([lindex $slice_pin_x 1] + [lindex $slice_pin_x 2]) / 2}]
+set west_half [expr {([lindex $slice_pin_x 0] + [lindex $slice_pin_x 1]) / 2}]
+set east_half [expr {([lindex $slice_pin_x 2] + [lindex $slice_pin_x 3]) / 2}]
+set slice_trunk [clock_path clock_slices $clock_net [list [list $west_x $pin_y] [list $west_x $channel_y] [list $centre_x $channel_y]]]
+set halves [list \
+  [clock_path clock_slices_west $slice_trunk [list [list $centre_x $channel_y] [list $west_half $channel_y]]] \
+  [clock_path clock_slices_east $slice_trunk [list [list $centre_x $channel_y] [list $east_half $channel_y]]]]
+set leaf_y [expr {$slice_y - 3 * [$trunk_master getHeight]}]
+set index 0
+foreach entry $slice_pins {
+  lassign $entry iterm x
+  set half [lindex $halves [expr {$index / 2}]]
+  set half_x [expr {$index / 2 ? $east_half : $west_half}]
+  set name "clock_[[$iterm getInst] getName]"
+  set feed [clock_path ${name}_feed $half [list [list $half_x $channel_y] [list $x $channel_y]]]
+  set leaf [clock_buffer $name $trunk_master $feed $x $leaf_y]
+  $iterm disconnect
+  $iterm connect $leaf
+  incr index
+}
+
+# REGISTER TRUNK
+set registers [clock_buffer clock_registers $trunk_master $clock_net [expr {$west_x}] [expr {($pin_y + $middle_y) / 2}]]
+set centre_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
+set west_half [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
+set east_half [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
+set register_trunk [clock_path clock_columns $registers [list [list $west_x $middle_y] [list $centre_x $middle_y]]]
+set halves [list \
+  [clock_path clock_columns_west $register_trunk [list [list $centre_x $middle_y] [list $west_half $middle_y]]] \
+  [clock_path clock_columns_east $register_trunk [list [list $centre_x $middle_y] [list $east_half $middle_y]]]]
+
+# COLUMN ROOTS AND GATE TAPS
+global clock_roots
+set clock_roots {}
+set tree_nets {}
+for {set index 0} {$index < [llength $columns]} {incr index} {
+  set x [lindex $column_x $index]
+  set half [lindex $halves [expr {$index / 2}]]
+  set half_x [expr {$index / 2 ? $east_half : $west_half}]
+  set node [clock_path clock_column${index}_feed $half [list [list $half_x $middle_y] [list $x $middle_y]]]
+  set column_root [clock_buffer clock_column$index $trunk_master $node $x $middle_y]
+  foreach iterm [dict get $clock_groups column$index] {
+    $iterm disconnect
+    $iterm connect $column_root
+  }
+  lappend tree_nets [$column_root getName]
+  dict set clock_roots column$index [$column_root getName]
+}
+foreach iterm $gates {
+  set gate [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  regexp {u_bank(\d+)} [$gate getName] -> bank
+  set column [string range [group_of $x] 6 end]
+  set node [[[[$block findInst clock_column$column] findITerm A] getNet] getName]
+  set tap [clock_buffer clock_bank${bank}_gate $gate_tap_master [$block findNet $node] $x [expr {$y + [to_dbu 6.0]}]]
+  $iterm disconnect
+  $iterm connect $tap
+  set gated [[$gate findITerm GCLK] getNet]
+  dict set clock_roots bank$bank [$tap getName]
+  lappend tree_nets [$gated getName]
+  set sinks {}
+  foreach sink [$gated getITerms] { if {[$sink isInputSignal]} { lappend sinks $sink } }
+  dict set clock_groups bank$bank $sinks
+}
+
+# EAST LOGIC ROOT
+set east_x 0
+set east_y 0
+foreach iterm [dict get $clock_groups east] {
+  lassign [$iterm getAvgXY] found x y
+  incr east_x $x
+  incr east_y $y
+}
+set count [llength [dict get $clock_groups east]]
+set east_x [expr {$east_x / $count}]
+set east_y [expr {$east_y / $count}]
+set feed [clock_path clock_east_feed $registers [list [list $west_x $middle_y] [list $east_x $middle_y] [list $east_x $east_y]]]
+set east_root [clock_buffer clock_east $trunk_master $feed $east_x $east_y]
+foreach iterm [dict get $clock_groups east] {
+  $iterm disconnect
+  $iterm connect $east_root
+}
+lappend tree_nets [$east_root getName]
+dict set clock_roots east [$east_root getName]
+
+# LOCAL TREES
+# Listed nets alone get a tree, so the trunks above keep their buffers as placed
+global clock_tree_nets
+set clock_tree_nets $tree_nets
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_nets}"
+detailed_placement
+puts "pre_cts: trunk buffers placed, local trees on [llength $tree_nets] nets"

@@ -1,0 +1,86 @@
+set block [ord::get_db_block]
+set ::eco_dir $::env(RESULTS_DIR)/route_eco
+file mkdir $::eco_dir
+
+# ROUTED PARASITICS
+# Extraction runs in a session of its own on the database as written. Run in this session it rewrote the
+# router's wires, which the router could then not read back (DRT-1010, non-orthogonal wires at macro pins).
+proc extract_corners {database tag} {
+  set folder $::eco_dir/$tag
+  file mkdir $folder
+  exec env EXTRACT_DB=$database EXTRACT_DIR=$folder openroad -no_init -no_splash -threads $::env(NUM_CORES) \
+    -exit $::env(TOP_FLOW_DIR)/route_extract.tcl > $folder/extract.log 2>@1
+  foreach corner {slow fast} { read_spef -corner $corner $folder/$corner.spef }
+}
+
+proc misses {} {
+  list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [check_antennas]
+}
+
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+extract_corners $::env(RESULTS_DIR)/5_2_route.odb routed
+lassign [misses] slews capacitances antennas
+puts "route_eco: after detailed routing $slews slew, $capacitances capacitance and $antennas antenna misses"
+if {$slews + $capacitances + $antennas == 0} {
+  puts "route_eco: nothing to repair"
+  return
+}
+
+# REPAIR
+# Cells already placed are locked, so that only the repair's new and resized cells move in legalisation. Every net
+# with a new, moved or resized cell on it loses its wires and is routed again; the router could not read back a
+# kept wire whose pins had moved (DRT-1010).
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+source $::env(TOP_FLOW_DIR)/pre_global_route.tcl
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+# The router also stops on kept wires of nets that reach a port or a macro pin off the track grid (DRT-1010,
+# non-orthogonal wire), so those nets are routed again as well
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set edge [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] { if {[[[$iterm getInst] getMaster] isBlock]} { set edge 1 } }
+  if {$edge} { dict set touched [$net getName] $net }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "route_eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+global_route -end_incremental
+global_connect
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+detailed_route {*}$arguments
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$arguments
+}
+
+orfs_write_db $::eco_dir/repaired.odb
+extract_corners $::eco_dir/repaired.odb repaired
+lassign [misses] slews capacitances antennas
+puts "route_eco: after the repair $slews slew, $capacitances capacitance and $antennas antenna misses"
