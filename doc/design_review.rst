@@ -51,7 +51,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - The 1,088 ``pix_`` ports ran from the die pins to the slice pins with no top-level cell.
      - Medium
      - A two-row strip of top-level port buffers under the pins, each buffer under its pin.
-     - Placed top with one buffer under each pin (run T6). Routed top: no pin of the strip is over a slew, capacitance or fanout limit (sign-off electrical check, run T13); flat winner-to-enable timing in ``runs/top_closure.rst``
+     - Placed top with one buffer under each pin (run T6). Routed top: no pin of the strip is over a slew, capacitance or fanout limit (sign-off electrical check, run T13); flat winner-to-enable timing in the run record "Top closure: scan, clock tree and electrical rules"
    * - DR-9
      - At 50% utilization before scan, the slice lands near 70% after scan, tree, repair and the neighbour hold-off change, above what routes on met1 to met4.
      - Medium

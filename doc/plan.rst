@@ -107,16 +107,16 @@ The SRAM columns keep their own pitch, with about 77 um between macros, and stro
 Clocks
 ------
 
-``clk`` enters on the west edge and feeds one tree per level. At the top, the tree takes the slices' insertion delay from their timing views (about 1.8 ns at ss), so that top registers, SRAM clock pins and slice registers are balanced as flat timing sees them. The clock gates of the bank engines and of each macropixel's counters and timers stay in the tree, with ``scan_en`` forcing them open in scan shift.
+``clk`` enters on the west edge and feeds one tree per level. The slice's tree is built with the slice and has 2.19 to 2.39 ns of insertion delay at ss. The clock gates of the bank engines and of each macropixel's counters and timers stay in the tree, with ``scan_en`` forcing them open in scan shift.
 
-The top's tree is the stock builder's, with leaf clusters of at most 16 sinks and 60 um, a buffer every 200 um on long branches, and a rework after it in ``flow/top/post_cts.tcl``, all found by query:
+The top's tree is built from the floorplan by ``flow/top/pre_cts.tcl`` and ``flow/top/post_cts.tcl``, which find every sink and floor point by query:
 
-* The SRAM clock pins leave the clock net before the tree is built, since the builder gave macros a tree of their own that clocked them well ahead of the registers. Each then gets a ``clkbuf_4`` beside it, fed from the nearest leaf of its bank's gated tree.
-* The slices and the banks' clock gates form the builder's macro tree. The buffer that drives each group is moved to the middle of its loads, and the chain of single-load buffers above it is spread on the line from the branch above (the builder had put both branch points on the die's south edge, 1 mm from their loads). Each slice clock pin gets a ``clkbuf_16`` right under it, so that the slice sees the sharp edge that its views were written with.
-* Registers left on branch nets move to the nearest leaf below. A leaf over the SDC's fanout of 20 or wider than 120 um is split at the largest gap between its sinks, and a leaf buffer far from its registers (the read registers along an SRAM edge, 450 um from the bank's gated tree) moves to their middle.
-* Sign-off holds the registers on port paths within 0.5 ns of the mean clock arrival. The stream and command registers at the east end sit at the far corner of the register tree; a leaf whose port registers are more than 0.3 ns late is fed one level higher, and buffers left with no load are removed.
+* Two trunks leave the clock pin. The slice trunk runs in the channel under the slices to an H, whose four ends are a ``clkbuf_16`` right under each slice clock pin. The register trunk runs in the middle channel to an H that ends in one node per SRAM column, and a feed along the same channel serves the east logic. Trunk buffers are ``clkbuf_16`` at most 800 um apart, which keeps their slew under 0.3 ns at ss.
+* Below each column node, one root drives the column's free-running registers and a ``clkbuf_8`` tap feeds each bank's clock gate. The tree builder grows local trees only below these roots and the gated clocks, in clusters of at most 16 sinks within 60 um. Registers it leaves on branch nets move to the nearest leaf.
+* The SRAM clock pins leave the clock net before the tree is built, since the builder gives macros a tree of their own that clocked them well ahead of the registers. Each then gets a ``clkbuf_4`` beside it, fed from the nearest leaf of its bank's gated tree.
+* Each register group (column, bank and east logic) is measured at ss, and ``clkbuf_4`` delay cells in front of its root bring it within half a cell (about 0.13 ns) of the latest group. The slices' clock pins are brought to the same mean less the slice's insertion delay (2.29 ns), so that the slices' registers are clocked with the top's own and the port budgets of both levels count from the same edge.
 
-Timing repair then runs on the reworked tree.
+Timing repair then runs on the finished tree. The figures of each run are in the run record "Top clock structure, scan enable and the repair after routing".
 
 Power
 -----

@@ -1,0 +1,51 @@
+Top clock structure, scan enable and the repair after routing
+==============================================================
+
+Run T13 met timing, but its clock was the stock tree with a rework tuned over nine variants. The top's own registers spread over 1.31 ns at ss, the slices' registers sat 0.52 to 1.01 ns after the top's mean, the port skew was 0.472 ns against 0.5 ns, and most of the 106 slew misses were inputs of clock buffers that the leaf splits had loaded. Run T14 replaces the tree with one built from the floorplan, and adds a placed scan-enable tree, repeaters on the slices' scan wires and a repair stage after detailed routing.
+
+The clock tree
+--------------
+
+The structure is written in ``flow/top/pre_cts.tcl`` and ``flow/top/post_cts.tcl``, and finds its sinks and floor points by query:
+
+- The slice trunk runs from the west clock pin up the west margin and east in the channel under the slices, to an H whose four ends are a ``clkbuf_16`` right under each slice clock pin. Every slice pin sees the same wire and the same seven buffers.
+- The register trunk runs down the west margin and east in the middle channel between the SRAM rows, to an H that ends in one node per SRAM column. A feed along the same channel and up the east logic's centre serves the east logic.
+- Below each column node, one root drives the column's free-running registers and a ``clkbuf_8`` beside each bank's clock gate feeds the gate. The tree builder grows local trees only below these 13 roots and gated clocks (``-clk_nets``), with clusters of at most 16 sinks within 60 um.
+- Registers that the builder leaves on its branch nets move to the nearest leaf, and each SRAM clock pin gets a ``clkbuf_4`` fed from the nearest leaf of its bank's gated tree.
+- Each group's mean arrival at ss is then measured on placement parasitics. ``clkbuf_4`` delay cells go in front of each group's root until the group is within half a cell of the latest group, and in front of the slice trunk until the slices' pins sit at that mean less the slice's own insertion delay (2.29 ns at ss, the level checks of S5). A delay that every register group needs goes once in front of the register trunk.
+
+The trunk buffers stand at most 800 um apart. Each then drives up to about 0.18 pF, with 0.29 ns of slew at ss, against the SDC's 0.5 ns. A first trial at 400 um put the slices' pins 3.8 ns after the clock pin through ten buffers of 0.36 ns each, and every register group was then delayed to match. At 800 um the same pins were reached in 3.29 ns. Dropping the shared root buffer, so that each trunk starts at the clock pin, took off another 0.3 ns.
+
+Figures at the clock tree stage, ss, placement parasitics:
+
+=================================================  ======================  =====================
+Figure                                             T13                     T14
+=================================================  ======================  =====================
+Top registers, earliest to latest                  1.31 ns apart           5.22 to 5.65 ns (0.43)
+Slice registers against the top's mean             +0.52 to +1.01 ns       +0.04 ns
+Port registers, furthest from the mean             0.262 ns                0.151 ns
+Group means (columns, banks, east)                 ``-``                   5.34 to 5.53 ns
+Delay cells put in                                 ``-``                   25
+=================================================  ======================  =====================
+
+The latency of the top's own registers is about 5.4 ns at ss, against 5.04 ns in T13, because they now wait for the slices' registers, which sit 2.29 ns below a slice pin that is itself 3.2 ns from the clock pin. The latency of the slices' registers fell from about 6.1 ns to 5.47 ns. The figures after routing are in the sign-off record below.
+
+The flow's own timing, with ``scan_en`` left free at the functional period, shows -0.49 ns of setup on the paths from ``scan_en`` to the scan-enable pins of slices 2 and 3, which end on the slice's 2.98 ns library setup. Sign-off holds ``scan_en`` by case analysis and times it only in the shift mode at 40 ns.
+
+Scan enable and scan wires
+--------------------------
+
+Timing-driven placement left its own buffers on the scan enable. ``flow/top/scan_nets.tcl`` takes them off (365 on T13's placement) and builds a tree by place: a trunk buffer per SRAM column band and for the east logic in the middle channel, leaves of at most 16 pins within 150 um and branches of at most 10 leaves within 600 um. On T14 this gave 5 trunk buffers, 44 branches and 348 leaves, with at most 13 pins on a trunk net. The resizer's ``remove_buffers`` stopped on the parasitics left from timing-driven placement (EST-0104), so the script takes the buffers off in the database itself.
+
+The 28 scan wires between the west edge and the slices get a ``buf_4`` every 600 um along the channel under the slices, in place of the placement's own buffers.
+
+An inclusive placement region for the command buffer and stream output under the port strip made global placement diverge (GPL-0305): the placer counted the die's fixed area, 305,464 um2, into a region of 28,539 um2. ``flow/top/east_logic.tcl`` instead moves the 66 registers on the command and stream pins right under their port buffers after global placement.
+
+The repair after detailed routing
+---------------------------------
+
+A repair round on T9's routed database had stopped with DRT-1010 (non-orthogonal wire). ``flow/top/route_eco.tcl`` runs before the fill cells in the route stage, and was first tried on T13's routed database:
+
+- The routed wires are extracted at each corner in a session of its own. In the same session the extraction rewrote wires, and the router then stopped on them.
+- With that change the router still stopped on kept wires of untouched nets at ports and macro pins (``scan_out[22]`` at the west edge, SRAM and slice pins). Every net with a port or a macro pin is therefore routed again along with the touched nets: 3,614 nets on T13.
+- On T13 it found 106 slew, 0 capacitance and 3 antenna misses (the sign-off run had found the same 106 and 3). ``repair_design`` found only 16 slew misses on its own estimate and added 22 buffers; routing again and one antenna round left 77 slew, 2 capacitance and 0 antenna misses. It took 21 minutes at 4 threads. The slew misses left are on clock nets, which ``repair_design`` does not touch.
