@@ -77,3 +77,54 @@ The plan was reviewed before design work by readers who had only the requirement
      - Medium
      - The sign-off configuration gives each slice instance the power of its own workload run, and the side-channel straps are sized with it.
      - Top sign-off run, ir check (not run yet); the slice's own run gives 6.9 mW for each instance
+
+Late change
+-----------
+
+The neighbour hold-off changes the slice's architecture, so it was reviewed in the same way, by a reader who had only the requirements and the change's specification in the interface specification. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LC-1
+     - If the 5-bit compare max(N, T') sits behind the neighbour select on the word's path, the capture-to-timer path gains 2.0 to 3.2 ns against the 1.5 ns that the plan keeps.
+     - Medium
+     - The compare takes NEIGHBOUR and the timer only, both registers, and the word drives only the load selects: 3 cells more on the capture-to-timer path (about 0.5 ns at ss, no wires).
+     - Synthesis of the patched slice; capture-to-timer slack before and after the slice ECO (run E1)
+   * - LC-2
+     - Where a timer's clock gate opens only on its own win or a running count, a neighbour's load is never clocked and its enable stays high.
+     - Medium
+     - None needed: each macropixel's gate opens on any captured word of that macropixel, which is the edge at which its neighbours load.
+     - Bench hold-off runs at a corner, an edge and an inner subpixel of every slice
+   * - LC-3
+     - The neighbour table holds for a row-major grid in any rotation or mirror, but not for a serpentine or quad-tree numbering of the array.
+     - Medium
+     - The interface specification defines the numbering on ``pix_win_subpixel`` and ``pix_enable`` (s = 4 x row + column). The array's own numbering must match it, which the integration notes ask the chip team to confirm.
+     - Bench hold-off runs against the neighbour table
+   * - LC-4
+     - A held-off subpixel that wins takes RECHARGE, which can end its hold-off early.
+     - Low
+     - Kept, and stated: the winner's own load stays as in the frozen design, and a second compare in every subpixel would cost about 1,400 cells a slice.
+     - Bench run of a held-off subpixel that wins
+   * - LC-5
+     - The sentence that the slice behaves as the frozen design while NEIGHBOUR is 0 fails for hold-offs loaded before it returned to 0.
+     - Low
+     - The specification now states the equivalence for sequences that never write a non-zero NEIGHBOUR, and that loaded hold-offs run to their end.
+     - Frozen bench runs on the changed RTL with the field at 0
+   * - LC-6
+     - No edge is given from which words see a HOLDOFF write.
+     - Low
+     - None: as for every slice configuration write, the window is free, and a word sampled after the ``pix_arm`` of a LASER_FIRE that follows the write sees the new value, since packets take effect in link order.
+     - Bench run with a write to NEIGHBOUR in mid-traffic
+   * - LC-7
+     - The trace between the reset sample and its effect, for a word in that window, is not defined.
+     - Low
+     - None: the reset pipeline's behaviour is that of the frozen design, and a word in the window is treated as before reset.
+     - Bench run with a reset in mid hold-off and an access in the first cycle after it
+

@@ -138,6 +138,8 @@ Late change
 
 The neighbour hold-off change gives a meaning to HOLDOFF bits 12:8, which the frozen design reserves (they read 0). It changes the slice logic only. The outline and every pin of both levels stay as described above. Both levels get an ECO variant of every view, written by ``make handoff VARIANT=eco`` into ``build/handoff/eco/`` from the ECO databases. Their locations are set by ``ECO_SLICE_RESULTS`` and ``ECO_TOP_RESULTS``, which default to ``build/macropixel_slice_eco/results/sky130hd/macropixel_slice/base`` and ``build/tdc_readout_eco/results``. ``make handoff`` does not build the ECO databases, and it stops with an error naming the first one that is missing.
 
+The hold-off acts on the edge-adjacent subpixels of the interface specification's 4 x 4 numbering (s = 4 x row + column on ``pix_win_subpixel`` and ``pix_enable``). The array's own subpixel order must match that numbering, or the wrong subpixels are held off; the chip team should confirm it with the pixel team.
+
 The ECO runs have not been made yet, so there are no ECO views or figures. The frozen figures that the ECO runs must be compared with are:
 
 ====================================  ==================================  =======

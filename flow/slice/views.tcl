@@ -1,4 +1,4 @@
-set results build/macropixel_slice/results/sky130hd/macropixel_slice/base
+set results [expr {[info exists ::env(VIEW_RESULTS)] ? $::env(VIEW_RESULTS) : "build/macropixel_slice/results/sky130hd/macropixel_slice/base"}]
 set corner $::env(VIEW_CORNER)
 set stage $::env(VIEW_SOURCE)
 set output $::env(VIEW_DIR)
