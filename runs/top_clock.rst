@@ -49,3 +49,27 @@ A repair round on T9's routed database had stopped with DRT-1010 (non-orthogonal
 - The routed wires are extracted at each corner in a session of its own. In the same session the extraction rewrote wires, and the router then stopped on them.
 - With that change the router still stopped on kept wires of untouched nets at ports and macro pins (``scan_out[22]`` at the west edge, SRAM and slice pins). Every net with a port or a macro pin is therefore routed again along with the touched nets: 3,614 nets on T13.
 - On T13 it found 106 slew, 0 capacitance and 3 antenna misses (the sign-off run had found the same 106 and 3). ``repair_design`` found only 16 slew misses on its own estimate and added 22 buffers; routing again and one antenna round left 77 slew, 2 capacitance and 0 antenna misses. It took 21 minutes at 4 threads. The slew misses left are on clock nets, which ``repair_design`` does not touch.
+
+Run T14 after routing
+---------------------
+
+T14 was built by ``make`` from global placement in a build folder of its own. Global routing had no overflow (21.3% usage, 601 hold buffers), and detailed routing reached 0 violations after four antenna rounds (134, 7 and then no antenna violations), in 45 minutes at 8 threads.
+
+The repair stage then found 349 slew misses at ss and no antenna miss. Two causes stood out:
+
+- 167 register clock pins at up to 0.76 ns. The tree builder had placed some leaf buffers between registers on both sides of an SRAM, for example ``clkbuf_4_13__f_clock_column1``, whose 10 registers sit in the channel under slice 1 (y 972 to 1,005 um) and which legalisation put in the middle channel (y 507 um), with 0.31 pF of wire.
+- The buffers at the centres of the two H trunks drove both halves, 1,520 um of wire, and their loads saw 0.59 to 0.61 ns.
+
+The extracted SPEF also lost nodes of 532 nets (STA-1652), because the trunk, scan-enable and repeater nets had the same names as their drivers, and a node ``name:index`` of such a net reads as a pin of the instance. The repair stage now renames those nets first.
+
+Moving the 57 far leaf buffers to their registers in the repair stage, and splitting the two trunk centres there, left global routing's incremental pass in its maze routing (``FastRouteCore::mazeRouteMSMD``) for over 25 minutes on one thread, twice, the second time with the tree's non-default rules taken off. Both runs were stopped, and T14 was not finished.
+
+Run T15
+-------
+
+T15 makes both fixes before routing, from T14's placement:
+
+- each half of an H starts with its own buffer at the centre (``flow/top/pre_cts.tcl``);
+- after the tree is built, a leaf wider than 120 um or over 20 sinks is cut at the largest gap between its registers, with a copy of its buffer for the second half, and every leaf buffer moves to the middle of its registers (``flow/top/post_cts.tcl``).
+
+At the clock tree stage (ss, placement parasitics), the top's registers sit at 5.15 to 5.80 ns (0.66 ns apart, against 0.43 ns in T14), because a leaf that moved across an SRAM now has a long input wire. The slices' registers are 0.00 ns from the top's mean, port registers within 0.18 ns of it, and 21 delay cells were put in.

@@ -76,6 +76,103 @@ foreach root $clock_tree_nets {
 }
 puts "Branch sinks moved to leaves: $moved"
 
+# LEAF SPLITS
+# A leaf whose registers lie on both sides of an SRAM had its buffer placed between them, in the SRAM, and
+# legalisation moved it into the middle channel, up to 470 um from registers in the slice channel (0.76 ns of
+# slew at ss after routing). A leaf wider than 120 um, or over the fanout limit, is cut at the largest gap
+# between its registers, and a copy of its buffer takes the second half. Each leaf buffer then moves to the
+# middle of its registers, so that only its input wire is long.
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend sinks $iterm } }
+  return $sinks
+}
+
+proc spread_of {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc is_register_leaf {net} {
+  set sinks [leaf_sinks $net]
+  if {[llength $sinks] < 2} { return 0 }
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} continue
+    if {![is_clock_sink $iterm] || ![string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]]} { return 0 }
+  }
+  set driver [driver_of $net]
+  expr {$driver ne "" && [string match clkbuf_* [[$driver getInst] getName]]}
+}
+
+proc split_leaf {net} {
+  set block [ord::get_db_block]
+  set sinks [lmap iterm [leaf_sinks $net] { expr {[string match clkload* [[$iterm getInst] getName]] ? [continue] : $iterm} }]
+  lassign [spread_of $sinks] width height
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set ordered [lsort -integer -index $axis [lmap iterm $sinks { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]]
+  set cut [expr {[llength $ordered] / 2}]
+  set widest -1
+  for {set index 1} {$index < [llength $ordered]} {incr index} {
+    set gap [expr {[lindex $ordered $index $axis] - [lindex $ordered [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} { set widest $gap; set cut $index }
+  }
+  set original [[driver_of $net] getInst]
+  set index 0
+  while {[$block findInst "[$original getName]_split$index"] ne "NULL"} { incr index }
+  set copy [odb::dbInst_create $block [$original getMaster] "[$original getName]_split$index"]
+  set half [odb::dbNet_create $block "[$net getName]_split$index"]
+  $half setSigType CLOCK
+  [$copy findITerm A] connect [[$original findITerm A] getNet]
+  [$copy findITerm X] connect $half
+  foreach entry [lrange $ordered $cut end] {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $half
+  }
+  $copy setLocation {*}[$original getLocation]
+  $copy setPlacementStatus PLACED
+  return $half
+}
+
+set split 0
+set queue {}
+foreach net [$block getNets] { if {[is_register_leaf $net]} { lappend queue $net } }
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set sinks [leaf_sinks $net]
+  lassign [spread_of $sinks] width height
+  if {[llength $sinks] <= $::max_fanout && $width <= 120000 && $height <= 120000} continue
+  lappend queue $net [split_leaf $net]
+  incr split
+}
+set centred 0
+foreach net [$block getNets] {
+  if {![is_register_leaf $net]} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [leaf_sinks $net] {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  set buffer [[driver_of $net] getInst]
+  lassign [$buffer getLocation] x y
+  if {abs($x - $sum_x / $count) + abs($y - $sum_y / $count) <= 50000} continue
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  incr centred
+}
+puts "Leaves split: $split, leaf buffers moved to their registers: $centred"
+
 # SRAM CLOCK PINS
 # pre_cts.tcl took the SRAMs' clock pins off their banks' gated clocks. Each pin gets a clock buffer of its own
 # beside it, fed from the gated tree's leaf nearest to it, so that the leaf's wire stays short and the pin sees

@@ -24,7 +24,8 @@ puts "SRAM clock pins set aside: [llength $sram_clock_pins]"
 # its 0.3 ns to both. The slice trunk runs in the channel under the slices to a
 # buffer below each slice's clock pin. The register trunk runs in the middle channel, between the SRAM rows, to
 # one node per SRAM column, and along the same channel to the east logic. Each trunk ends in an H, so that its
-# four ends see the same wire and the same number of buffers. Below a column node, one root takes the column's
+# four ends see the same wire and the same number of buffers. Each half of an H starts with its own buffer at the
+# centre: one buffer driving both halves had 0.6 ns of slew at ss after routing. Below a column node, one root takes the column's
 # free-running registers and one tap feeds each bank's clock gate; the tree builder grows the local trees below
 # those roots only. post_cts.tcl then delays whichever trunk is early, so that the slices' registers, which sit
 # about 2.3 ns below their clock pins, are clocked with the top's own.
@@ -134,8 +135,8 @@ set west_half [expr {([lindex $slice_pin_x 0] + [lindex $slice_pin_x 1]) / 2}]
 set east_half [expr {([lindex $slice_pin_x 2] + [lindex $slice_pin_x 3]) / 2}]
 set slice_trunk [clock_path clock_slices $clock_net [list [list $west_x $pin_y] [list $west_x $channel_y] [list $centre_x $channel_y]]]
 set halves [list \
-  [clock_path clock_slices_west $slice_trunk [list [list $centre_x $channel_y] [list $west_half $channel_y]]] \
-  [clock_path clock_slices_east $slice_trunk [list [list $centre_x $channel_y] [list $east_half $channel_y]]]]
+  [clock_path clock_slices_west $slice_trunk [list [list $centre_x $channel_y] [list $centre_x $channel_y] [list $west_half $channel_y]]] \
+  [clock_path clock_slices_east $slice_trunk [list [list $centre_x $channel_y] [list $centre_x $channel_y] [list $east_half $channel_y]]]]
 set leaf_y [expr {$slice_y - 3 * [$trunk_master getHeight]}]
 set index 0
 foreach entry $slice_pins {
@@ -157,8 +158,8 @@ set west_half [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
 set east_half [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
 set register_trunk [clock_path clock_columns $registers [list [list $west_x $middle_y] [list $centre_x $middle_y]]]
 set halves [list \
-  [clock_path clock_columns_west $register_trunk [list [list $centre_x $middle_y] [list $west_half $middle_y]]] \
-  [clock_path clock_columns_east $register_trunk [list [list $centre_x $middle_y] [list $east_half $middle_y]]]]
+  [clock_path clock_columns_west $register_trunk [list [list $centre_x $middle_y] [list $centre_x $middle_y] [list $west_half $middle_y]]] \
+  [clock_path clock_columns_east $register_trunk [list [list $centre_x $middle_y] [list $centre_x $middle_y] [list $east_half $middle_y]]]]
 
 # COLUMN ROOTS AND GATE TAPS
 global clock_roots
