@@ -2,6 +2,18 @@ set block [ord::get_db_block]
 set ::eco_dir $::env(RESULTS_DIR)/route_eco
 file mkdir $::eco_dir
 
+# NET NAMES
+# The trunk, scan-enable and repeater nets carry their driver's instance name. A SPEF reader takes a node
+# "name:index" of such a net for a pin of the instance and drops it (STA-1652), so those nets are renamed.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] eq "NULL"} continue
+  $net rename "[$net getName]_net"
+  incr renamed
+}
+puts "route_eco: $renamed nets renamed apart from their drivers"
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_named.odb
+
 # ROUTED PARASITICS
 # Extraction runs in a session of its own on the database as written. Run in this session it rewrote the
 # router's wires, which the router could then not read back (DRT-1010, non-orthogonal wires at macro pins).
@@ -19,7 +31,7 @@ proc misses {} {
 
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
-extract_corners $::env(RESULTS_DIR)/5_2_route.odb routed
+extract_corners $::env(RESULTS_DIR)/5_2_route_named.odb routed
 lassign [misses] slews capacitances antennas
 puts "route_eco: after detailed routing $slews slew, $capacitances capacitance and $antennas antenna misses"
 if {$slews + $capacitances + $antennas == 0} {
@@ -28,22 +40,64 @@ if {$slews + $capacitances + $antennas == 0} {
 }
 
 # REPAIR
-# Cells already placed are locked, so that only the repair's new and resized cells move in legalisation. Every net
-# with a new, moved or resized cell on it loses its wires and is routed again; the router could not read back a
-# kept wire whose pins had moved (DRT-1010).
+# Cells already placed are locked, so that only the repair's new, moved and resized cells move in legalisation.
+# Every net with a new, moved or resized cell on it loses its wires and is routed again; the router could not
+# read back a kept wire whose pins had moved (DRT-1010).
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 source $::env(TOP_FLOW_DIR)/pre_global_route.tcl
+
+# The tree's non-default rules come off before global routing starts again: with them on, the incremental
+# global route of the moved clock leaves ran over 25 minutes on one thread without an end
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
 global_route -start_incremental
+
+# TRUNK FORKS
+# A trunk buffer that drives both halves of an H carries twice a segment's wire. Where its loads see more than
+# 0.45 ns at ss, a copy of the buffer beside it takes one half, so the stage count and the balance stay.
+set cloned 0
+foreach inst [$block getInsts] {
+  if {![string match clock_* [$inst getName]] || [string match clock_delay* [$inst getName]]} continue
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} continue
+  set trunk_loads {}
+  set worst 0.0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match clock_* [$load getName]]} { lappend trunk_loads $iterm }
+    set slew [get_property [get_pins "[$load getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  if {[llength $trunk_loads] < 2 || $worst <= 0.45} continue
+  foreach iterm [lrange $trunk_loads 1 end] {
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_fork$cloned"]
+    set half [odb::dbNet_create $block "[$inst getName]_fork${cloned}_net"]
+    $half setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm X] connect $half
+    $iterm disconnect
+    $iterm connect $half
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr cloned
+  }
+  puts [format "route_eco: %s drives %d trunk buffers at %.3f ns, split" [$inst getName] [llength $trunk_loads] $worst]
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
