@@ -51,14 +51,16 @@
     "plusargs": [
       "+test=workload",
       "+test=reset",
-      "+test=guard",
-      "+test=forwarding",
+      "+test=guard +cases=build/eco/src/tests/cases",
+      "+test=forwarding +cases=build/eco/src/tests/cases",
       "+test=overrun",
       "+test=stream",
-      "+test=enables",
-      "+test=bins",
-      "+test=commands",
-      "+test=saturation"
+      "+test=enables +cases=build/eco/src/tests/cases",
+      "+test=bins +cases=build/eco/src/tests/cases",
+      "+test=commands +cases=build/eco/src/tests/cases",
+      "+test=saturation",
+      "+test=neighbour +cases=build/eco/src/tests/cases",
+      "+test=workload +neighbour=31"
     ]
   },
   "spec": "doc/interface.rst",

@@ -101,30 +101,30 @@ The neighbour hold-off changes the slice's architecture, so it was reviewed in t
      - Where a timer's clock gate opens only on its own win or a running count, a neighbour's load is never clocked and its enable stays high.
      - Medium
      - None needed: each macropixel's gate opens on any captured word of that macropixel, which is the edge at which its neighbours load.
-     - Bench hold-off runs at a corner, an edge and an inner subpixel of every slice
+     - Bench run ``test=neighbour_grid`` (every subpixel of every slice) and the assertion ``neighbour_to_enable`` in every run
    * - LC-3
      - The neighbour table holds for a row-major grid in any rotation or mirror, but not for a serpentine or quad-tree numbering of the array.
      - Medium
      - The interface specification defines the numbering on ``pix_win_subpixel`` and ``pix_enable`` (s = 4 x row + column). The array's own numbering must match it, which the integration notes ask the chip team to confirm.
-     - Bench hold-off runs against the neighbour table
+     - Bench run ``test=neighbour_grid``, hand-worked windows on all 16 enables of each macropixel
    * - LC-4
      - A held-off subpixel that wins takes RECHARGE, which can end its hold-off early.
      - Low
      - Kept, and stated: the winner's own load stays as in the frozen design, and a second compare in every subpixel would cost about 1,400 cells a slice.
-     - Bench run of a held-off subpixel that wins
+     - Bench run ``test=neighbour_winner``
    * - LC-5
      - The sentence that the slice behaves as the frozen design while NEIGHBOUR is 0 fails for hold-offs loaded before it returned to 0.
      - Low
      - The specification now states the equivalence for sequences that never write a non-zero NEIGHBOUR, and that loaded hold-offs run to their end.
-     - Frozen bench runs on the changed RTL with the field at 0
+     - Bench run ``test=neighbour_zero`` and the ten frozen runs on the changed RTL
    * - LC-6
      - No edge is given from which words see a HOLDOFF write.
      - Low
      - None: as for every slice configuration write, the window is free, and a word sampled after the ``pix_arm`` of a LASER_FIRE that follows the write sees the new value, since packets take effect in link order.
-     - Bench run with a write to NEIGHBOUR in mid-traffic
+     - Bench run ``test=neighbour_write``
    * - LC-7
      - The trace between the reset sample and its effect, for a word in that window, is not defined.
      - Low
      - None: the reset pipeline's behaviour is that of the frozen design, and a word in the window is treated as before reset.
-     - Bench run with a reset in mid hold-off and an access in the first cycle after it
+     - Bench run ``test=neighbour_reset``
 
