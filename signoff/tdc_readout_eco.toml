@@ -43,3 +43,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# LATE CHANGE
+# The top keeps its own netlist, placement and tree, and takes the changed slice's views and GDS
+[frozen]
+start = "build/tdc_readout/results/6_final.odb"
+keep = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the neighbour hold-off changes only the slice, whose pins and outline are frozen"
