@@ -162,6 +162,39 @@ set halves [list \
   [clock_path clock_columns_east $register_trunk [list [list $centre_x $middle_y] [list $centre_x $middle_y] [list $east_half $middle_y]]]]
 
 # COLUMN ROOTS AND GATE TAPS
+# An SRAM row lies between the channel under the slices, the middle channel and the row along the south edge, so
+# a column's registers and a bank's gated registers get one root for each of these bands. A local tree then never
+# reaches across an SRAM, where legalisation had put leaf buffers hundreds of microns from their registers.
+set ::upper_y [expr {$north_y + [to_dbu $sram_height]}]
+set ::lower_y [to_dbu [dict get [lindex $columns 0] south y]]
+proc band_roots {net prefix} {
+  set bands [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set band [expr {$y >= $::upper_y ? "upper" : ($y <= $::lower_y ? "lower" : "middle")}]
+    dict lappend bands $band $iterm
+  }
+  set roots {}
+  dict for {band sinks} $bands {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set root [clock_buffer ${prefix}_$band $::trunk_master $net \
+      [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $root
+    }
+    lappend roots $band $root $sinks
+  }
+  return $roots
+}
+
 global clock_roots
 set clock_roots {}
 set tree_nets {}
@@ -175,8 +208,12 @@ for {set index 0} {$index < [llength $columns]} {incr index} {
     $iterm disconnect
     $iterm connect $column_root
   }
-  lappend tree_nets [$column_root getName]
-  dict set clock_roots column$index [$column_root getName]
+  dict unset clock_groups column$index
+  foreach {band root sinks} [band_roots $column_root clock_column$index] {
+    lappend tree_nets [$root getName]
+    dict set clock_roots column${index}_$band [$root getName]
+    dict set clock_groups column${index}_$band $sinks
+  }
 }
 foreach iterm $gates {
   set gate [$iterm getInst]
@@ -188,11 +225,11 @@ foreach iterm $gates {
   $iterm disconnect
   $iterm connect $tap
   set gated [[$gate findITerm GCLK] getNet]
-  dict set clock_roots bank$bank [$tap getName]
-  lappend tree_nets [$gated getName]
-  set sinks {}
-  foreach sink [$gated getITerms] { if {[$sink isInputSignal]} { lappend sinks $sink } }
-  dict set clock_groups bank$bank $sinks
+  foreach {band root sinks} [band_roots $gated clock_bank$bank] {
+    lappend tree_nets [$root getName]
+    dict set clock_roots bank${bank}_$band [$root getName]
+    dict set clock_groups bank${bank}_$band $sinks
+  }
 }
 
 # EAST LOGIC ROOT
