@@ -187,3 +187,33 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0 (router)
      - 20,816 cells, 77.9%
      - ``top_first_signoff.rst``, ``tdc_readout_signoff.txt``
+   * - T14
+     - top
+     - detailed route, repair stage stopped
+     - -0.49 (``scan_en`` at 13.3 ns only)
+     - -0.92
+     - +0.15
+     - 0
+     - 0 (router)
+     - ``-``
+     - ``top_clock.rst``, built clock tree; 349 slew misses after routing
+   * - T15
+     - top
+     - detailed route, repair stage stopped
+     - ``-``
+     - ``-``
+     - +0.15
+     - 0
+     - 0 (router)
+     - ``-``
+     - ``top_clock.rst``, leaves split and centred; 536 slew misses after routing
+   * - T16
+     - top
+     - clock tree (routing started)
+     - -0.32 (``scan_en`` at 13.3 ns only)
+     - ``-``
+     - +0.15
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``top_clock.rst``, one root per SRAM-separated band

@@ -73,3 +73,29 @@ T15 makes both fixes before routing, from T14's placement:
 - after the tree is built, a leaf wider than 120 um or over 20 sinks is cut at the largest gap between its registers, with a copy of its buffer for the second half, and every leaf buffer moves to the middle of its registers (``flow/top/post_cts.tcl``).
 
 At the clock tree stage (ss, placement parasitics), the top's registers sit at 5.15 to 5.80 ns (0.66 ns apart, against 0.43 ns in T14), because a leaf that moved across an SRAM now has a long input wire. The slices' registers are 0.00 ns from the top's mean, port registers within 0.18 ns of it, and 21 delay cells were put in.
+
+Detailed routing of T15 took 52 minutes at 8 threads and reached 0 violations after four antenna rounds (156, 19, 4 antenna violations). The repair stage then found 536 slew misses at ss, 1 capacitance miss and no antenna miss, worse than T14:
+
+- 314 of the pins are antenna diodes, and 179 are buffer inputs. The splits of the widest leaves had moved the long wires up one level: ``clkbuf_4_15_0_u_bank2/gated_clk`` and its two split copies saw 1.47 ns, and the level-4 buffers of column 0's tree and their split copies 0.71 to 0.73 ns. Those clusters were the banks' gated registers, which lie on both sides of an SRAM (the bank logic in the middle channel and the read registers along the SRAM's far edge).
+- A few data nets in the banks' rows reached 1.1 to 2.5 ns (``u_bank5/place11613/A``).
+
+T15 was stopped in its repair stage and not finished.
+
+Run T16
+-------
+
+The cause common to T14 and T15 is a local tree that reaches across an SRAM. In T16 each column's free-running registers and each bank's gated registers get one root for each band that the SRAM rows separate: the channel under the slices, the middle channel with the side channels, and the row along the south edge. The band roots sit at the middle of their registers, so the tree builder never clusters registers from two bands, and the balancing step treats each band as a group of its own (25 local trees in all).
+
+At the clock tree stage (ss, placement parasitics):
+
+=================================================  =================  =================  =================
+Figure                                             T14                T15                T16
+=================================================  =================  =================  =================
+Top registers, earliest to latest                  5.22 to 5.65 ns    5.15 to 5.80 ns    5.44 to 5.85 ns
+Spread of the top's registers                      0.43 ns            0.66 ns            0.41 ns
+Slice registers against the top's mean             +0.04 ns           0.00 ns            +0.03 ns
+Port registers, furthest from the mean             0.151 ns           0.183 ns           0.208 ns
+Delay cells put in                                 25                 21                 52
+=================================================  =================  =================  =================
+
+The slice registers' latency rises to 5.67 ns at ss, against about 6.1 ns in T13, because each half of an H now starts with its own buffer. T16 is being routed from this tree at the time of writing; its routed figures are not in this record.
