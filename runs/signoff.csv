@@ -7,7 +7,7 @@ macropixel_slice,core_area_um2,329826
 macropixel_slice,die_area_um2,342028
 macropixel_slice,excepted_endpoints,0
 macropixel_slice,exceptions,1
-macropixel_slice,hold_slack_ns,0.142329
+macropixel_slice,hold_slack_ns,0.003806
 macropixel_slice,period_ns,13.333
 macropixel_slice,power_mw,6.91393
 macropixel_slice,setup_slack_ns,1.29767
