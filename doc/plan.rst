@@ -112,9 +112,9 @@ Clocks
 The top's tree is built from the floorplan by ``flow/top/pre_cts.tcl`` and ``flow/top/post_cts.tcl``, which find every sink and floor point by query:
 
 * Two trunks leave the clock pin. The slice trunk runs in the channel under the slices to an H, whose four ends are a ``clkbuf_16`` right under each slice clock pin. The register trunk runs in the middle channel to an H that ends in one node per SRAM column, and a feed along the same channel serves the east logic. Trunk buffers are ``clkbuf_16`` at most 800 um apart, which keeps their slew under 0.3 ns at ss.
-* Below each column node, one root drives the column's free-running registers and a ``clkbuf_8`` tap feeds each bank's clock gate. The tree builder grows local trees only below these roots and the gated clocks, in clusters of at most 16 sinks within 60 um. Registers it leaves on branch nets move to the nearest leaf.
+* The SRAM rows separate three bands: the channel under the slices, the middle channel with the side channels, and the row along the south edge. Below each column node, the column's free-running registers get one root for each band, and a ``clkbuf_8`` tap feeds each bank's clock gate, whose gated clock again gets one root for each band. The tree builder grows local trees only below these roots, in clusters of at most 16 sinks within 60 um, so no local tree reaches across an SRAM. Registers it leaves on branch nets move to the nearest leaf, a leaf wider than 120 um is cut at its largest gap, and every leaf buffer moves to the middle of its registers.
 * The SRAM clock pins leave the clock net before the tree is built, since the builder gives macros a tree of their own that clocked them well ahead of the registers. Each then gets a ``clkbuf_4`` beside it, fed from the nearest leaf of its bank's gated tree.
-* Each register group (column, bank and east logic) is measured at ss, and ``clkbuf_4`` delay cells in front of its root bring it within half a cell (about 0.13 ns) of the latest group. The slices' clock pins are brought to the same mean less the slice's insertion delay (2.29 ns), so that the slices' registers are clocked with the top's own and the port budgets of both levels count from the same edge.
+* Each register group (a band of a column or a bank, and the east logic) is measured at ss, and ``clkbuf_4`` delay cells in front of its root bring it within half a cell (about 0.13 ns) of the latest group. The slices' clock pins are brought to the same mean less the slice's insertion delay (2.29 ns), so that the slices' registers are clocked with the top's own and the port budgets of both levels count from the same edge.
 
 Timing repair then runs on the finished tree. The figures of each run are in the run record "Top clock structure, scan enable and the repair after routing".
 
