@@ -100,7 +100,7 @@ slice-outline:
 slice-views:
 	mkdir -p $(SLICE_VIEWS) $(SLICE_LOGS)
 	$(foreach corner,$(SLICE_VIEW_CORNERS),\
-		VIEW_CORNER=$(corner) VIEW_SOURCE=$(ABSTRACT_SOURCE) VIEW_DIR=$(SLICE_VIEWS) \
+		VIEW_CORNER=$(corner) VIEW_SOURCE=$(ABSTRACT_SOURCE) VIEW_DIR=$(SLICE_VIEWS) VIEW_RESULTS=$(SLICE_RESULTS) \
 		$(if $(filter ss_%,$(corner)),VIEW_LEF=$(SLICE_BUILD)/abstract.lef) \
 		$(SLICE_OPENROAD) flow/slice/views.tcl > $(SLICE_LOGS)/views_$(corner).log 2>&1 \
 		|| { tail -20 $(SLICE_LOGS)/views_$(corner).log; exit 1; };)
@@ -354,7 +354,10 @@ $(ECO_SRC)/sources.sha256: $(ECO_HASH)
 
 # SLICE ECO
 # The patched RTL is synthesised with the slice's own settings, the register cones that changed are copied into
-# the frozen routed slice, and ORFS finishes the result from 5_route.odb as usual.
+# the frozen routed slice, and ORFS finishes the result from 5_route.odb as usual. The cones come from a second
+# synthesis in which the macropixel keeps its frozen timer and enable logic as a module of its own
+# (flow/eco/slice_macropixel_eco.sv), so that the patch selects past the nets that the slice already has. The
+# patched netlist is then checked against the plain synthesis of the patched RTL.
 SLICE_ECO_BUILD = build/macropixel_slice_eco
 SLICE_ECO_RESULTS = $(SLICE_ECO_BUILD)/results/sky130hd/macropixel_slice/base
 SLICE_ECO_REPORTS = $(SLICE_ECO_BUILD)/reports/sky130hd/macropixel_slice/base
@@ -362,65 +365,114 @@ SLICE_ECO_LOGS = $(SLICE_ECO_BUILD)/logs/sky130hd/macropixel_slice/base
 SLICE_ECO_WORK = $(SLICE_ECO_BUILD)/eco
 SLICE_ECO_SYNTH = $(ECO_BUILD)/slice_synth
 SLICE_ECO_NETLIST = $(SLICE_ECO_SYNTH)/results/sky130hd/macropixel_slice/base/1_2_yosys.v
+SLICE_ECO_OVERLAY = $(SLICE_ECO_SYNTH)/structured/results/sky130hd/macropixel_slice/base/1_2_yosys.v
 SLICE_ECO_RTL = $(patsubst rtl/%,$(CURDIR)/$(ECO_SRC)/rtl/%,$(SLICE_RTL))
+SLICE_ECO_OVERLAY_RTL = $(subst $(CURDIR)/$(ECO_SRC)/rtl/slice_macropixel.sv,$(CURDIR)/flow/eco/slice_macropixel_eco.sv,$(SLICE_ECO_RTL))
 SLICE_ECO_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SLICE_ECO_HOLD_MARGIN = 0.05
-SLICE_ECO_LAYER_ADJUSTMENT = 0.1
-SLICE_ECO_CONGESTION_ITERATIONS = 10
+SLICE_ECO_DENSITY = 0.72
 SLICE_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(SLICE_ECO_BUILD) NUM_CORES=$(NUM_CORES)
-SLICE_ECO_CONES = --frozen-synth $(SLICE_RESULTS)/1_2_yosys.v --new $(SLICE_ECO_NETLIST) --liberty $(SLICE_ECO_LIB)
+SLICE_ECO_SYNTH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) \
+	NUM_CORES=$(NUM_CORES)
+SLICE_ECO_CONES = --frozen-synth $(SLICE_RESULTS)/1_2_yosys.v --liberty $(SLICE_ECO_LIB)
 .PHONY: slice-eco slice-eco-paths
 
 slice-eco: $(SLICE_ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory slice-eco-paths
 
-$(SLICE_ECO_NETLIST): $(ECO_SRC)/sources.sha256 $(SLICE_CONFIG) constraints/macropixel_slice.sdc
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) \
-		WORK_HOME=$(CURDIR)/$(SLICE_ECO_SYNTH) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(SLICE_ECO_RTL)" \
+# Like the sources' hash, this one changes only with the content of the slice's own RTL and settings, so that a
+# patch to the bench or the model leaves the slice as it is
+SLICE_ECO_HASH = $(SLICE_ECO_SYNTH)/slice.sha256
+$(SLICE_ECO_HASH): $(ECO_SRC)/sources.sha256 flow/eco/slice_macropixel_eco.sv $(SLICE_CONFIG) constraints/macropixel_slice.sdc
+	mkdir -p $(@D)
+	cd $(ECO_SRC) && sha256sum $(SLICE_RTL) > $(CURDIR)/$@.new
+	sha256sum $(filter-out $<,$^) >> $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(SLICE_ECO_NETLIST): $(SLICE_ECO_HASH)
+	$(SLICE_ECO_SYNTH_ORFS) WORK_HOME=$(CURDIR)/$(SLICE_ECO_SYNTH) VERILOG_FILES="$(SLICE_ECO_RTL)" \
 		do-yosys-canonicalize do-yosys
 
-$(SLICE_ECO_WORK)/patch.tcl: $(SLICE_ECO_NETLIST) $(SLICE_RESULTS)/6_final.v flow/eco/cone_patch.py
+$(SLICE_ECO_OVERLAY): $(SLICE_ECO_HASH)
+	$(SLICE_ECO_SYNTH_ORFS) WORK_HOME=$(CURDIR)/$(SLICE_ECO_SYNTH)/structured VERILOG_FILES="$(SLICE_ECO_OVERLAY_RTL)" \
+		do-yosys-canonicalize do-yosys
+
+$(SLICE_ECO_WORK)/patch.tcl: $(SLICE_ECO_OVERLAY) $(SLICE_RESULTS)/6_final.v flow/eco/cone_patch.py
 	mkdir -p $(@D)
-	$(PYTHON) flow/eco/cone_patch.py $(SLICE_ECO_CONES) --old $(SLICE_RESULTS)/6_final.v \
+	$(PYTHON) flow/eco/cone_patch.py $(SLICE_ECO_CONES) --new $(SLICE_ECO_OVERLAY) --old $(SLICE_RESULTS)/6_final.v \
 		--positions $(SLICE_RESULTS)/6_final.def --scratch $(SLICE_ECO_WORK) --tcl $@ --report $(@D)/patch.txt
 
 # The patched netlist must match the new one at every register and output before it is routed
-$(SLICE_ECO_WORK)/eco_placed.odb: $(SLICE_ECO_WORK)/patch.tcl flow/eco/slice_eco.tcl $(SLICE_RESULTS)/5_route.odb
+$(SLICE_ECO_WORK)/eco_placed.odb: $(SLICE_ECO_WORK)/patch.tcl $(SLICE_ECO_NETLIST) flow/eco/slice_eco.tcl $(SLICE_RESULTS)/5_route.odb
 	mkdir -p $(SLICE_ECO_REPORTS) $(SLICE_ECO_LOGS)
 	ECO_FROZEN=$(SLICE_RESULTS) ECO_PLACED=$@ ECO_REPORTS=$(SLICE_ECO_REPORTS) ECO_PATCH=$< \
-		ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) SLICE_FLOW_DIR=$(CURDIR)/flow/slice \
+		ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) ECO_DENSITY=$(SLICE_ECO_DENSITY) SLICE_FLOW_DIR=$(CURDIR)/flow/slice \
 		$(SLICE_OPENROAD) flow/eco/slice_eco.tcl > $(SLICE_ECO_LOGS)/5_1_eco_place.log 2>&1 \
 		|| { tail -20 $(SLICE_ECO_LOGS)/5_1_eco_place.log; exit 1; }
-	$(PYTHON) flow/eco/cone_patch.py --check $(SLICE_ECO_CONES) --old $(SLICE_ECO_REPORTS)/eco_patched.v \
+	$(PYTHON) flow/eco/cone_patch.py --check $(SLICE_ECO_CONES) --new $(SLICE_ECO_NETLIST) --old $(SLICE_ECO_REPORTS)/eco_patched.v \
 		--scratch $(SLICE_ECO_WORK)/check
 
-$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_WORK)/eco_placed.odb flow/eco/eco_route.tcl
-	mkdir -p $(@D)
-	ECO_FROZEN=$(SLICE_RESULTS) ECO_PLACED=$< ECO_RESULTS=$(@D) ECO_REPORTS=$(SLICE_ECO_REPORTS) \
-		ECO_LAYER_ADJUSTMENT=$(SLICE_ECO_LAYER_ADJUSTMENT) ECO_CONGESTION_ITERATIONS=$(SLICE_ECO_CONGESTION_ITERATIONS) \
+$(SLICE_ECO_WORK)/eco_routed.odb: $(SLICE_ECO_WORK)/eco_placed.odb flow/eco/eco_route.tcl
+	ECO_FROZEN=$(SLICE_RESULTS) ECO_PLACED=$< ECO_ROUTED=$@ ECO_REPORTS=$(SLICE_ECO_REPORTS) \
 		SLICE_FLOW_DIR=$(CURDIR)/flow/slice \
 		$(SLICE_OPENROAD) flow/eco/eco_route.tcl > $(SLICE_ECO_LOGS)/5_2_eco_route.log 2>&1 \
 		|| { tail -20 $(SLICE_ECO_LOGS)/5_2_eco_route.log; exit 1; }
+
+# The repair after routing reads the routed slice's own extracted parasitics at both corners
+$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_WORK)/eco_routed.odb flow/eco/eco_repair.tcl flow/eco/paths.tcl
+	mkdir -p $(@D)
+	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call slice_eco_paths,routed,$(SLICE_ECO_WORK)/eco_routed.odb,$(corner));)
+	ECO_FROZEN=$(SLICE_RESULTS) ECO_ROUTED=$< ECO_RESULTS=$(@D) ECO_REPORTS=$(SLICE_ECO_REPORTS) \
+		ECO_SLOW_SPEF=$(SLICE_ECO_WORK)/routed_ss_100C_1v60.spef ECO_FAST_SPEF=$(SLICE_ECO_WORK)/routed_ff_n40C_1v95.spef \
+		ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) SLICE_FLOW_DIR=$(CURDIR)/flow/slice \
+		$(SLICE_OPENROAD) flow/eco/eco_repair.tcl > $(SLICE_ECO_LOGS)/5_3_eco_repair.log 2>&1 \
+		|| { tail -20 $(SLICE_ECO_LOGS)/5_3_eco_repair.log; exit 1; }
 	cp $(SLICE_RESULTS)/5_route.sdc $(@D)/5_route.sdc
 
-$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/5_route.odb $(SLICE_LYT) $(SLICE_FILL)
+# Sign-off's equivalence check reads the reference synthesis beside the ECO's databases
+$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/5_route.odb $(SLICE_ECO_NETLIST) $(SLICE_LYT) $(SLICE_FILL)
 	mkdir -p $(SLICE_ECO_BUILD)/kit
 	cp $(SLICE_LYT) $(SLICE_FILL) $(SLICE_ECO_BUILD)/kit/
+	cp $(SLICE_ECO_NETLIST) $(SLICE_ECO_RESULTS)/1_2_yosys.v
 	$(SLICE_ECO_ORFS) do-finish do-gds KLAYOUT_TECH_FILE=$(abspath $(SLICE_ECO_BUILD)/kit/sky130hd.lyt) \
 		FILL_CONFIG=$(abspath $(SLICE_ECO_BUILD)/kit/fill.json)
 
-# Capture-to-timer slack before and after, each database on its own extracted parasitics (label, results, corner)
+# Capture-to-timer slack, each database on its own extracted parasitics (label, database, corner)
 define slice_eco_paths
-PATHS_LABEL=$(1) PATHS_DB=$(2)/6_final.odb PATHS_CORNER=$(3) PATHS_SPEF=$(SLICE_ECO_WORK)/$(1)_$(3).spef \
+PATHS_LABEL=$(1) PATHS_DB=$(2) PATHS_CORNER=$(3) PATHS_SPEF=$(SLICE_ECO_WORK)/$(1)_$(3).spef \
 	$(SLICE_OPENROAD) flow/eco/paths.tcl > $(SLICE_ECO_REPORTS)/paths_$(1)_$(3).txt 2>&1 \
 	|| { tail -20 $(SLICE_ECO_REPORTS)/paths_$(1)_$(3).txt; exit 1; }
 endef
 
 slice-eco-paths:
-	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call slice_eco_paths,frozen,$(SLICE_RESULTS),$(corner)); \
-		$(call slice_eco_paths,eco,$(SLICE_ECO_RESULTS),$(corner));)
+	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call slice_eco_paths,frozen,$(SLICE_RESULTS)/6_final.odb,$(corner)); \
+		$(call slice_eco_paths,eco,$(SLICE_ECO_RESULTS)/6_final.odb,$(corner));)
 	grep -h "^paths:" $(SLICE_ECO_REPORTS)/paths_*.txt
+
+# TOP ECO
+# The top keeps its routed database, netlist and pins, and takes the changed slice's views and GDS. Only the GDS
+# is written again, with the changed slice merged in; sign-off then times the same top with the new views.
+ECO_TOP_BUILD = build/tdc_readout_eco
+ECO_TOP_RESULTS_DIR = $(ECO_TOP_BUILD)/results
+ECO_SLICE_VIEWS = $(SLICE_ECO_BUILD)/views
+.PHONY: top-eco slice-eco-views
+
+slice-eco-views: slice-eco
+	$(MAKE) --no-print-directory slice-views SLICE_BUILD=$(SLICE_ECO_BUILD) ABSTRACT_SOURCE=6_final
+
+top-eco: top-finish slice-eco-views
+	rm -rf $(ECO_TOP_BUILD)
+	mkdir -p $(ECO_TOP_RESULTS_DIR) $(ECO_TOP_BUILD)/logs $(ECO_TOP_BUILD)/reports $(ECO_TOP_BUILD)/objects
+	cp $(TOP_RESULTS)/1_synth.v $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.sdc \
+		$(TOP_RESULTS)/6_final.v $(ECO_TOP_RESULTS_DIR)/
+	$(TOP_ORFS) WORK_HOME=$(CURDIR)/$(ECO_TOP_BUILD) RESULTS_DIR=$(CURDIR)/$(ECO_TOP_RESULTS_DIR) \
+		LOG_DIR=$(CURDIR)/$(ECO_TOP_BUILD)/logs REPORTS_DIR=$(CURDIR)/$(ECO_TOP_BUILD)/reports \
+		OBJECTS_DIR=$(CURDIR)/$(ECO_TOP_BUILD)/objects SLICE_GDS=$(CURDIR)/$(SLICE_ECO_RESULTS)/6_final.gds \
+		SLICE_LEF=$(CURDIR)/$(ECO_SLICE_VIEWS)/macropixel_slice.lef \
+		SLICE_SLOW_LIB=$(CURDIR)/$(ECO_SLICE_VIEWS)/macropixel_slice_ss_100C_1v60.lib \
+		SLICE_FAST_LIB=$(CURDIR)/$(ECO_SLICE_VIEWS)/macropixel_slice_ff_n40C_1v95.lib do-gds
+	test -s $(ECO_TOP_RESULTS_DIR)/6_final.gds
 
 # ==============================================================================
 # CONTINUOUS INTEGRATION

@@ -1,0 +1,94 @@
+set reports $::env(ECO_REPORTS)
+set kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# ROUTED ECO ON ITS OWN PARASITICS
+define_corners slow fast
+read_liberty -corner slow $kit_lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $kit_lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_db $::env(ECO_ROUTED)
+read_spef -corner slow $::env(ECO_SLOW_SPEF)
+read_spef -corner fast $::env(ECO_FAST_SPEF)
+read_sdc $::env(ECO_FROZEN)/5_route.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+set_routing_layers -signal met1-met4 -clock met3-met4
+source $::env(SLICE_FLOW_DIR)/pre_global_route.tcl
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout > $reports/5_eco_repair_before.rpt
+
+remove_fillers
+
+# REPAIR
+# Rerouted around the new cells, the timer outputs and the reset tree carried slews of up to 2.2 ns at the slow
+# corner, which placement parasitics had not shown
+repair_design -verbose
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+set changed [dict create]
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  dict set changed $name 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+  }
+}
+
+# LEGALIZATION
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# WIRES
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr rerouted
+}
+# Guides for the nets without wires only. The incremental global route is left out, because its end stopped with a
+# segmentation fault once on this slice.
+global_route -congestion_iterations 5 -allow_congestion
+
+# DETAILED ROUTE
+set route_args [list -output_drc $reports/5_eco_repair_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+if {[repair_antennas -iterations 5 -ratio_margin 30 -diode_only -allow_congestion]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/5_eco_repair_antennas.log
+
+# FILL
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+check_placement -verbose
+
+set added 0
+set resized 0
+foreach name [dict keys $changed] {
+  if {[dict exists $before $name]} { incr resized } else { incr added }
+}
+set record [open $reports/eco_repair.txt w]
+puts $record "eco: repair added $added cells and resized $resized, nets routed again $rerouted"
+close $record
+puts [exec cat $reports/eco_repair.txt]
+
+write_db $::env(ECO_RESULTS)/5_route.odb
