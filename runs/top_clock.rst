@@ -98,4 +98,6 @@ Port registers, furthest from the mean             0.151 ns           0.183 ns  
 Delay cells put in                                 25                 21                 52
 =================================================  =================  =================  =================
 
-The slice registers' latency rises to 5.67 ns at ss, against about 6.1 ns in T13, because each half of an H now starts with its own buffer. T16 is being routed from this tree at the time of writing; its routed figures are not in this record.
+The slice registers' latency is 5.67 ns at ss, against about 6.1 ns in T13; each half of an H now starts with its own buffer.
+
+Global routing of T16 had no overflow (20.6% usage, 548 hold buffers against a hold margin of 0.15 ns), and detailed routing reached 0 violations after its antenna rounds, in 45 minutes at 10 threads. The repair stage found 382 slew misses and 1 antenna miss. Most of the slew misses sat on the eight gated clocks: each bank's clock gate now drove its band roots, one of them beyond the SRAM, with its weak output (0.92 to 1.37 ns at the loads, with up to 11 antenna diodes on the net). The stage therefore puts a ``clkbuf_16`` beside each gate whose loads see more than 0.45 ns (8 gates), and splits the two register-trunk buffers over 0.45 ns. With those 10 cells, ``repair_design``'s 45 and the 3,673 nets at ports, macro pins and touched cells routed again, it left 71 slew misses, 7 capacitance misses and no antenna miss (15 minutes at 12 threads). The route stage's stamp was recorded again by hand after this stage was run on its own, since only the stage's last step had changed; a clean ``make`` runs the whole stage.

@@ -90,6 +90,39 @@ foreach inst [$block getInsts] {
   puts [format "route_eco: %s drives %d trunk buffers at %.3f ns, split" [$inst getName] [llength $trunk_loads] $worst]
 }
 
+# GATE DRIVERS
+# A bank's clock gate drives the roots of its gated registers' bands, one of them beyond the SRAM, and its weak
+# output then saw 0.9 to 1.4 ns of slew at ss (run T16). Where a gate's loads see more than 0.45 ns, a strong
+# buffer right beside the gate takes them all.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  set worst 0.0
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads $iterm
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  if {$worst <= 0.45} continue
+  set name "[string map {/ _} [$inst getName]]_drive"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+  set driven [odb::dbNet_create $block ${name}_net]
+  $driven setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm X] connect $driven
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  incr gate_buffers
+  puts [format "route_eco: %s drives %d loads at %.3f ns, buffered" [$inst getName] [llength $loads] $worst]
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 set locked {}
 foreach inst [$block getInsts] {
