@@ -209,11 +209,11 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - ``top_clock.rst``, leaves split and centred; 536 slew misses after routing
    * - T16
      - top
-     - clock tree (routing started)
-     - -0.32 (``scan_en`` at 13.3 ns only)
-     - ``-``
-     - +0.15
-     - ``-``
-     - ``-``
-     - ``-``
-     - ``top_clock.rst``, one root per SRAM-separated band
+     - GDS, whole sign-off run
+     - +0.44
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 78.2%
+     - ``top_clock.rst``, one root per SRAM-separated band; SIGNOFF FAIL on electrical only, ``tdc_readout_signoff.txt``, ``signoff.csv``

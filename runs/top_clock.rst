@@ -101,3 +101,26 @@ Delay cells put in                                 25                 21        
 The slice registers' latency is 5.67 ns at ss, against about 6.1 ns in T13; each half of an H now starts with its own buffer.
 
 Global routing of T16 had no overflow (20.6% usage, 548 hold buffers against a hold margin of 0.15 ns), and detailed routing reached 0 violations after its antenna rounds, in 45 minutes at 10 threads. The repair stage found 382 slew misses and 1 antenna miss. Most of the slew misses sat on the eight gated clocks: each bank's clock gate now drove its band roots, one of them beyond the SRAM, with its weak output (0.92 to 1.37 ns at the loads, with up to 11 antenna diodes on the net). The stage therefore puts a ``clkbuf_16`` beside each gate whose loads see more than 0.45 ns (8 gates), and splits the two register-trunk buffers over 0.45 ns. With those 10 cells, ``repair_design``'s 45 and the 3,673 nets at ports, macro pins and touched cells routed again, it left 71 slew misses, 7 capacitance misses and no antenna miss (15 minutes at 12 threads). The route stage's stamp was recorded again by hand after this stage was run on its own, since only the stage's last step had changed; a clean ``make`` runs the whole stage.
+
+Sign-off of T16
+---------------
+
+The whole sign-off run of T16 (``signoff run signoff/tdc_readout.toml --record``, 22 minutes at 12 threads; excerpt in ``tdc_readout_signoff.txt``) gave SIGNOFF FAIL with 29 checks passed and only the electrical check failed. Antennas, DRC (0) and LVS of the whole macro pass.
+
+=========================  =================  =================
+Figure                     T13                T16
+=========================  =================  =================
+Setup, ss                  +0.658 ns          +0.435 ns
+Hold, ff                   +0.094 ns          +0.025 ns
+Port skew                  0.472 ns           0.315 ns
+Clock slew, tt             117.5 ps           127.9 ps
+Clock latency              5.04 ns            5.33 ns
+Antenna nets               3                  0
+Slew misses at ss          106                71
+Capacitance misses, ss     0                  6
+Fanout misses              0                  2
+Power                      124.1 mW           125.2 mW
+Static IR drop             0.70%              0.72% (12.9 mV)
+=========================  =================  =================
+
+The run failed rather than stayed open because two fanout items had not been listed: the leaf splits put a split copy on a net that already drove 20 pins (``clkbuf_0_clock_column1_middle`` and ``clkbuf_1_0__f_clock_column3_upper``, 21 each). They are now in the open items, and the flow skips a split under a net at the fanout limit; T16 was built before that change. The worst slew and capacitance misses sit on one data net in bank 5, where the repair stage's ``repair_design`` left a ``load_slew`` buffer driving 177 fF (3.2 ns at ss), and the others on antenna diodes and buffer inputs in the bank rows.

@@ -80,8 +80,9 @@ puts "Branch sinks moved to leaves: $moved"
 # A leaf whose registers lie on both sides of an SRAM had its buffer placed between them, in the SRAM, and
 # legalisation moved it into the middle channel, up to 470 um from registers in the slice channel (0.76 ns of
 # slew at ss after routing). A leaf wider than 120 um, or over the fanout limit, is cut at the largest gap
-# between its registers, and a copy of its buffer takes the second half. Each leaf buffer then moves to the
-# middle of its registers, so that only its input wire is long.
+# between its registers, and a copy of its buffer takes the second half, unless the net above is already at
+# the fanout limit (T16 had two at 21). Each leaf buffer then moves to the middle of its registers, so that
+# only its input wire is long.
 proc leaf_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend sinks $iterm } }
@@ -150,6 +151,7 @@ while {[llength $queue]} {
   set sinks [leaf_sinks $net]
   lassign [spread_of $sinks] width height
   if {[llength $sinks] <= $::max_fanout && $width <= 120000 && $height <= 120000} continue
+  if {[loads_of [[[[driver_of $net] getInst] findITerm A] getNet]] >= $::max_fanout} continue
   lappend queue $net [split_leaf $net]
   incr split
 }
