@@ -29,9 +29,16 @@ remove_fillers
 # REPAIR
 # Rerouted around the new cells, the timer outputs and the reset tree carried slews of up to 2.2 ns at the slow
 # corner, which placement parasitics had not shown
+# Delay cells are kept out of the slew and setup repair, which otherwise took clkdlybuf4s15_1 as a fanout buffer
+# (4.8 ns at the slow corner on a NEIGHBOUR net). Hold repair may use them again.
+set delay_cells {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+set_dont_use $delay_cells
 repair_design -verbose
 repair_timing -setup -verbose
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_worst_slack -max
+report_worst_slack -min
 
 set changed [dict create]
 set touched [dict create]

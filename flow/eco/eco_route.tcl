@@ -51,9 +51,9 @@ foreach net [$block getNets] {
 }
 
 # GLOBAL ROUTE
-# With the slice's own derating (0.6, 0.45, 0.2 and 0.15) the router still had overflow after 30 iterations and
-# went on to drop the clock nets' rules. The ECO uses the lighter set that a dense flat block routed with, and
-# leaves what overflow remains to the detailed router.
+# On the first, larger patch the slice's own derating (0.6, 0.45, 0.2 and 0.15) still left overflow after 30
+# iterations, and the router went on to drop the clock nets' rules. The ECO uses the lighter set that a dense flat
+# block routed with, and leaves what overflow remains to the detailed router.
 source $::env(SLICE_FLOW_DIR)/pre_global_route.tcl
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35

@@ -1,0 +1,136 @@
+Slice ECO for the neighbour hold-off
+====================================
+
+The neighbour hold-off (interface specification, "Neighbour hold-off") was applied as an ECO to the routed slice of run S5. The result is run E1 in ``build/macropixel_slice_eco``, built by ``make slice-eco``. The outline, the pins and their order, the supply grid, the taps, the clock tree's cells and the placement of every unchanged cell come from S5. The signal wiring was routed again, for the reasons given under "What failed".
+
+Method
+------
+
+The patched RTL from ``make eco-sources`` was synthesised with the slice's own ORFS settings (slang, hierarchical, ABC area script). It gave 23,473 cells, as in the late-change note, and it is the reference for every check below. A second synthesis of the same RTL takes its macropixel from an overlay in ``flow/eco``, in which the frozen timer and enable next state sits in a module of its own and the hold-off only selects past it:
+
+- ``timer[s]`` takes ``hold[s] ? (reset ? 0 : NEIGHBOUR) : frozen_timer_d[s]``
+- ``pix_enable[s]`` takes ``hold[s] ? ~reset & enable terms & (NEIGHBOUR == 0) : frozen_enable_d[s]``
+- ``hold[s]`` is ``~win[s] & held[s] & (NEIGHBOUR >= timer[s])``
+
+This is the function of the patched RTL. The winner still loads RECHARGE through the frozen logic, and a held timer that does not load counts down as before.
+
+``flow/eco/cone_patch.py`` compares the frozen routed netlist with the overlay's synthesis register by register. Both netlists are simulated on 65,536 random vectors, with every register output and input port as a variable. Registers are matched by name, a register with a generic name by the name of its output net in the frozen synthesis, and a register whose reset moved out of the flop by its name without the cell-type suffix. A register input whose signature differs is a changed endpoint, and its cone is copied from the synthesis. A net whose function an existing net already carries (or its complement, through one inverter) is taken from the routed slice instead, the nearest first. Old cells that then drive nothing are swept. The frozen next state is found this way as the nets already on the timer and enable D pins, so only the hold-off is added.
+
+``flow/eco/slice_eco.tcl`` applies the patch to the ``5_route.odb`` of S5:
+
+- fillers out, new cells and nets in, the changed D pins moved to the new nets, dead cells and the antenna diodes on their nets out
+- the five NEIGHBOUR flops as ``sdfxtp_1``, on the clock net and scan enable of their RECHARGE twins, each put into the chain ahead of the scan flop nearest to it
+- the new cells placed by ``global_placement -incremental`` (density 0.72) with every frozen cell locked
+- ``repair_design``, then ``repair_timing`` for setup and for hold (margin 0.05 ns), on placement parasitics
+- ``detailed_placement`` with every unchanged cell locked, and set back to PLACED after it, so that only new and resized cells move
+
+Before routing, the netlist is written and compared with the reference synthesis on random vectors. Then:
+
+- ``flow/eco/eco_route.tcl`` routes every signal net again (global route with antenna repair, detailed route, antenna repair after it), puts in fillers and runs ``global_connect``
+- ``flow/eco/paths.tcl`` extracts the routed slice at ss_100C_1v60 and ff_n40C_1v95 with the kit's OpenRCX rules
+- ``flow/eco/eco_repair.tcl`` reads both parasitics and runs ``repair_design`` and ``repair_timing`` again, legalizes with the unchanged cells locked, clears the wires of the nets it touched and routes them, and writes ``5_route.odb``
+- ORFS runs ``do-finish do-gds`` in the ECO's own work folder with the slice's fill and layer map, and ``slice-eco-paths`` reports the capture-to-timer paths of S5 and E1
+
+Patch
+-----
+
+========================================  ==================
+Figure                                    E1
+========================================  ==================
+Register inputs compared                  2,857
+Register inputs changed                   773
+Cells copied from the overlay             4,684
+Existing nets reused by the patch         1,876
+========================================  ==================
+
+The changed inputs are the 80 timer and 16 ``pix_enable`` D pins of each macropixel and ``rsp_data[12:8]`` in the register block, where HOLDOFF reads back NEIGHBOUR. Each macropixel gained 572 to 576 cells (about 36 a subpixel: the 5-bit compare, the neighbour OR, and the 5-bit and enable selects) and the register block 82.
+
+Result
+------
+
+The change figures are the sign-off's own, from its ``[frozen]`` comparison with S5, in which the antenna diodes that the flow put in count as added. Slack is the sign-off's worst in the functional mode, each database on its own extracted parasitics. Utilization is the design area of the ORFS report over the core.
+
+======================================  ===========  ================  ===========
+Figure                                  S5           E1 before repair  E1
+======================================  ===========  ================  ===========
+Cells added (sign-off)                  ``-``        4,787             4,800
+Cells removed (sign-off)                ``-``        125               125
+Cells resized (sign-off)                ``-``        9                 136
+Cells moved (sign-off)                  ``-``        463               524
+Nets rerouted (sign-off)                ``-``        17,799            17,952
+Cell area (sign-off), um2               182,389      205,911           207,002
+Utilization                             57.0%        64.1%             64.4%
+Wire length, um                         610,763      1,025,880         1,032,655
+Router violations                       0            0                 0
+Setup, func, ss_100C_1v60               +1.298 ns    -0.801 ns         -4.824 ns
+Hold, func, ff_n40C_1v95                +0.004 ns    +0.011 ns         +0.010 ns
+Pins over the slew limit, ss_100C_1v60  0            1,934             341
+======================================  ===========  ================  ===========
+
+The five NEIGHBOUR flops went into chains 1 and 2 ahead of their nearest scan flops, which made the chains 634, 636, 638 and 635 flops long (634, 635, 634 and 635 before). Each takes its clock from the leaf net of its RECHARGE twin in the register block.
+
+The first route after the patch (before the repair round) was clean in the router and passed equiv, frozen, drc, lvs, antenna, gatesim and the bench in a sign-off run, but it failed electrical and slack at ss_100C_1v60::
+
+    slew/func/ss_100C_1v60          1934 pins over; worst g_macropixel[0].u_macropixel/eco_2052_/B2 2.175 ns (at most 1)
+    capacitance/func/ss_100C_1v60   12 pins over; worst g_macropixel[0].u_macropixel/timer[71]$_SDFF_PP0_/Q 149.3 fF (at most 102.5)
+    output_setup/func/ss_100C_1v60  -0.80089 ns (at least 0), reset$_DFF_P_/Q to scan_out[0]
+
+The timer outputs now also feed the compare, and with the new cells packed in around the frozen ones the wiring grew from 610,762 um to 1,025,879 um. The placement parasitics that the first repair used saw none of that, and the reset tree, which the enable selects load as well, slowed ``scan_out[0]``, which hangs off it behind the last flop of chain 0. The repair round on extracted parasitics was added for this.
+
+Capture to timer
+----------------
+
+The capture registers are ``captured`` and ``captured_subpixel[3:0]`` of each macropixel, the timers ``timer[0]`` to ``timer[79]``. The figures are the worst path of each group, from ``slice-eco-paths`` (``flow/eco/paths.tcl``), each database on its own OpenRCX parasitics with the functional SDC.
+
+=============================  ===================  ===============  =================  ===============
+Paths                          Check                S5               E1 before repair   E1
+=============================  ===================  ===============  =================  ===============
+Capture to timer               setup, ss_100C_1v60  +8.402 ns        +4.735 ns          +5.311 ns
+Capture to timer               hold, ff_n40C_1v95   +0.212 ns        +0.185 ns          +0.186 ns
+NEIGHBOUR to timer             setup, ss_100C_1v60  ``-``            +3.442 ns          -4.358 ns
+NEIGHBOUR to timer             hold, ff_n40C_1v95   ``-``            +0.776 ns          +0.740 ns
+=============================  ===================  ===============  =================  ===============
+
+The capture path lost 3.1 to 3.7 ns: the frozen next state now passes a select, and the timer outputs carry the compare's load over longer wires. The repair round cost the NEIGHBOUR paths 7.8 ns. Of the 13 buffers that it added, 8 are ``clkdlybuf4s15_1``, a delay cell, put in as fanout buffers on the NEIGHBOUR distribution, each driving up to 23 loads at 4 to 6 ns of slew::
+
+    fanout3152/X (sky130_fd_sc_hd__clkdlybuf4s15_1)   fanout 23   slew 5.887   delay 4.836
+    fanout3148/X (sky130_fd_sc_hd__clkdlybuf4s15_1)   fanout 21   slew 4.340   delay 3.628
+
+These paths end at the ``pix_enable`` and timer registers of every macropixel (TNS -1,492 ns at ss_100C_1v60). ``flow/eco/eco_repair.tcl`` now keeps the delay cells out of ``repair_design`` and the setup repair and lets only the hold repair use them. A trial of that script on the same routed slice reported +0.67 ns of setup and +0.12 ns of hold after repair, on placement parasitics for the new nets. It was stopped before routing for lack of time, so the databases in ``build/macropixel_slice_eco`` still come from the earlier version of that one script.
+
+What failed
+-----------
+
+The plain cone copy came first: the changed cones copied from the synthesis of the patched RTL itself. Its ABC mapping shares almost nothing with the frozen one, so the copy brought 7,091 cells (876 a macropixel) and swept 2,957, with 9,751 nets to route. It could not be routed in the frozen slice:
+
+- ``global_route -end_incremental`` after the edits stopped with a segmentation fault in ``updateDirtyRoutes``. A debugger was attached to the process at the time, so the fault is not shown to be the tool's.
+- A global route of the open nets with the frozen wires kept ended with 33,330 overflows under the slice's derating (met1 at 142%, met2 at 126%) and 17,549 under a flat 0.1. The detailed router's first pass then had done a fifth of the slice after 17 minutes, so we stopped it.
+- With every signal wire removed, the global route still had overflow after 30 iterations, with the slice's derating and with the lighter set (0.45, 0.35, 0.1, 0.1), and went on to take the clock nets' non-default rules off. The new nets alone had 441,500 um of half-perimeter, as much as the rest of the slice.
+
+The overlay keeps the frozen cones and adds only the selects, which left 370 overflows and let detailed routing start. Two tool traps remain in the flow and are worked around in ``flow/eco/eco_route.tcl``:
+
+- ``repair_antennas`` crashed (signal 11 in ``setDiodeLoc``). It names diodes ``ANTENNA_<n>`` from the first free number and gets no instance for a name that is taken further up, and the 166 diodes removed with dead nets left such gaps. The 72 highest-numbered diodes are renamed into the gaps first.
+- Its own incremental global route stopped with GRT-0232 (congestion too high) until it was given ``-allow_congestion``. The cone-copy trial crashed in the same way just after putting in 33 jumpers, and ``-diode_only`` keeps jumpers out.
+
+Because every signal wire was routed again, the sign-off counts 17,952 nets as rerouted, and the global router took the non-default rule off 7 clock nets (``clk``, the roots ``clknet_0_clk`` and ``clknet_0_clk_regs``, and the root nets of four gated macropixel clocks), which are now routed at default width and spacing.
+
+Sign-off
+--------
+
+``signoff run signoff/macropixel_slice_eco.toml -j 8 --out build/macropixel_slice_eco/signoff`` on E1 gave SIGNOFF FAIL, with 26 checks passed, among them equiv (against the reference synthesis), rtl, frozen (ports, pins, pin order and outline as in S5), drc, lvs, routing, gatesim, bench, coverage and mutants. These failed::
+
+    slack       setup/func/ss_100C_1v60 -4.824 ns, u_registers/neighbour[4]$_SDFFE_PP0P_/Q to
+                g_macropixel[1].u_macropixel/pix_enable[0]$_SDFF_PP0_/D; 492 of 5222 endpoints miss
+    electrical  slew/func/ss_100C_1v60 341 pins over, worst 5.888 ns; capacitance 8 pins over, worst fanout3152/X
+    antenna     net3155 on met3 (ratio 2922.73, at most 2773.88), net3154 on met3 (715.27, at most 400.00)
+    record      no row for macropixel_slice_eco in runs/signoff.csv
+
+The same run on the database before the repair round (a copy of the configuration pointed at it, kept under ``build/macropixel_slice_eco``) passed antenna and failed slack (-0.801 ns at ``scan_out[0]``), electrical (1,934 slew pins) and record. The slack and electrical failures of E1 come from the delay cells above. The two antenna nets lie behind buffers that the repair round added on the NEIGHBOUR distribution, and its antenna repair left them. E1 is therefore not a sign-off candidate. The next run of ``make slice-eco`` repeats the repair round with the corrected script, and its result must pass slack, electrical and antenna before a record row is written.
+
+Not checked
+-----------
+
+- ``make slice-eco`` was not run from an empty folder. The synthesis, patch, placement and routing stages ran as their recipes' commands in scratch folders while the method changed, and their results were copied into place. The last run of the target built the repair round, finishing and path reports. Since then only the repair script has changed, so the next run repeats the repair round, which took 76 minutes at 8 threads here.
+- The scan chains were counted in the database, not shifted in simulation.
+- Placement was not held exactly: the antenna repair legalizes its own diodes and moved 457 unchanged cells to make room for them, and the repair round moved the cells it resized. The sign-off's ``[frozen]`` table keeps ports, pins, pin order and outline only.
+- The top was not rebuilt with the ECO slice, and the slice's views were not written from it.
