@@ -217,3 +217,33 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0
      - 78.2%
      - ``top_clock.rst``, one root per SRAM-separated band; SIGNOFF FAIL on electrical only, ``tdc_readout_signoff.txt``, ``signoff.csv``
+   * - S6
+     - slice
+     - sign-off against budgets from T13
+     - +1.30
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - layout of S5
+     - ``slice_budgets.rst``; SIGNOFF PASS
+   * - S7
+     - slice
+     - sign-off against budgets from T16
+     - +0.26
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - layout of S5
+     - ``slice_budgets.rst``; SIGNOFF PASS, ``macropixel_slice_signoff.txt``, ``signoff.csv``
+   * - E1
+     - slice ECO
+     - GDS, whole sign-off run
+     - -4.82
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0 (router)
+     - +4,800 and -125 cells, 64.4%
+     - ``slice_eco.rst``; SIGNOFF FAIL on slack, electrical and antennas
