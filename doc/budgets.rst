@@ -73,7 +73,7 @@ and the flat check finds no overrun. The maximum from ss_100C_1v60 serves every 
 only makes setup at the faster corners harder for the slice. The minimum is measured at each
 corner, because the skew between the top's registers and the slices' registers scales with
 the insertion delay. In run T13 at ss_100C_1v60, the registers of ``u_slice0`` and ``u_slice3``
-are clocked 0.77 and 0.86 ns after the top's own, and at ff_n40C_1v95 0.28 and 0.30 ns after. The
+were clocked 0.77 and 0.86 ns after the top's own, and at ff_n40C_1v95 0.28 and 0.30 ns after. The
 slice's own hold slack behind its input delay cells shrinks at ff_n40C_1v95 too, so one
 minimum for every corner would either ask more hold than the slice has at ff_n40C_1v95 or
 fall short of the flat figure at ss_100C_1v60. Flat timing judges ss_100C_1v60 and
@@ -95,25 +95,20 @@ the corner minimums and the maximum. Sign-off requires the SDC's minimum to be a
 first and its maximum at least the second, at every corner. The SDC picks the corner's minimum
 by the name of the one cell library that the session has loaded.
 
-Budgets from ``make budgets`` on run T13 with S5, in ns:
+Budgets from ``make budgets`` on run T16 with the slice of S5, in ns:
 
 ===============================  =========  ========  ========  ======  ======  ======  ======
 Slice ports                      Direction  Plan max  Boundary  Max     Min ss  Min ff  Min tt
 ===============================  =========  ========  ========  ======  ======  ======  ======
-``pix_win_*``                    in         5.3       6.57      6.68    -0.69   -0.28   -0.41
-``pix_win_valid[4]``             in         5.3       6.57      6.68    0       0       0
-``pix_enable*``, ``pix_arm*``    out        5.3       5.44      5.54    0       -0.03   -0.02
-``rst_n``, ``ctl_*``             in         0.4 T     1.33      1.44    -0.44   -0.19   -0.26
-``rsp_*``, ``upd_*``             out        0.4 T     3.29      3.39    0       -0.09   -0.08
-``scan_en``, ``scan_in*``        in         6.5       7.54      7.65    -0.51   -0.23   -0.32
-``scan_out*``                    out        6.5       9.21      9.32    0       0       0
+``pix_win_*``                    in         5.3       5.33      5.43    -0.22   -0.13   -0.17
+``pix_enable*``, ``pix_arm*``    out        5.3       6.23      6.34    0       0       0
+``rst_n``, ``ctl_*``             in         0.4 T     2.08      2.18    0       0       0
+``rsp_*``, ``upd_*``             out        0.4 T     3.17      3.28    0       -0.09   -0.11
+``scan_en``, ``scan_in*``        in         6.5       10.23     10.34   -0.06   -0.06   -0.05
+``scan_out*``                    out        6.5       9.43      9.54    0       0       0
 ===============================  =========  ========  ========  ======  ======  ======  ======
 
-The boundary column is the worst setup boundary at ss_100C_1v60. ``pix_win_valid[4]`` has a
-budget of its own, because the group's minimum at ff_n40C_1v95 would leave it -0.094 ns of
-hold. The top pin in front of it carries a hold delay cell in every copy, so its own minimum
-comes out above 0 and is set to 0. The control budgets are the same in both modes, because the
-top's paths to the slice pins do not scale with the period.
+The boundary column is the worst setup boundary at ss_100C_1v60. With T16's tree the slices' registers are clocked 0.15 ns after the top's mean at ss (level checks), so the array minimums are small; with T13's they were 0.52 to 1.01 ns late, which gave minimums of -0.69 ns (``pix_win_*``, ss) and an entry of its own for ``pix_win_valid[4]``. The scan inputs take up to 10.3 ns, because the repeaters every 600 um add their delay to the wire; the slice alone keeps 0.26 ns of setup there (run S7). The control budgets are the same in both modes, because the top's paths to the slice pins do not scale with the period.
 
 After a new sign-off run of either level, ``make budgets`` writes the budgets again, and the
 slice's timing is signed off again (``signoff run signoff/macropixel_slice.toml --only
