@@ -140,16 +140,16 @@ The neighbour hold-off change gives a meaning to HOLDOFF bits 12:8, which the fr
 
 The hold-off acts on the edge-adjacent subpixels of the interface specification's 4 x 4 numbering (s = 4 x row + column on ``pix_win_subpixel`` and ``pix_enable``). The array's own subpixel order must match that numbering, or the wrong subpixels are held off; the chip team should confirm it with the pixel team.
 
-The ECO runs have not been made yet, so there are no ECO views or figures. The frozen figures that the ECO runs must be compared with are:
+The slice ECO has been routed once (run E1) and does not yet sign off, and the top's ECO has not been run, so there are no ECO views. The frozen figures that the ECO runs must be compared with are:
 
-====================================  ==================================  =======
-Figure                                Frozen (S5, T13)                    ECO
-====================================  ==================================  =======
-Slice setup slack, func, ss           +1.298 ns                           not run
-Slice hold slack, ff                  +0.142 ns                           not run
-Top setup slack, func, ss             +0.658 ns                           not run
-Top hold slack, ff                    +0.094 ns                           not run
-Flat setup and hold                   +0.238 ns at ss, +0.128 ns at ff    not run
-Static drop, both levels added        0.71% (VGND 12.72 mV)               not run
-Slice scan chains                     634 and 635 flops                   not run
-====================================  ==================================  =======
+====================================  ==================================  ========================================
+Figure                                Frozen (S7, T16)                    ECO
+====================================  ==================================  ========================================
+Slice setup slack, func, ss           +0.257 ns                           -4.824 ns (E1)
+Slice hold slack, ff                  +0.056 ns                           not judged in E1, slack failed first
+Top setup slack, func, ss             +0.435 ns                           not run
+Top hold slack, ff                    +0.025 ns                           not run
+Flat setup and hold                   +0.463 ns at ss, +0.025 ns at ff    not run
+Static drop, both levels added        0.72% (VGND 13.02 mV)               not run
+Slice scan chains                     634 and 635 flops                   634, 636, 638 and 635 flops (E1)
+====================================  ==================================  ========================================
