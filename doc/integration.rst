@@ -146,7 +146,7 @@ The slice ECO has been routed once (run E1) and does not yet sign off, and the t
 Figure                                Frozen (S7, T16)                    ECO
 ====================================  ==================================  ========================================
 Slice setup slack, func, ss           +0.257 ns                           -4.824 ns (E1)
-Slice hold slack, ff                  +0.056 ns                           not judged in E1, slack failed first
+Slice hold slack, ff                  +0.056 ns                           not recorded (E1 failed setup)      
 Top setup slack, func, ss             +0.435 ns                           not run
 Top hold slack, ff                    +0.025 ns                           not run
 Flat setup and hold                   +0.463 ns at ss, +0.025 ns at ff    not run
