@@ -420,12 +420,14 @@ $(SLICE_ECO_WORK)/eco_routed.odb: $(SLICE_ECO_WORK)/eco_placed.odb flow/eco/eco_
 		|| { tail -20 $(SLICE_ECO_LOGS)/5_2_eco_route.log; exit 1; }
 
 # The repair after routing reads the routed slice's own extracted parasitics at both corners
-$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_WORK)/eco_routed.odb flow/eco/eco_repair.tcl flow/eco/paths.tcl
+$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_WORK)/eco_routed.odb flow/eco/eco_repair.tcl flow/eco/paths.tcl \
+		constraints/macropixel_slice.sdc constraints/macropixel_slice.budgets.sdc
 	mkdir -p $(@D)
 	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call slice_eco_paths,routed,$(SLICE_ECO_WORK)/eco_routed.odb,$(corner));)
 	ECO_FROZEN=$(SLICE_RESULTS) ECO_ROUTED=$< ECO_RESULTS=$(@D) ECO_REPORTS=$(SLICE_ECO_REPORTS) \
 		ECO_SLOW_SPEF=$(SLICE_ECO_WORK)/routed_ss_100C_1v60.spef ECO_FAST_SPEF=$(SLICE_ECO_WORK)/routed_ff_n40C_1v95.spef \
 		ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) SLICE_FLOW_DIR=$(CURDIR)/flow/slice \
+		SLICE_SDC=constraints/macropixel_slice.sdc SLICE_BUDGETS=constraints/macropixel_slice.budgets.sdc \
 		$(SLICE_OPENROAD) flow/eco/eco_repair.tcl > $(SLICE_ECO_LOGS)/5_3_eco_repair.log 2>&1 \
 		|| { tail -20 $(SLICE_ECO_LOGS)/5_3_eco_repair.log; exit 1; }
 	cp $(SLICE_RESULTS)/5_route.sdc $(@D)/5_route.sdc

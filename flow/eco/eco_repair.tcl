@@ -6,11 +6,33 @@ define_corners slow fast
 read_liberty -corner slow $kit_lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner fast $kit_lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 read_db $::env(ECO_ROUTED)
+# CONSTRAINTS
+# The slice's own SDC with the clock as built, and the port budgets that sign-off times the slice against. The
+# budget file wants one corner in the session; with both loaded here, each minimum delay takes the smallest of its
+# corners' values, which is the harder hold check. The scan inputs keep the plan's budget: sign-off times scan_in
+# at the 40 ns shift period only, while this session leaves scan_en free at the functional period (so that shift
+# paths keep their hold repair), where the shift budget would fail every scan-enable pin by up to 3.5 ns.
+set ::clock_tree_built 1
+source $::env(SLICE_SDC)
+set budget_file [open $::env(SLICE_BUDGETS)]
+set budget_lines [split [read $budget_file] "\n"]
+close $budget_file
+set budgets 0
+foreach line $budget_lines {
+  if {![regexp {^set_(input|output)_delay } $line] || [string match {*$scan_inputs} $line]} continue
+  regsub {\[lindex \{([^\}]*)\} \$budget_column\]} $line {[tcl::mathfunc::min \1]} line
+  eval $line
+  incr budgets
+}
+if {$budgets == 0} { error "eco_repair: no port budgets read from $::env(SLICE_BUDGETS)" }
+puts "eco_repair: $budgets port budgets"
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+# Placement estimates first, then the extracted parasitics over them: a net that the repair makes or changes is
+# estimated again from placement. Without an estimate it had no wire at all (EST-0027, wire load models), and the
+# repair of the top's run T16 left its own new buffers driving up to 177 fF.
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SLOW_SPEF)
 read_spef -corner fast $::env(ECO_FAST_SPEF)
-read_sdc $::env(ECO_FROZEN)/5_route.sdc
-set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 set_routing_layers -signal met1-met4 -clock met3-met4
 source $::env(SLICE_FLOW_DIR)/pre_global_route.tcl
@@ -33,7 +55,7 @@ remove_fillers
 # (4.8 ns at the slow corner on a NEIGHBOUR net). Hold repair may use them again.
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set_dont_use $delay_cells
-repair_design -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -verbose
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

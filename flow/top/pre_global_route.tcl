@@ -15,6 +15,12 @@ set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 set_global_routing_layer_adjustment met5 0.0
 
+# CLOCK LAYERS
+# Clock nets route on met3 to met5. Left free, the feed from a column's node in the middle channel to its upper
+# band's root (clock_column3 to clock_delay14 on run T16) went round the SRAM on 350 um of met1 and met2 in the
+# east channel, and its sink saw 0.66 ns of slew at ss behind a clkbuf_16 driving 0.35 pF.
+set_routing_layers -signal met1-met5 -clock met3-met5
+
 # REPAIR MARGINS
 # The repair after global routing aims below the SDC's 0.5 ns slew and the Liberty's capacitance, since
 # antenna diodes and the detours of detailed routing add load after it: the first routed top with a 15% margin
