@@ -322,6 +322,36 @@ budgets-bug:
 		--scratch $(BUDGETS)/fault > $(BUDGETS)/budgets_bug.txt 2>&1
 	grep -m1 "the slice cannot meet the top's boundary at pix_win_" $(BUDGETS)/budgets_bug.txt
 
+# LATE CHANGE CHECKS
+# The same checks on the late change's databases, views and sign-off runs. Their scratch folders end in _eco
+# (build/checks/flat_timing_eco), so that a run never overwrites the frozen design's.
+.PHONY: four-state-eco four-state-rtl-eco four-state-layout-eco scan-shift-slice-eco scan-shift-top-eco \
+	flat-timing-eco ir-sum-eco level-checks-eco
+
+four-state-eco: four-state-rtl-eco
+	$(PYTHON) scripts/four_state_reset.py netlist --variant eco
+
+four-state-rtl-eco: eco-sources
+	$(PYTHON) scripts/four_state_reset.py rtl --variant eco
+
+four-state-layout-eco:
+	$(PYTHON) scripts/four_state_reset.py layout --variant eco
+
+scan-shift-slice-eco:
+	$(PYTHON) scripts/scan_shift.py slice --variant eco
+
+scan-shift-top-eco:
+	$(PYTHON) scripts/scan_shift.py top --variant eco
+
+flat-timing-eco:
+	$(PYTHON) scripts/flat_timing.py --variant eco
+
+ir-sum-eco:
+	$(PYTHON) scripts/ir_sum.py --variant eco
+
+level-checks-eco:
+	$(PYTHON) scripts/level_checks.py --variant eco
+
 # ==============================================================================
 # LATE CHANGE (ECO)
 # The neighbour hold-off is kept as patches against the frozen sources, which make still builds as they are.
@@ -515,11 +545,12 @@ ci-top: ci-slice
 # ==============================================================================
 # SIGN-OFF AND HAND-OFF
 # Both levels from a clean checkout to GDS, the slice's views from its routed database, then the sign-off
-# command on each level and the project's own checks. The slice runs first, because the top's levels check
-# reads its verdict.
+# command on each level and the project's own checks, first for the frozen design and then for the late change,
+# whose [frozen] tables compare against it. In each, the slice runs first, because the top's levels check reads
+# its verdict.
 SIGNOFF_OUT = build/signoff
-.PHONY: signoff signoff-slice signoff-top own-checks handoff
-signoff: signoff-slice signoff-top own-checks
+.PHONY: signoff signoff-slice signoff-top own-checks signoff-slice-eco signoff-top-eco own-checks-eco handoff
+signoff: signoff-slice signoff-top own-checks signoff-slice-eco signoff-top-eco own-checks-eco
 
 signoff-slice: slice-finish
 	$(MAKE) --no-print-directory slice-views ABSTRACT_SOURCE=6_final
@@ -531,9 +562,19 @@ signoff-top: top-finish
 own-checks:
 	$(MAKE) --no-print-directory -k four-state four-state-layout scan-shift-slice scan-shift-top flat-timing ir-sum level-checks
 
+signoff-slice-eco: slice-eco-views
+	signoff run signoff/macropixel_slice_eco.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/macropixel_slice_eco
+
+signoff-top-eco: top-eco
+	signoff run signoff/tdc_readout_eco.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/tdc_readout_eco
+
+own-checks-eco:
+	$(MAKE) --no-print-directory -k four-state-eco four-state-layout-eco scan-shift-slice-eco scan-shift-top-eco \
+		flat-timing-eco ir-sum-eco level-checks-eco
+
 # HAND-OFF
 # VARIANT=eco writes the views of the late change from the databases under ECO_SLICE_RESULTS and ECO_TOP_RESULTS,
-# which make does not build.
+# which make slice-eco and make top-eco build.
 VARIANT ?= frozen
 ECO_SLICE_RESULTS ?= build/macropixel_slice_eco/results/sky130hd/macropixel_slice/base
 ECO_TOP_RESULTS ?= build/tdc_readout_eco/results

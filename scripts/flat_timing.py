@@ -11,9 +11,15 @@ ROOT = Path(__file__).resolve().parents[1]
 KIT_LIB = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/lib"
 SRAM_LIB = ROOT / "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 SESSION = ROOT / "scripts/flat_timing.tcl"
-SIGNOFF = ROOT / "build/signoff"
-RESULTS = {"tdc_readout": ROOT / "build/tdc_readout/results",
-           "macropixel_slice": ROOT / "build/macropixel_slice/results/sky130hd/macropixel_slice/base"}
+SIGNOFF = {"frozen": {"tdc_readout": ROOT / "build/signoff/tdc_readout",
+                      "macropixel_slice": ROOT / "build/signoff/macropixel_slice"},
+           "eco": {"tdc_readout": ROOT / "build/signoff/tdc_readout_eco",
+                   "macropixel_slice": ROOT / "build/signoff/macropixel_slice_eco"}}
+RESULTS = {"frozen": {"tdc_readout": ROOT / "build/tdc_readout/results",
+                      "macropixel_slice": ROOT / "build/macropixel_slice/results/sky130hd/macropixel_slice/base"},
+           "eco": {"tdc_readout": ROOT / "build/tdc_readout_eco/results",
+                   "macropixel_slice": ROOT / "build/macropixel_slice_eco/results/sky130hd/macropixel_slice/base"}}
+SCRATCH = {"frozen": ROOT / "build/checks/flat_timing", "eco": ROOT / "build/checks/flat_timing_eco"}
 SIDES = {"ss_100C_1v60": ["setup", "hold"], "ff_n40C_1v95": ["hold"]}
 MODES = ["func", "shift"]
 PLACED = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
@@ -44,21 +50,22 @@ def run(command, log, timeout, environment=None, directory=ROOT):
 # latest database and no parasitics. The flow's own 6_final.spef is one extraction for every corner, and
 # timing both levels on it once gave a 0.44 ns worse hold figure at ff than the corner's own extraction, so it
 # is not used.
-def views(name, placed, chosen, scratch):
-    layout = SIGNOFF / name / "layout/final.v"
+def views(name, variant, placed, chosen, scratch):
+    layout = SIGNOFF[variant][name] / "layout/final.v"
     if not placed and not chosen:
         if not layout.exists():
             fail(f"{name}: no sign-off layout {layout}; run the sign-off command first, or use --placed")
-        spef = {corner: SIGNOFF / name / f"parasitics/{corner}.spef" for corner in SIDES}
+        spef = {corner: SIGNOFF[variant][name] / f"parasitics/{corner}.spef" for corner in SIDES}
         missing = [str(path) for path in spef.values() if not path.exists()]
         if missing:
             fail(f"{name}: sign-off layout without parasitics {' '.join(missing)}")
         print(f"flat_timing: {name} from {layout}, parasitics of each corner from the sign-off run")
         return layout, spef, True
 
-    database = chosen or next((RESULTS[name] / stage for stage in PLACED if (RESULTS[name] / stage).exists()), None)
+    results = RESULTS[variant][name]
+    database = chosen or next((results / stage for stage in PLACED if (results / stage).exists()), None)
     if not database or not database.exists():
-        fail(f"{name}: no placed database {database or RESULTS[name]}")
+        fail(f"{name}: no placed database {database or results}")
     netlist = scratch / f"{name}.v"
     script = scratch / f"{name}_netlist.tcl"
     netlist.unlink(missing_ok=True)
@@ -101,14 +108,16 @@ def session(design, mode, corner, netlists, spef, propagated, scratch, constrain
 
 def main():
     parser = argparse.ArgumentParser(description="Flat timing of the top with its four slices.")
+    parser.add_argument("--variant", choices=RESULTS, default="frozen", help="the frozen design or the late change")
     parser.add_argument("--placed", action="store_true", help="time the latest databases without parasitics")
     parser.add_argument("--database", action="append", default=[], metavar="LEVEL=ODB",
                         help="time this database of a level, without parasitics")
     parser.add_argument("--patch", type=absolute, help="apply a patch to copies of the constraints first")
-    parser.add_argument("--scratch", type=absolute, default=ROOT / "build/checks/flat_timing")
+    parser.add_argument("--scratch", type=absolute)
     arguments = parser.parse_args()
+    variant = arguments.variant
 
-    scratch = arguments.scratch
+    scratch = arguments.scratch or SCRATCH[variant]
     scratch.mkdir(parents=True, exist_ok=True)
     for path in [SESSION, SRAM_LIB, *(KIT_LIB / f"sky130_fd_sc_hd__{corner}.lib" for corner in SIDES)]:
         if not path.exists():
@@ -128,10 +137,11 @@ def main():
 
     # VIEWS
     chosen = {level: absolute(path) for level, path in (entry.split("=", 1) for entry in arguments.database)}
-    if set(chosen) - set(RESULTS):
-        fail(f"--database names a level other than {' or '.join(RESULTS)}")
-    top_netlist, top_spef, top_clocked = views("tdc_readout", arguments.placed, chosen.get("tdc_readout"), scratch)
-    slice_netlist, slice_spef, slice_clocked = views("macropixel_slice", arguments.placed,
+    if set(chosen) - set(RESULTS[variant]):
+        fail(f"--database names a level other than {' or '.join(RESULTS[variant])}")
+    top_netlist, top_spef, top_clocked = views("tdc_readout", variant, arguments.placed, chosen.get("tdc_readout"),
+                                               scratch)
+    slice_netlist, slice_spef, slice_clocked = views("macropixel_slice", variant, arguments.placed,
                                                      chosen.get("macropixel_slice"), scratch)
     propagated = top_clocked and slice_clocked
     if not propagated:

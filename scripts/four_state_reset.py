@@ -12,9 +12,15 @@ ROOT = Path(__file__).resolve().parents[1]
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd"
 SRAM_MODEL = ROOT / "tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 BENCH = ROOT / "scripts/four_state_reset_tb.sv"
-RESULTS = {"tdc_readout": ROOT / "build/tdc_readout/results",
-           "macropixel_slice": ROOT / "build/macropixel_slice/results/sky130hd/macropixel_slice/base"}
-NETLISTS = [RESULTS["tdc_readout"] / "1_synth.v", RESULTS["macropixel_slice"] / "1_2_yosys.v"]
+DESIGN = {"frozen": ROOT / "designs/tdc_readout.json", "eco": ROOT / "designs/tdc_readout_eco.json"}
+SOURCES = {"frozen": ROOT, "eco": ROOT / "build/eco/src"}  # the RTL folder's parent, where patches apply
+RESULTS = {"frozen": {"tdc_readout": ROOT / "build/tdc_readout/results",
+                      "macropixel_slice": ROOT / "build/macropixel_slice/results/sky130hd/macropixel_slice/base"},
+           "eco": {"tdc_readout": ROOT / "build/tdc_readout_eco/results",
+                   "macropixel_slice": ROOT / "build/macropixel_slice_eco/results/sky130hd/macropixel_slice/base"}}
+NETLISTS = {variant: [results["tdc_readout"] / "1_synth.v", results["macropixel_slice"] / "1_2_yosys.v"]
+            for variant, results in RESULTS.items()}
+SCRATCH = {"frozen": ROOT / "build/checks/four_state_reset", "eco": ROOT / "build/checks/four_state_reset_eco"}
 STAGES = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
 
 
@@ -38,20 +44,23 @@ def run(command, log, timeout):
 
 
 # The patch is applied to copies, so that a deliberate bug never touches the RTL itself
-def sources(patch, scratch):
-    files = [ROOT / name for name in json.loads((ROOT / "designs/tdc_readout.json").read_text())["files"]]
+def sources(variant, patch, scratch):
+    files = [ROOT / name for name in json.loads(DESIGN[variant].read_text())["files"]]
+    missing = [str(path) for path in files if not path.exists()]
+    if missing:
+        fail(f"missing RTL {' '.join(missing)}")
     if not patch:
         return files
     copy = scratch / "patched"
     shutil.rmtree(copy, ignore_errors=True)
     for path in files:
-        target = copy / path.relative_to(ROOT)
+        target = copy / path.relative_to(SOURCES[variant])
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy(path, target)
     result = run(["patch", "-p1", "-d", str(copy), "-i", str(patch)], scratch / "patch.log", 60)
     if result.returncode:
         fail(f"{patch} does not apply:\n{result.stdout}{result.stderr}")
-    return [copy / path.relative_to(ROOT) for path in files]
+    return [copy / path.relative_to(SOURCES[variant]) for path in files]
 
 
 # Icarus cannot read the RTL's assignment patterns, so the flow's own front end elaborates it and Icarus
@@ -73,9 +82,9 @@ def elaborate(files, scratch):
 
 
 # Netlists of the latest databases, with the scan chains that synthesis does not have
-def layout(scratch):
+def layout(variant, scratch):
     netlists = []
-    for level, results in RESULTS.items():
+    for level, results in RESULTS[variant].items():
         database = next((results / stage for stage in STAGES if (results / stage).exists()), None)
         if not database:
             fail(f"no final or placed database in {results}")
@@ -95,12 +104,14 @@ def layout(scratch):
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset check of the readout's control outputs.")
     parser.add_argument("source", choices=["rtl", "elaborated", "netlist", "layout"])
+    parser.add_argument("--variant", choices=RESULTS, default="frozen", help="the frozen design or the late change")
     parser.add_argument("--patch", type=absolute, help="apply a patch to copies of the RTL first")
-    parser.add_argument("--netlist", type=absolute, nargs="+", default=NETLISTS)
-    parser.add_argument("--scratch", type=absolute, default=ROOT / "build/checks/four_state_reset")
+    parser.add_argument("--netlist", type=absolute, nargs="+")
+    parser.add_argument("--scratch", type=absolute)
     arguments = parser.parse_args()
+    variant = arguments.variant
 
-    scratch = arguments.scratch / arguments.source
+    scratch = (arguments.scratch or SCRATCH[variant]) / arguments.source
     scratch.mkdir(parents=True, exist_ok=True)
     for path in [BENCH, SRAM_MODEL, KIT / "verilog/primitives.v", KIT / "verilog/sky130_fd_sc_hd.v"]:
         if not path.exists():
@@ -110,12 +121,15 @@ def main():
     if arguments.source in ("netlist", "layout"):
         if arguments.patch:
             fail("a patch applies to the RTL, not to a netlist")
-        design = arguments.netlist if arguments.source == "netlist" else layout(scratch)
+        if arguments.source == "netlist":
+            design = arguments.netlist or NETLISTS[variant]
+        else:
+            design = layout(variant, scratch)
         missing = [str(path) for path in design if not path.exists()]
         if missing:
             fail(f"missing netlist {' '.join(missing)}")
     else:
-        design = sources(arguments.patch, scratch)
+        design = sources(variant, arguments.patch, scratch)
         if arguments.source == "elaborated":
             design = elaborate(design, scratch)
 

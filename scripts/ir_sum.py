@@ -9,6 +9,10 @@ ROOT = Path(__file__).resolve().parents[1]
 RAILS = ["VPWR", "VGND"]
 SUPPLY_MV = 1800.0
 LIMIT_MV = 0.025 * SUPPLY_MV
+REPORTS = {"frozen": {"top": ROOT / "build/signoff/tdc_readout/report.json",
+                      "slice": ROOT / "build/signoff/macropixel_slice/report.json"},
+           "eco": {"top": ROOT / "build/signoff/tdc_readout_eco/report.json",
+                   "slice": ROOT / "build/signoff/macropixel_slice_eco/report.json"}}
 
 
 def absolute(text):
@@ -64,12 +68,14 @@ def drops(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop of the top and a slice added per rail.")
-    parser.add_argument("--top", type=absolute, default=ROOT / "build/signoff/tdc_readout/report.json")
-    parser.add_argument("--slice", type=absolute, default=ROOT / "build/signoff/macropixel_slice/report.json")
+    parser.add_argument("--variant", choices=REPORTS, default="frozen", help="the frozen design or the late change")
+    parser.add_argument("--top", type=absolute, help="the top's sign-off report, in place of the variant's")
+    parser.add_argument("--slice", type=absolute, help="the slice's sign-off report, in place of the variant's")
     arguments = parser.parse_args()
+    reports = REPORTS[arguments.variant]
 
-    top, top_pct = drops(arguments.top)
-    block, block_pct = drops(arguments.slice)
+    top, top_pct = drops(arguments.top or reports["top"])
+    block, block_pct = drops(arguments.slice or reports["slice"])
     print(f"ir_sum: worst drop {top_pct:.3f}% at the top, {block_pct:.3f}% in the slice")
 
     faults = 0

@@ -10,11 +10,15 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 KIT_LIB = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/lib"
 SRAM_LIB = ROOT / "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
-SLICE_LIB = ROOT / "build/macropixel_slice/views/macropixel_slice_ss_100C_1v60.lib"
+SLICE_LIB = {"frozen": ROOT / "build/macropixel_slice/views/macropixel_slice_ss_100C_1v60.lib",
+             "eco": ROOT / "build/macropixel_slice_eco/views/macropixel_slice_ss_100C_1v60.lib"}
 SESSION = ROOT / "scripts/level_checks.tcl"
 ORDER = ROOT / "flow/floorplan/pin_order.tsv"
-RESULTS = {"macropixel_slice": ROOT / "build/macropixel_slice/results/sky130hd/macropixel_slice/base",
-           "tdc_readout": ROOT / "build/tdc_readout/results"}
+RESULTS = {"frozen": {"macropixel_slice": ROOT / "build/macropixel_slice/results/sky130hd/macropixel_slice/base",
+                      "tdc_readout": ROOT / "build/tdc_readout/results"},
+           "eco": {"macropixel_slice": ROOT / "build/macropixel_slice_eco/results/sky130hd/macropixel_slice/base",
+                   "tdc_readout": ROOT / "build/tdc_readout_eco/results"}}
+SCRATCH = {"frozen": ROOT / "build/checks/level_checks", "eco": ROOT / "build/checks/level_checks_eco"}
 STAGES = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
 TOLERANCE_UM = 0.01
 
@@ -122,31 +126,35 @@ def compare(where, rows, pins, outline):
     return faults
 
 
-def latest(level, chosen):
-    database = chosen or next((RESULTS[level] / stage for stage in STAGES if (RESULTS[level] / stage).exists()), None)
+def latest(level, results, chosen):
+    database = chosen or next((results / stage for stage in STAGES if (results / stage).exists()), None)
     if not database:
-        fail(f"{level}: no final or placed database in {RESULTS[level]}")
+        fail(f"{level}: no final or placed database in {results}")
     return database
 
 
 def main():
     parser = argparse.ArgumentParser(description="Utilization, clock insertion and pin order at both levels.")
+    parser.add_argument("--variant", choices=RESULTS, default="frozen", help="the frozen design or the late change")
     parser.add_argument("--placed", action="store_true", help="accept a level without a clock tree")
     parser.add_argument("--database", action="append", default=[], metavar="LEVEL=ODB")
-    parser.add_argument("--slice-lib", type=absolute, default=SLICE_LIB, help="the slice's slow Liberty for the top")
+    parser.add_argument("--slice-lib", type=absolute, help="the slice's slow Liberty for the top")
     parser.add_argument("--patch", type=absolute, help="apply a patch to a copy of the pin order first")
-    parser.add_argument("--scratch", type=absolute, default=ROOT / "build/checks/level_checks")
+    parser.add_argument("--scratch", type=absolute)
     arguments = parser.parse_args()
-    arguments.scratch.mkdir(parents=True, exist_ok=True)
+    results = RESULTS[arguments.variant]
+    slice_lib = arguments.slice_lib or SLICE_LIB[arguments.variant]
+    scratch = arguments.scratch or SCRATCH[arguments.variant]
+    scratch.mkdir(parents=True, exist_ok=True)
 
     chosen = {level: absolute(path) for level, path in (entry.split("=", 1) for entry in arguments.database)}
-    if set(chosen) - set(RESULTS):
-        fail(f"--database names a level other than {' or '.join(RESULTS)}")
+    if set(chosen) - set(results):
+        fail(f"--database names a level other than {' or '.join(results)}")
     order = ORDER
     if arguments.patch:
-        order = arguments.scratch / "pin_order.tsv"
+        order = scratch / "pin_order.tsv"
         shutil.copy(ORDER, order)
-        result = run(["patch", order, "-i", str(arguments.patch)], arguments.scratch / "patch.log", 60)
+        result = run(["patch", order, "-i", str(arguments.patch)], scratch / "patch.log", 60)
         if result.returncode:
             fail(f"{arguments.patch} does not apply:\n{result.stdout}{result.stderr}")
     if not order.exists():
@@ -157,12 +165,13 @@ def main():
         fail(f"{order}: unparsed rows")
 
     # MEASUREMENTS
+    # Both databases are found first, so that a missing one fails before the other's session
+    databases = {level: latest(level, results[level], chosen.get(level)) for level in results}
     found = {}
     faults = []
-    for level in RESULTS:
-        database = latest(level, chosen.get(level))
+    for level, database in databases.items():
         clocked = database.name.startswith(("4_", "5_", "6_"))
-        found[level] = measure(level, database, clocked, arguments.slice_lib, arguments.scratch)
+        found[level] = measure(level, database, clocked, slice_lib, scratch)
         print(f"level_checks: {level} from {database}")
         print(f"level_checks: {level} utilization {found[level]['utilization']:.1f}%")
         if clocked:
@@ -214,7 +223,7 @@ def main():
     for fault in faults[:20]:
         print(f"level_checks: {fault}")
     if faults:
-        fail(f"{len(faults)} mismatches or missing figures, logs in {arguments.scratch}")
+        fail(f"{len(faults)} mismatches or missing figures, logs in {scratch}")
     print("level_checks: PASS")
 
 

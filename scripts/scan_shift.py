@@ -12,10 +12,13 @@ ROOT = Path(__file__).resolve().parents[1]
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 SRAM_MODEL = ROOT / "tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 BENCH = ROOT / "scripts/scan_shift_tb.sv"
-SLICE_RESULTS = ROOT / "build/macropixel_slice/results/sky130hd/macropixel_slice/base"
+SLICE_RESULTS = {"frozen": ROOT / "build/macropixel_slice/results/sky130hd/macropixel_slice/base",
+                 "eco": ROOT / "build/macropixel_slice_eco/results/sky130hd/macropixel_slice/base"}
 SLICE_REPORT = ROOT / "build/macropixel_slice/reports/sky130hd/macropixel_slice/base/3_scan_chains.txt"
-TOP_RESULTS = ROOT / "build/tdc_readout/results"
+ECO_RECORD = ROOT / "build/macropixel_slice_eco/reports/sky130hd/macropixel_slice/base/eco_record.txt"
+TOP_RESULTS = {"frozen": ROOT / "build/tdc_readout/results", "eco": ROOT / "build/tdc_readout_eco/results"}
 TOP_REPORT = ROOT / "build/tdc_readout/reports/3_scan_chains.txt"
+SCRATCH = {"frozen": ROOT / "build/checks/scan_shift", "eco": ROOT / "build/checks/scan_shift_eco"}
 CHAIN_LIMIT = 800
 SLICE_CHAINS = 4
 TOP_CHAINS = 24
@@ -73,14 +76,39 @@ def chain_lengths(report):
     return dict(lengths)
 
 
-def expected_lengths(level):
+# The late change stitches its new flops into the frozen slice's chains and records each chain's length before
+# and after, so the lengths before must be the stitching report's
+def eco_lengths(frozen):
+    if not ECO_RECORD.exists():
+        fail(f"no record of the late change {ECO_RECORD}")
+    lengths = {}
+    for number, line in enumerate(ECO_RECORD.read_text().splitlines(), 1):
+        if not line.startswith("eco: chain "):
+            continue
+        match = re.fullmatch(r"eco: chain (\d+) has (\d+) flops, (\d+) before", line)
+        if not match:
+            fail(f"{ECO_RECORD}:{number}: unparsed line '{line}'")
+        chain, after, before = map(int, match.groups())
+        if frozen.get(chain) != before:
+            fail(f"{ECO_RECORD}: chain {chain} had {before} flops before the change, "
+                 f"the stitching reported {frozen.get(chain)}")
+        lengths[chain] = after
+    if sorted(lengths) != sorted(frozen):
+        fail(f"{ECO_RECORD} records chains {sorted(lengths)}, expected 0 to {SLICE_CHAINS - 1}")
+    return lengths
+
+
+def expected_lengths(level, variant):
     slice_lengths = chain_lengths(SLICE_REPORT)
     if sorted(slice_lengths) != list(range(SLICE_CHAINS)):
         fail(f"slice stitching reports chains {sorted(slice_lengths)}, expected 0 to {SLICE_CHAINS - 1}")
+    if variant == "eco":
+        slice_lengths = eco_lengths(slice_lengths)
     if level == "slice":
         return slice_lengths
 
-    # Slice p carries top chains 4p to 4p+3 straight through
+    # Slice p carries top chains 4p to 4p+3 straight through. The late change keeps the top's netlist, so the
+    # top's own chains are the frozen ones.
     expected = {4 * p + chain: length for p in range(4) for chain, length in slice_lengths.items()}
     top_lengths = chain_lengths(TOP_REPORT)
     if sorted(top_lengths) != list(TOP_OWN_CHAINS):
@@ -101,19 +129,21 @@ def measured_length(driven, seen, chain):
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of one level.")
     parser.add_argument("level", choices=["slice", "top"])
+    parser.add_argument("--variant", choices=SCRATCH, default="frozen", help="the frozen design or the late change")
     parser.add_argument("--netlist", type=absolute, help="the level's netlist, in place of its database's")
     parser.add_argument("--slice-netlist", type=absolute, help="the slice netlist that the top links")
-    parser.add_argument("--scratch", type=absolute, default=ROOT / "build/checks/scan_shift")
+    parser.add_argument("--scratch", type=absolute)
     arguments = parser.parse_args()
+    variant = arguments.variant
 
-    scratch = arguments.scratch / arguments.level
+    scratch = (arguments.scratch or SCRATCH[variant]) / arguments.level
     scratch.mkdir(parents=True, exist_ok=True)
     for path in [BENCH, SRAM_MODEL, KIT / "primitives.v", KIT / "sky130_fd_sc_hd.v"]:
         if not path.exists():
             fail(f"missing {path}")
 
     # EXPECTED CHAINS
-    expected = expected_lengths(arguments.level)
+    expected = expected_lengths(arguments.level, variant)
     over = {chain: length for chain, length in expected.items() if length > CHAIN_LIMIT}
     if over:
         fail(f"chains over {CHAIN_LIMIT} flops: {over}")
@@ -125,11 +155,11 @@ def main():
 
     if arguments.level == "slice":
         design = "macropixel_slice"
-        netlists = [arguments.netlist or level_netlist(SLICE_RESULTS, design)]
+        netlists = [arguments.netlist or level_netlist(SLICE_RESULTS[variant], design)]
     else:
         design = "tdc_readout"
-        netlists = [arguments.netlist or level_netlist(TOP_RESULTS, design),
-                    arguments.slice_netlist or level_netlist(SLICE_RESULTS, "macropixel_slice")]
+        netlists = [arguments.netlist or level_netlist(TOP_RESULTS[variant], design),
+                    arguments.slice_netlist or level_netlist(SLICE_RESULTS[variant], "macropixel_slice")]
     for netlist in netlists:
         if not netlist.exists():
             fail(f"missing netlist {netlist}")

@@ -27,9 +27,11 @@ foreach line $budget_lines {
 if {$budgets == 0} { error "eco_repair: no port budgets read from $::env(SLICE_BUDGETS)" }
 puts "eco_repair: $budgets port budgets"
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-# Placement estimates first, then the extracted parasitics over them: a net that the repair makes or changes is
-# estimated again from placement. Without an estimate it had no wire at all (EST-0027, wire load models), and the
-# repair of the top's run T16 left its own new buffers driving up to 177 fF.
+# Fillers come out before the estimate, since an edit after it leaves nets marked stale and the repair then stops
+# (EST-0104). Placement estimates go first and the extracted parasitics over them, so that a net which the repair
+# makes or changes is estimated again from placement. Without an estimate such a net had no wire at all (EST-0027,
+# wire load models), and the repair of the top's run T16 left its own new buffers driving up to 177 fF.
+remove_fillers
 estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SLOW_SPEF)
 read_spef -corner fast $::env(ECO_FAST_SPEF)
@@ -45,8 +47,6 @@ foreach inst [$block getInsts] {
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout > $reports/5_eco_repair_before.rpt
-
-remove_fillers
 
 # REPAIR
 # Rerouted around the new cells, the timer outputs and the reset tree carried slews of up to 2.2 ns at the slow

@@ -31,10 +31,6 @@ proc misses {} {
 
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
-# Placement estimates first, then the extracted parasitics over them, so that a net that the repair makes or
-# changes is estimated again from placement. Without an estimate such a net had no wire at all (EST-0027, wire
-# load models): on run T16 the repair's own new buffers were left 500 to 700 um from their loads, up to 177 fF.
-estimate_parasitics -placement
 extract_corners $::env(RESULTS_DIR)/5_2_route_named.odb routed
 lassign [misses] slews capacitances antennas
 puts "route_eco: after detailed routing $slews slew, $capacitances capacitance and $antennas antenna misses"
@@ -126,6 +122,14 @@ foreach inst [$block getInsts] {
   incr gate_buffers
   puts [format "route_eco: %s drives %d loads at %.3f ns, buffered" [$inst getName] [llength $loads] $worst]
 }
+
+# Placement estimates, then the extracted parasitics over them, so that a net which the repair makes or changes
+# is estimated again from placement. Without an estimate such a net had no wire at all (EST-0027, wire load models):
+# on run T16 the repair's own new buffers were left 500 to 700 um from their loads, up to 177 fF. The estimate
+# comes after the edits above, which would otherwise leave nets marked stale and stop the repair (EST-0104). The
+# forked and buffered clock nets keep their extraction from before the edit, which overstates their load.
+estimate_parasitics -placement
+foreach corner {slow fast} { read_spef -corner $corner $::eco_dir/routed/$corner.spef }
 
 # Delay cells are kept out of the repair: on run T16 it took clkdlybuf4s15_1 as fanout buffers on a bank's data net.
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
