@@ -189,12 +189,16 @@ top-place: top-global-place
 top-cts: top-place
 	$(call top_stage,cts,place,flow/top/pre_cts.tcl flow/top/post_cts.tcl,CTS,4_cts.odb 4_cts.sdc,do-cts)
 
-.PHONY: top-grt top-route top-finish
+.PHONY: top-grt top-detail-route top-route top-finish
 top-grt: top-cts
 	$(call top_stage,grt,cts,flow/top/pre_global_route.tcl flow/slice/post_global_route.tcl,ROUTING,5_1_grt.odb 5_1_grt.sdc,do-5_1_grt)
 
-top-route: top-grt
-	$(call top_stage,route,grt,flow/slice/padding.tcl flow/top/route_eco.tcl flow/top/route_extract.tcl flow/top/pre_global_route.tcl,,5_route.odb 5_route.sdc,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+top-detail-route: top-grt
+	$(call top_stage,detail-route,grt,flow/slice/padding.tcl,,5_2_route.odb,do-5_2_route)
+
+# The repair after routing is a stage of its own, so that a change to it starts from the routed database
+top-route: top-detail-route
+	$(call top_stage,route,detail-route,flow/slice/padding.tcl flow/top/route_eco.tcl flow/top/route_extract.tcl flow/top/pre_global_route.tcl,,5_route.odb 5_route.sdc,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The slices' GDS is merged in, so it must exist first
 top-finish: top-route slice-finish
@@ -449,17 +453,29 @@ $(SLICE_ECO_WORK)/eco_routed.odb: $(SLICE_ECO_WORK)/eco_placed.odb flow/eco/eco_
 		$(SLICE_OPENROAD) flow/eco/eco_route.tcl > $(SLICE_ECO_LOGS)/5_2_eco_route.log 2>&1 \
 		|| { tail -20 $(SLICE_ECO_LOGS)/5_2_eco_route.log; exit 1; }
 
-# The repair after routing reads the routed slice's own extracted parasitics at both corners
-$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_WORK)/eco_routed.odb flow/eco/eco_repair.tcl flow/eco/paths.tcl \
-		constraints/macropixel_slice.sdc constraints/macropixel_slice.budgets.sdc
-	mkdir -p $(@D)
-	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call slice_eco_paths,routed,$(SLICE_ECO_WORK)/eco_routed.odb,$(corner));)
-	ECO_FROZEN=$(SLICE_RESULTS) ECO_ROUTED=$< ECO_RESULTS=$(@D) ECO_REPORTS=$(SLICE_ECO_REPORTS) \
-		ECO_SLOW_SPEF=$(SLICE_ECO_WORK)/routed_ss_100C_1v60.spef ECO_FAST_SPEF=$(SLICE_ECO_WORK)/routed_ff_n40C_1v95.spef \
+# The repair after routing reads the routed slice's own extracted parasitics at both corners. Its second round
+# repairs what the first round's routing and antenna diodes left (round, database in, database out).
+define slice_eco_repair
+	ECO_FROZEN=$(SLICE_RESULTS) ECO_ROUTED=$(2) ECO_OUTPUT=$(3) ECO_ROUND=$(1) ECO_REPORTS=$(SLICE_ECO_REPORTS) \
+		ECO_SLOW_SPEF=$(SLICE_ECO_WORK)/$(basename $(notdir $(2)))_ss_100C_1v60.spef \
+		ECO_FAST_SPEF=$(SLICE_ECO_WORK)/$(basename $(notdir $(2)))_ff_n40C_1v95.spef \
 		ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) SLICE_FLOW_DIR=$(CURDIR)/flow/slice \
 		SLICE_SDC=constraints/macropixel_slice.sdc SLICE_BUDGETS=constraints/macropixel_slice.budgets.sdc \
-		$(SLICE_OPENROAD) flow/eco/eco_repair.tcl > $(SLICE_ECO_LOGS)/5_3_eco_repair.log 2>&1 \
-		|| { tail -20 $(SLICE_ECO_LOGS)/5_3_eco_repair.log; exit 1; }
+		$(SLICE_OPENROAD) flow/eco/eco_repair.tcl > $(SLICE_ECO_LOGS)/5_3_eco_repair_$(1).log 2>&1 \
+		|| { tail -20 $(SLICE_ECO_LOGS)/5_3_eco_repair_$(1).log; exit 1; }
+endef
+SLICE_ECO_REPAIR_INPUTS = flow/eco/eco_repair.tcl flow/eco/paths.tcl constraints/macropixel_slice.sdc \
+	constraints/macropixel_slice.budgets.sdc
+
+$(SLICE_ECO_WORK)/eco_repaired.odb: $(SLICE_ECO_WORK)/eco_routed.odb $(SLICE_ECO_REPAIR_INPUTS)
+	mkdir -p $(SLICE_ECO_REPORTS) $(SLICE_ECO_LOGS)
+	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call slice_eco_paths,eco_routed,$<,$(corner));)
+	$(call slice_eco_repair,1,$<,$@)
+
+$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_WORK)/eco_repaired.odb $(SLICE_ECO_REPAIR_INPUTS)
+	mkdir -p $(@D)
+	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call slice_eco_paths,eco_repaired,$<,$(corner));)
+	$(call slice_eco_repair,2,$<,$@)
 	cp $(SLICE_RESULTS)/5_route.sdc $(@D)/5_route.sdc
 
 # Sign-off's equivalence check reads the reference synthesis beside the ECO's databases

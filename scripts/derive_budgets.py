@@ -18,7 +18,8 @@ SRAM_LIB = KIT / "sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p
 SESSION = ROOT / "scripts/derive_budgets.tcl"
 SIGNOFF = ROOT / "build/signoff"
 BUDGETS_SDC = ROOT / "constraints/macropixel_slice.budgets.sdc"
-CONFIGURATION = ROOT / "signoff/macropixel_slice.toml"
+# The late change signs off against the same budgets
+CONFIGURATIONS = [ROOT / "signoff/macropixel_slice.toml", ROOT / "signoff/macropixel_slice_eco.toml"]
 SECTION = "# PORT BUDGETS\n"
 NEXT_SECTION = "# DRIVERS AND LOADS\n"
 
@@ -221,10 +222,11 @@ def main():
     for path in [SESSION, SRAM_LIB, *(CELL_LIB / f"sky130_fd_sc_hd__{corner}.lib" for corner in CORNERS)]:
         if not path.exists():
             fail(f"missing {path}")
-    configuration = CONFIGURATION.read_text()
-    if configuration.count(SECTION) != 1 or configuration.count(NEXT_SECTION) != 1 \
-            or configuration.index(SECTION) > configuration.index(NEXT_SECTION):
-        fail(f"{CONFIGURATION} needs one '{SECTION.strip()}' section followed by one '{NEXT_SECTION.strip()}'")
+    configurations = {path: path.read_text() for path in CONFIGURATIONS}
+    for path, configuration in configurations.items():
+        if configuration.count(SECTION) != 1 or configuration.count(NEXT_SECTION) != 1 \
+                or configuration.index(SECTION) > configuration.index(NEXT_SECTION):
+            fail(f"{path} needs one '{SECTION.strip()}' section followed by one '{NEXT_SECTION.strip()}'")
 
     # CONSTRAINTS
     # The SDC files name each other from the project's root, so a patched copy gets a root of its own
@@ -370,10 +372,11 @@ def main():
     (scratch / "budgets.txt").write_text("\n".join(report) + "\n")
     if arguments.apply:
         BUDGETS_SDC.write_text(sdc)
-        head, tail = configuration.split(SECTION)
-        CONFIGURATION.write_text(head + block + NEXT_SECTION + tail.split(NEXT_SECTION, 1)[1])
+        for path, configuration in configurations.items():
+            head, tail = configuration.split(SECTION)
+            path.write_text(head + block + NEXT_SECTION + tail.split(NEXT_SECTION, 1)[1])
         print(f"derive_budgets: wrote {BUDGETS_SDC.relative_to(ROOT)} and the port budgets in "
-              f"{CONFIGURATION.relative_to(ROOT)}")
+              f"{' and '.join(str(path.relative_to(ROOT)) for path in CONFIGURATIONS)}")
     else:
         print(f"derive_budgets: budgets in {scratch}, not applied")
     print("derive_budgets: PASS")

@@ -1,4 +1,5 @@
 set reports $::env(ECO_REPORTS)
+set round $::env(ECO_ROUND)
 set kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 # ROUTED ECO ON ITS OWN PARASITICS
@@ -46,7 +47,7 @@ foreach inst [$block getInsts] {
 }
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout > $reports/5_eco_repair_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout > $reports/5_eco_repair_${round}_before.rpt
 
 # REPAIR
 # Rerouted around the new cells, the timer outputs and the reset tree carried slews of up to 2.2 ns at the slow
@@ -98,12 +99,12 @@ foreach name [dict keys $touched] {
 global_route -congestion_iterations 5 -allow_congestion
 
 # DETAILED ROUTE
-set route_args [list -output_drc $reports/5_eco_repair_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $reports/5_eco_repair_${round}_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 if {[repair_antennas -iterations 5 -ratio_margin 30 -diode_only -allow_congestion]} {
   detailed_route {*}$route_args
 }
-check_antennas -report_file $reports/5_eco_repair_antennas.log
+check_antennas -report_file $reports/5_eco_repair_${round}_antennas.log
 
 # FILL
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
@@ -115,9 +116,9 @@ set resized 0
 foreach name [dict keys $changed] {
   if {[dict exists $before $name]} { incr resized } else { incr added }
 }
-set record [open $reports/eco_repair.txt w]
-puts $record "eco: repair added $added cells and resized $resized, nets routed again $rerouted"
+set record [open $reports/eco_repair_$round.txt w]
+puts $record "eco: repair round $round added $added cells and resized $resized, nets routed again $rerouted"
 close $record
-puts [exec cat $reports/eco_repair.txt]
+puts [exec cat $reports/eco_repair_$round.txt]
 
-write_db $::env(ECO_RESULTS)/5_route.odb
+write_db $::env(ECO_OUTPUT)
