@@ -216,7 +216,27 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0
      - 0
      - 78.2%
-     - ``top_clock.rst``, one root per SRAM-separated band; SIGNOFF FAIL on electrical only, ``tdc_readout_signoff.txt``, ``signoff.csv``
+     - ``top_clock.rst``, one root per SRAM-separated band; SIGNOFF FAIL on electrical only, ``tdc_readout_signoff.txt``, ``signoff.csv`` (now replaced by T18)
+   * - T17
+     - top
+     - GDS, repair stage with one round
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - 4 (met5 shorts, probe cell)
+     - ``-``
+     - ``top_repair.rst``, estimates under the extraction, clock layers met3 to met5; not signed off
+   * - T18
+     - top
+     - GDS, whole sign-off run
+     - +1.23
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 78.2%
+     - ``top_repair.rst``, two repair rounds with the platform's dont-use list; SIGNOFF OPEN on clock-feed slew only, ``tdc_readout_signoff.txt``, ``signoff.csv``
    * - S6
      - slice
      - sign-off against budgets from T13
