@@ -453,16 +453,19 @@ $(SLICE_ECO_WORK)/eco_routed.odb: $(SLICE_ECO_WORK)/eco_placed.odb flow/eco/eco_
 		$(SLICE_OPENROAD) flow/eco/eco_route.tcl > $(SLICE_ECO_LOGS)/5_2_eco_route.log 2>&1 \
 		|| { tail -20 $(SLICE_ECO_LOGS)/5_2_eco_route.log; exit 1; }
 
-# The repair after routing reads the routed slice's own extracted parasitics at both corners. Its second round
-# repairs what the first round's routing and antenna diodes left (round, database in, database out).
+# The repair after routing reads the routed slice's own extracted parasitics at both corners. Each later round
+# repairs what the round before it left after routing and antenna diodes, and the last aims 25% under the limits,
+# since the second round's rerouting put 43 pins 0.1 ns over the slew limit (run E3). Arguments: round, database
+# in, database out, margin in percent.
 define slice_eco_repair
 	ECO_FROZEN=$(SLICE_RESULTS) ECO_ROUTED=$(2) ECO_OUTPUT=$(3) ECO_ROUND=$(1) ECO_REPORTS=$(SLICE_ECO_REPORTS) \
 		ECO_SLOW_SPEF=$(SLICE_ECO_WORK)/$(basename $(notdir $(2)))_ss_100C_1v60.spef \
 		ECO_FAST_SPEF=$(SLICE_ECO_WORK)/$(basename $(notdir $(2)))_ff_n40C_1v95.spef \
-		ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) SLICE_FLOW_DIR=$(CURDIR)/flow/slice \
+		ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(4) SLICE_FLOW_DIR=$(CURDIR)/flow/slice \
 		SLICE_SDC=constraints/macropixel_slice.sdc SLICE_BUDGETS=constraints/macropixel_slice.budgets.sdc \
 		$(SLICE_OPENROAD) flow/eco/eco_repair.tcl > $(SLICE_ECO_LOGS)/5_3_eco_repair_$(1).log 2>&1 \
 		|| { tail -20 $(SLICE_ECO_LOGS)/5_3_eco_repair_$(1).log; exit 1; }
+	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call slice_eco_paths,$(basename $(notdir $(3))),$(3),$(corner));)
 endef
 SLICE_ECO_REPAIR_INPUTS = flow/eco/eco_repair.tcl flow/eco/paths.tcl constraints/macropixel_slice.sdc \
 	constraints/macropixel_slice.budgets.sdc
@@ -470,12 +473,14 @@ SLICE_ECO_REPAIR_INPUTS = flow/eco/eco_repair.tcl flow/eco/paths.tcl constraints
 $(SLICE_ECO_WORK)/eco_repaired.odb: $(SLICE_ECO_WORK)/eco_routed.odb $(SLICE_ECO_REPAIR_INPUTS)
 	mkdir -p $(SLICE_ECO_REPORTS) $(SLICE_ECO_LOGS)
 	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call slice_eco_paths,eco_routed,$<,$(corner));)
-	$(call slice_eco_repair,1,$<,$@)
+	$(call slice_eco_repair,1,$<,$@,10)
 
-$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_WORK)/eco_repaired.odb $(SLICE_ECO_REPAIR_INPUTS)
+$(SLICE_ECO_WORK)/eco_repaired_2.odb: $(SLICE_ECO_WORK)/eco_repaired.odb $(SLICE_ECO_REPAIR_INPUTS)
+	$(call slice_eco_repair,2,$<,$@,10)
+
+$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_WORK)/eco_repaired_2.odb $(SLICE_ECO_REPAIR_INPUTS)
 	mkdir -p $(@D)
-	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call slice_eco_paths,eco_repaired,$<,$(corner));)
-	$(call slice_eco_repair,2,$<,$@)
+	$(call slice_eco_repair,3,$<,$@,25)
 	cp $(SLICE_RESULTS)/5_route.sdc $(@D)/5_route.sdc
 
 # Sign-off's equivalence check reads the reference synthesis beside the ECO's databases

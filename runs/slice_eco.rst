@@ -127,6 +127,34 @@ Sign-off
 
 The same run on the database before the repair round (a copy of the configuration pointed at it, kept under ``build/macropixel_slice_eco``) passed antenna and failed slack (-0.801 ns at ``scan_out[0]``), electrical (1,934 slew pins) and record. The slack and electrical failures of E1 come from the delay cells above. The two antenna nets lie behind buffers that the repair round added on the NEIGHBOUR distribution, and its antenna repair left them. E1 is therefore not a sign-off candidate. The next run of ``make slice-eco`` repeats the repair round with the corrected script, and its result must pass slack, electrical and antenna before a record row is written.
 
+Runs E2 and E3
+--------------
+
+E2 repeats E1's repair round with the corrected script on the same routed slice (``eco_routed.odb``), and adds three fixes that the top's repair stage needed as well:
+
+- The repair reads placement estimates first and the extraction over them, so that a net which it makes or changes is estimated from placement. Without that, its new nets had no wire (EST-0027). Fillers come out before the estimate, since an edit after it stops the repair with EST-0104.
+- The ports are timed against the sign-off budgets (``constraints/macropixel_slice.budgets.sdc``), each minimum taking the smallest of its corners' values. E1's repair had seen only the plan's budgets, so it could not see the -0.80 ns on ``scan_out[0]``. The scan inputs keep the plan's budget, because this session leaves ``scan_en`` free at the functional period.
+- ``repair_design`` aims 10% under the limits.
+
+E2's round found 430 slew violations, resized 413 cells and put in 40 buffers, and rerouted 1,178 nets in 76 minutes at 6 threads. Its sign-off run (not recorded) failed electrical (97 pins over the slice's 1 ns, worst 1.18 ns, mostly timer outputs), one antenna net (``eco__0607_`` on met3, ratio 807 against 400) and the ``sdc`` check, whose port entries in ``signoff/macropixel_slice_eco.toml`` still held an earlier set of budgets. ``scripts/derive_budgets.py`` now writes the entries into both slice configurations.
+
+E3 is a second round on E2's routed result and its own extraction: 53 slew violations, 53 cells resized, 3 buffers, 192 nets rerouted (65 minutes). Its sign-off run (``make signoff-slice-eco``, not recorded) passed 28 checks, among them slack, antenna, equiv, frozen, drc, lvs, gatesim and bench, and failed only electrical and record::
+
+    slew/func/ss_100C_1v60: 43 pins over; worst place2697/A 1.112 ns (at most 1), place2700/A 1.112 ns (at most 1)
+
+=====================================  ===========  ===========  ===========
+Figure, functional mode                E1           E2           E3
+=====================================  ===========  ===========  ===========
+Setup, ss (repair stage's view)        -4.824 ns    +0.218 ns    +0.215 ns
+Hold, ff (repair stage's view)         +0.010 ns    +0.119 ns    +0.118 ns
+Capture to timer, setup, ss            +5.311 ns    +5.282 ns    +5.238 ns
+NEIGHBOUR to timer, setup, ss          -4.358 ns    +3.426 ns    +2.939 ns
+Slew pins over 1 ns, ss (sign-off)     341          97           43
+Antenna nets (sign-off)                2            1            0
+=====================================  ===========  ===========  ===========
+
+The pins left in E3 were under the limit when its round started. They sit on the slice's scan-enable buffers (``place2697`` and its neighbours) and on the NEIGHBOUR selects of macropixel 7, whose nets the round's rerouting lengthened. A third round therefore aims 25% under the limits (run E4).
+
 Not checked
 -----------
 

@@ -95,3 +95,14 @@ Setup gained 0.8 ns because the data nets that T16's repair had left at up to 3.
 - one data input, ``place12835/A`` (0.542 ns)
 
 ``repair_design`` does not touch clock nets. The worst feed runs 440 um on met1 and 412 um on met2 round the SRAM. Clock nets in T18 hold 30.5 mm of met1 in all, against 29.9 mm in T16, so ``set_routing_layers -clock met3-met5`` did not lift them.
+
+Run T19, stopped
+----------------
+
+T19 tried to give each band feed a driver halfway round its SRAM. In the repair stage's first round, every delay cell whose feed crosses an SRAM row (12 of them) moved into the nearest side channel between SRAM columns, at the row's mid-height, as a ``clkbuf_16``. The route stage's first round then left 82 slew misses (T18: 80), and the feeds came out worse where the nearest channel lay on the far side of the column::
+
+    clock_delay14/A     1.09 ns  (T18: 0.537 ns)   moved from x 2,672 um to the channel at x 2,310 um
+    clock_delay15/A     0.58 ns  (T18: within the limit)
+    clock_delay39/A     0.50 ns  (T18: 0.642 ns)
+
+We stopped T19 in its second round and restored T18's databases. The change was not kept in the flow. A feed that follows the channel the router takes, or a band fed from the slice trunk in the north channel instead of across the SRAM, are the next steps for these three nets.

@@ -56,7 +56,7 @@ report_check_types -max_slew -max_capacitance -max_fanout > $reports/5_eco_repai
 # (4.8 ns at the slow corner on a NEIGHBOUR net). Hold repair may use them again.
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set_dont_use $delay_cells
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -verbose
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
