@@ -504,8 +504,8 @@ slice-eco-paths:
 	grep -h "^paths:" $(SLICE_ECO_REPORTS)/paths_*.txt
 
 # TOP ECO
-# The top keeps its routed database, netlist and pins, and takes the changed slice's views and GDS. Only the GDS
-# is written again, with the changed slice merged in; sign-off then times the same top with the new views.
+# The top keeps its routed database, netlist and pins, and takes the changed slice's views and GDS. Its database
+# is written again with the slices on the changed slice's abstract, and its GDS with the changed slice merged in.
 ECO_TOP_BUILD = build/tdc_readout_eco
 ECO_TOP_RESULTS_DIR = $(ECO_TOP_BUILD)/results
 ECO_SLICE_VIEWS = $(SLICE_ECO_BUILD)/views
@@ -517,8 +517,12 @@ slice-eco-views: slice-eco
 top-eco: top-finish slice-eco-views
 	rm -rf $(ECO_TOP_BUILD)
 	mkdir -p $(ECO_TOP_RESULTS_DIR) $(ECO_TOP_BUILD)/logs $(ECO_TOP_BUILD)/reports $(ECO_TOP_BUILD)/objects
-	cp $(TOP_RESULTS)/1_synth.v $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.sdc \
-		$(TOP_RESULTS)/6_final.v $(ECO_TOP_RESULTS_DIR)/
+	cp $(TOP_RESULTS)/1_synth.v $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.v \
+		$(ECO_TOP_RESULTS_DIR)/
+	ECO_FROZEN_DB=$(TOP_RESULTS)/6_final.odb ECO_SLICE_LEF=$(ECO_SLICE_VIEWS)/macropixel_slice.lef \
+		ECO_DB=$(ECO_TOP_RESULTS_DIR)/6_final.odb ECO_ABSTRACT=$(ECO_TOP_BUILD)/objects/macropixel_slice_eco.lef \
+		$(TOP_OPENROAD) flow/eco/top_eco.tcl \
+		> $(ECO_TOP_BUILD)/logs/6_eco.log 2>&1 || { tail -20 $(ECO_TOP_BUILD)/logs/6_eco.log; exit 1; }
 	$(TOP_ORFS) WORK_HOME=$(CURDIR)/$(ECO_TOP_BUILD) RESULTS_DIR=$(CURDIR)/$(ECO_TOP_RESULTS_DIR) \
 		LOG_DIR=$(CURDIR)/$(ECO_TOP_BUILD)/logs REPORTS_DIR=$(CURDIR)/$(ECO_TOP_BUILD)/reports \
 		OBJECTS_DIR=$(CURDIR)/$(ECO_TOP_BUILD)/objects SLICE_GDS=$(CURDIR)/$(SLICE_ECO_RESULTS)/6_final.gds \
