@@ -267,3 +267,53 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0 (router)
      - +4,800 and -125 cells, 64.4%
      - ``slice_eco.rst``; SIGNOFF FAIL on slack, electrical and antennas
+   * - E2
+     - slice ECO
+     - GDS, whole sign-off run (not recorded)
+     - +0.22
+     - 0
+     - +0.119
+     - ``-``
+     - 0 (router)
+     - ``-``
+     - ``slice_eco.rst``; one repair round at a 10% margin; FAIL on electrical (97 slew pins), one antenna net and the port entries of the configuration
+   * - E3
+     - slice ECO
+     - GDS, whole sign-off run (not recorded)
+     - +0.22
+     - 0
+     - +0.118
+     - ``-``
+     - 0 (router)
+     - ``-``
+     - ``slice_eco.rst``; a second round on E2; FAIL on electrical only (43 slew pins, worst 1.112 ns against 1 ns)
+   * - E4
+     - slice ECO
+     - detailed route of a third round, lost
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``slice_eco.rst``; a third round at a 25% margin on E3 (418 slew violations found, 407 cells resized); the machine was shut down during its detailed route, and every database with it
+   * - S8
+     - slice
+     - GDS, whole sign-off run
+     - +0.26
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - as S7
+     - ``rebuild.rst``; S5's layout and S7's sign-off rebuilt from an empty build folder, every figure equal; SIGNOFF PASS
+   * - T20
+     - top
+     - GDS, whole sign-off run
+     - +1.23
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 78.2%
+     - ``rebuild.rst``; T18 rebuilt from an empty build folder, every figure equal; SIGNOFF OPEN on clock-feed slew only, ``tdc_readout_signoff.txt``
