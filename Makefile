@@ -248,7 +248,7 @@ CHECKS = build/checks
 PLACED_TOP = --database tdc_readout=$(TOP_RESULTS)/$(TOP_STAGE).odb
 .PHONY: four-state four-state-rtl four-state-layout scan-shift-slice scan-shift-top flat-timing flat-timing-placed \
 	ir-sum level-checks level-checks-placed budgets
-.PHONY: check-bugs four-state-bug scan-shift-bug flat-timing-bug ir-sum-bug level-checks-bug budgets-bug
+.PHONY: check-bugs four-state-bug scan-shift-bug flat-timing-bug ir-sum-bug level-checks-bug budgets-bug pin-timing-bug
 
 four-state: four-state-rtl
 	$(PYTHON) scripts/four_state_reset.py netlist
@@ -285,7 +285,7 @@ BUDGETS = build/budgets
 budgets:
 	$(PYTHON) scripts/derive_budgets.py --apply --scratch $(BUDGETS)/derivation
 
-check-bugs: four-state-bug scan-shift-bug flat-timing-bug ir-sum-bug level-checks-bug budgets-bug
+check-bugs: four-state-bug scan-shift-bug flat-timing-bug ir-sum-bug level-checks-bug budgets-bug pin-timing-bug
 
 four-state-bug:
 	mkdir -p $(CHECKS)
@@ -319,6 +319,15 @@ level-checks-bug:
 	! $(PYTHON) scripts/level_checks.py --placed $(PLACED_TOP) --patch tests/faults/pin_order_moved.patch \
 		> $(CHECKS)/level_checks_bug.txt 2>&1
 	grep -F "pix_enable[300] on north met2 at 1941.430, listed north met2 1942.350" $(CHECKS)/level_checks_bug.txt
+
+# The report must fail on a view whose cmd_ready has lost its clock-to-output arc
+pin-timing-bug:
+	mkdir -p $(CHECKS)/pin_timing_fault
+	test -s $(HANDOFF_ROOT)/frozen/tdc_readout_ss_100C_1v60.lib
+	sed '/pin("cmd_ready")/,/timing_type/s/rising_edge/falling_edge/' $(HANDOFF_ROOT)/frozen/tdc_readout_ss_100C_1v60.lib \
+		> $(CHECKS)/pin_timing_fault/tdc_readout_ss_100C_1v60.lib
+	! $(PYTHON) scripts/pin_timing.py $(CHECKS)/pin_timing_fault --corners ss_100C_1v60 > $(CHECKS)/pin_timing_bug.txt 2>&1
+	grep "cmd_ready has no clock-to-output arc" $(CHECKS)/pin_timing_bug.txt
 
 budgets-bug:
 	mkdir -p $(BUDGETS)
@@ -616,10 +625,27 @@ HANDOFF_SDC = $(wildcard constraints/*.sdc)
 HANDOFF_VIEWS = $(foreach design,macropixel_slice tdc_readout,$(design).gds $(design).lef $(design).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(design)_$(corner).lib $(design)_$(corner).spef)) \
 	$(HANDOFF_SDC) pin_order.tsv budgets.rst sources.sha256
-.PHONY: handoff-views
+.PHONY: handoff-views pin-timing handoff-timing
+
+# Setup at ss and hold at ff of both designs, read from the views alone, each corner in a session of its own
+handoff-timing:
+	$(foreach design,macropixel_slice tdc_readout,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
+		cd $(HANDOFF) && VIEW_DESIGN=$(design) VIEW_CORNER=$(corner) \
+		VIEW_SRAM_LIB=$(CURDIR)/build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+		sta -no_splash -exit $(CURDIR)/flow/handoff/view_timing.tcl \
+		> $(CURDIR)/$(HANDOFF_LOGS)/view_timing_$(design)_$(corner).log 2>&1 \
+		|| { tail -20 $(CURDIR)/$(HANDOFF_LOGS)/view_timing_$(design)_$(corner).log; exit 1; }; cd $(CURDIR);))
+	grep -h "^view_timing:" $(HANDOFF_LOGS)/view_timing_*.log
+
+
+# Link timing at the top's pins, from the hand-off Liberty views
+pin-timing:
+	$(PYTHON) scripts/pin_timing.py $(HANDOFF)
 
 handoff: $(if $(filter frozen,$(VARIANT)),top-finish)
 	$(MAKE) --no-print-directory handoff-views
+	$(PYTHON) scripts/pin_timing.py $(HANDOFF) | tee $(HANDOFF_LOGS)/pin_timing.txt
+	$(MAKE) --no-print-directory handoff-timing
 
 # Extraction and one openroad session a corner, the slice first, since the top's Liberty reads the slice's
 handoff-views:
@@ -631,9 +657,7 @@ handoff-views:
 	sha256sum $(HANDOFF_SOURCES) > $(HANDOFF)/sources.sha256
 
 	cp $(HANDOFF_SLICE_RESULTS)/6_final.gds $(HANDOFF)/macropixel_slice.gds
-	cp $(HANDOFF_SLICE_RESULTS)/6_final.v $(HANDOFF)/macropixel_slice.v
 	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF)/tdc_readout.gds
-	cp $(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF)/tdc_readout.v
 	cp $(HANDOFF_SDC) $(HANDOFF)/constraints/
 	cp flow/floorplan/pin_order.tsv doc/budgets.rst $(HANDOFF)/
 

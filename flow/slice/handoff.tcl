@@ -10,6 +10,11 @@ read_db $::env(HANDOFF_DB)
 
 # PARASITICS
 set rules [dict get {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom} $corner]
+# The kit's technology LEF gives the cut layers no resistance, so each is set to the kit's figure per cut
+# before extraction, as sign-off's own extraction does
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/$::env(PDK)/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
 write_spef $output/$name.spef
@@ -27,5 +32,14 @@ report_worst_slack -min
 write_timing_model -library_name $name $output/$name.lib
 if {[info exists ::env(HANDOFF_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+  # The netlist keeps the antenna diodes, whose pin capacitance the SPEF counts: without them, hold at ff read
+  # 0.12 ns worse than sign-off on three scan inputs of the top. Fill, tap and decap cells are left out.
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {__(fill|tapvpwrvgnd|decap)_} [$master getName]]} { lappend physical_only [$master getName] }
+    }
+  }
+  write_verilog -remove_cells $physical_only $output/macropixel_slice.v
 }
 puts "handoff: $name"
