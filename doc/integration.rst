@@ -42,10 +42,10 @@ The static drop limit is 2.5% of 1.8 V (45 mV) per rail, from the south-edge pin
 ============================  =====================  ===========
 Figure                        Measured               Run
 ============================  =====================  ===========
-Top static drop               0.70% (12.6 mV)        T13
-Slice static drop             0.0067%                S5
-Both levels added             0.71% (VGND 12.72 mV)  T13 and S5
-Power at the bench workload   124.1 mW               T13
+Top static drop               0.71% (12.9 mV)        T18
+Slice static drop             0.0067%                S7
+Both levels added             0.72% (VGND 13.02 mV)  T20 and S8
+Power at the bench workload   125.2 mW               T18
 ============================  =====================  ===========
 
 The chip grid must feed every south-edge pin, since these figures assume it. The chip grid's own drop up to the pins is not included in them.
@@ -53,7 +53,7 @@ The chip grid must feed every south-edge pin, since these figures assume it. The
 Clock, reset and scan entry
 ---------------------------
 
-``clk`` is the only clock. It runs at 13.333 ns (75 MHz) in the functional mode and at 40 ns (25 MHz) in scan shift, with ``scan_en`` high. The constraints assume a ``clkbuf_8`` driving the pin. The macro's own tree has an insertion delay of 4.36 to 5.65 ns to the top's registers at ss_100C_1v60 (mean 5.06 ns). Sign-off holds the registers on port paths within 0.5 ns of that mean, and run T13 has 0.472 ns. The Liberty views carry the insertion delay in their arcs, so chip-level timing with them needs no latency of its own.
+``clk`` is the only clock. It runs at 13.333 ns (75 MHz) in the functional mode and at 40 ns (25 MHz) in scan shift, with ``scan_en`` high. The constraints assume a ``clkbuf_8`` driving the pin. The macro's own tree has an insertion delay of 5.27 to 5.86 ns to the top's registers at ss_100C_1v60 (mean 5.55 ns), and the slices' registers sit 0.15 ns after that mean (level checks on T20 and S8). Sign-off holds the registers on port paths within 0.5 ns of that mean, and run T18 has 0.336 ns. The Liberty views carry the insertion delay in their arcs, so chip-level timing with them needs no latency of its own.
 
 ``rst_n`` is a synchronous reset, active low. It is registered at the west pin, again in each column and once more inside each unit and slice, so every flop sees it three edges after the pin. It is timed like any data input (see Port timing), so the chip must release it synchronously to ``clk``. ``cmd_ready`` rises at most 530 edges after ``rst_n`` is first sampled high, once the banks have been cleared.
 
@@ -89,15 +89,15 @@ Ports                                             Input max    Output max    Dri
 ``scan_*``                                        5.0 ns       5.0 ns        ``buf_4``, 30 fF
 ================================================  ===========  ============  ================
 
-At the pins, the command link and the stream see the figures below in the Liberty views of the frozen design, against the edge at the ``clk`` pin. Setup and hold are the largest over the pins and both data edges, and clock-to-output is given at 30 fF. A negative setup means that the data may arrive after the edge at the pin, because the registers are clocked after the insertion delay.
+At the pins, the command link and the stream see the figures below in the Liberty views of the frozen design (``scripts/pin_timing.py``, which ``make handoff`` runs; figures from the views of T20), against the edge at the ``clk`` pin. Setup and hold are the largest over the pins and both data edges, and clock-to-output is given at 30 fF. A negative setup means that the data may arrive after the edge at the pin, because the registers are clocked after the insertion delay.
 
 ======================================================  ===============  ===================  ===================
 Pins                                                    Figure           ss_100C_1v60         ff_n40C_1v95
 ======================================================  ===============  ===================  ===================
-``cmd_data*``, ``cmd_valid``                            Setup, hold      −1.548, 3.564 ns     −0.832, 1.435 ns
-``m_axis_tready``                                       Setup, hold      −0.704, 2.851 ns     −0.516, 1.146 ns
-``cmd_ready``                                           Clock to output  6.341 to 6.472 ns    2.355 to 2.409 ns
-``m_axis_tdata*``, ``tvalid``, ``tlast``, ``tuser``     Clock to output  6.250 to 6.760 ns    2.323 to 2.507 ns
+``cmd_data*``, ``cmd_valid``                            Setup, hold      −1.300, 3.248 ns     −0.714, 1.300 ns
+``m_axis_tready``                                       Setup, hold      −1.462, 3.753 ns     −0.716, 1.444 ns
+``cmd_ready``                                           Clock to output  7.372 to 7.412 ns    2.648 to 2.715 ns
+``m_axis_tdata*``, ``tvalid``, ``tlast``, ``tuser``     Clock to output  6.254 to 7.540 ns    2.289 to 2.753 ns
 ======================================================  ===============  ===================  ===================
 
 Views
@@ -125,13 +125,13 @@ Points to note about the views:
 - Each Liberty view is written in an OpenROAD session of its own. With several corners loaded, every view takes the slow corner's clock-to-output, which would hide hold misses in the chip.
 - The Liberty views are written from the flow constraints, in which ``scan_en`` is free, so they hold the arcs of both modes. The ports' driving cells are left out, because ``write_timing_model`` would count them into every arc. The top's SDC sets them whatever ``timing_model`` says, so the hand-off script skips ``set_driving_cell`` while it reads that SDC. With them kept in, every clock-to-output at ss came out 0.107 ns longer.
 - The SRAMs have a typical view only, and the constraints derate their delays by 10% each way at every corner.
-- The SPEF files are OpenROAD extractions (``extract_parasitics``) with the kit's OpenRCX rules, maximum at ss, nominal at tt and minimum at ff. Sign-off extracts its own parasitics.
-- The netlists leave out the physical-only cells (taps, decaps, fill and antenna diodes). When the SPEF is read against them, sta warns about the 994 diode instances at the top and 576 in the slice.
+- The SPEF files are OpenROAD extractions (``extract_parasitics``) with the kit's OpenRCX rules, maximum at ss, nominal at tt and minimum at ff, with the kit's resistance for each cut layer (the technology LEF gives none). Sign-off extracts its own parasitics.
+- The netlists keep the antenna diodes (1,189 at the top, 576 in the slice) and leave out fill, tap and decap cells. A netlist without the diodes, as the flow writes it, read 0.12 ns less hold at ff than sign-off on three scan inputs of bank 3 (-0.05 ns), because the SPEF's diode pins then carry no capacitance.
 - The Liberty views list VPWR and VGND as plain inputs without arcs, and the netlists have no supply ports.
 - The top's abstract has no antenna values. The slice's abstract gives every input pin an antenna gate area of 0.06 um2, as the top's flow read it.
 - The base SDC of each level sources ``/opt/signoff/sdc.tcl``, the sign-off tool's file that defines ``at_mean_arrival``. That file is not part of the views. The mode files source the base SDC as ``constraints/<design>.sdc``, so a tool that reads them must run in the view folder.
 
-We checked the frozen views as follows. Every Liberty view loads in sta, with 1,193 signal pins and a cell area of 3,230,661 um2 at the top, and 349 signal pins and 182,369 um2 in the slice. Both abstracts load in OpenROAD, at 3,300 by 1,520 um and 739.68 by 462.40 um, and every signal pin lies where the pin-order file puts it. The slice's views are identical to those the top was built with. Read in sta from the view folder, the top's netlist, SPEF and functional SDC give +0.63 ns of setup slack at ss, against +0.658 ns in sign-off on its own extraction, and the slice's give +1.298 ns, as in its sign-off.
+We checked the frozen views of T20 and S8 as follows. Every Liberty view loads in sta, with 1,193 signal pins and a cell area of 3,236,219 um2 at the top, and 349 signal pins and 182,369 um2 in the slice. Read in OpenSTA from the view folder alone (``make handoff-timing``: netlist, SPEF and functional SDC, one session a corner), the top gives +1.228 ns of setup at ss and +0.067 ns of hold at ff, against +1.227 and +0.067 ns in sign-off on its own extraction, and the slice +0.257 and +0.056 ns, as in its sign-off. The slice's Liberty views that the top was built and signed off with were written by the flow's ``slice-views`` stage, whose extraction gives the cut layers no resistance; flat timing, which reads both levels' netlists on sign-off's own parasitics, covers the difference and passes.
 
 Late change
 -----------
