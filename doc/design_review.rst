@@ -76,7 +76,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - The top's IR-drop check would leave out the four slices' current, which travels furthest.
      - Medium
      - The sign-off configuration gives each slice instance the power of its own workload run, and the side-channel straps are sized with it.
-     - Top sign-off run, ir check (not run yet); the slice's own run gives 6.9 mW for each instance
+     - Top sign-off run, ir check: 0.71% (12.9 mV) with each slice instance at the 6.9 mW of its own run (T18); both levels added 0.72% (``make ir-sum`` on T20 and S8)
 
 Late change
 -----------
