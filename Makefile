@@ -487,9 +487,16 @@ $(SLICE_ECO_WORK)/eco_repaired.odb: $(SLICE_ECO_WORK)/eco_routed.odb $(SLICE_ECO
 $(SLICE_ECO_WORK)/eco_repaired_2.odb: $(SLICE_ECO_WORK)/eco_repaired.odb $(SLICE_ECO_REPAIR_INPUTS)
 	$(call slice_eco_repair,2,$<,$@,10)
 
-$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_WORK)/eco_repaired_2.odb $(SLICE_ECO_REPAIR_INPUTS)
-	mkdir -p $(@D)
+$(SLICE_ECO_WORK)/eco_repaired_3.odb: $(SLICE_ECO_WORK)/eco_repaired_2.odb $(SLICE_ECO_REPAIR_INPUTS)
 	$(call slice_eco_repair,3,$<,$@,25)
+
+# The changed slice keeps the frozen slice's clearance at its west and east edges, beside which the top routes
+SLICE_ECO_EDGE_CLEARANCE = 0.99
+$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_WORK)/eco_repaired_3.odb flow/eco/eco_edge.tcl flow/slice/pre_global_route.tcl
+	mkdir -p $(@D)
+	ECO_ROUTED=$< ECO_OUTPUT=$@ ECO_REPORTS=$(SLICE_ECO_REPORTS) ECO_EDGE_CLEARANCE=$(SLICE_ECO_EDGE_CLEARANCE) \
+		SLICE_FLOW_DIR=$(CURDIR)/flow/slice $(SLICE_OPENROAD) flow/eco/eco_edge.tcl \
+		> $(SLICE_ECO_LOGS)/5_4_eco_edge.log 2>&1 || { tail -20 $(SLICE_ECO_LOGS)/5_4_eco_edge.log; exit 1; }
 	cp $(SLICE_RESULTS)/5_route.sdc $(@D)/5_route.sdc
 
 # Sign-off's equivalence check reads the reference synthesis beside the ECO's databases
