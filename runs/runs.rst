@@ -317,3 +317,13 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0
      - 78.2%
      - ``rebuild.rst``; T18 rebuilt from an empty build folder, every figure equal; SIGNOFF OPEN on clock-feed slew only, ``tdc_readout_signoff.txt``
+   * - E5
+     - slice ECO
+     - GDS, whole sign-off run
+     - +0.14
+     - 0
+     - +0.117
+     - ``-``
+     - 0
+     - 65.3%
+     - ``slice_eco.rst``; ``make slice-eco`` from an empty folder: three repair rounds and the edge stage; SIGNOFF OPEN on electrical only (16 slew pins, 1 capacitance pin), ``macropixel_slice_eco_signoff.txt``, ``signoff.csv``

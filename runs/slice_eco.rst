@@ -155,10 +155,54 @@ Antenna nets (sign-off)                2            1            0
 
 The pins left in E3 were under the limit when its round started. They sit on the slice's scan-enable buffers (``place2697`` and its neighbours) and on the NEIGHBOUR selects of macropixel 7, whose nets the round's rerouting lengthened. A third round therefore aims 25% under the limits (run E4).
 
+Run E5: the whole target from an empty folder
+---------------------------------------------
+
+After the machine was replaced, ``make slice-eco`` ran for the first time from an empty build folder, on the rebuilt frozen slice S8 (equal to S5). Its stages reproduced the earlier runs: the patch check compared 2,862 endpoints on 65,536 random vectors with 0 differences, the routing stage routed 28,649 nets (6,743 changed) with 0 left open, and the first two repair rounds gave E2's and E3's counts and slacks exactly (430 and 53 slew violations found; +0.218 and +0.215 ns of setup, +0.119 and +0.118 ns of hold). Times: patch and placement a few minutes, routing 80 minutes at 8 threads, each repair round 35 to 62 minutes at 10 threads.
+
+The third round, at a 25% margin, found 418 slew violations, resized 407 cells and added 14, and routed 1,232 nets again. Sign-off's electrical and antenna checks on its finished database (``--only``, not recorded) gave 11 slew pins over 1 ns at ss (worst 1.157 ns) and 5 antenna nets (worst ratio 898 against 400, on met3).
+
+Edge clearance
+~~~~~~~~~~~~~~
+
+A trial of the top's ECO on E3's slice (its own build folder, not recorded) failed routing and LVS of the whole macro: 51 spacing and short violations on met1 to met4 at slice 3's east edge (x = 3,059.7 to 3,060.0 um), between the slice and the top's wires beside it. The frozen slice keeps every wire at least 0.99 um inside its west and east edges, and its abstract's obstructions end there, so the top routes beside it. The ECO's routing had put wires of 11 nets into that margin (the worst at x = 0.16 um and at 739.45 um, 0.23 um from the east edge), and the changed slice's abstract then covered 0.065 to 739.615 um.
+
+``flow/eco/eco_edge.tcl`` is now a stage after the last repair round: it finds every net with a wire or via in the margins, blocks the margins on met1 to met4, routes those nets again with an antenna round, removes the blockages and fails if any wire is left there. On E3 it routed 11 nets again and left none; on E5's third round it routed 14 nets again (7 antenna violations repaired with 12 diodes) and left none. Its detailed routing took 24 minutes at 10 threads, most of it in the last two violations.
+
+Result of E5
+~~~~~~~~~~~~
+
+=====================================  ===========  ===========  ===========  ===========
+Figure, functional mode                E3           E5 round 3   E5           Frozen S7
+=====================================  ===========  ===========  ===========  ===========
+Setup, ss (``slice-eco-paths``)        +0.215 ns    +0.138 ns    +0.138 ns    +0.257 ns
+Hold, ff (``slice-eco-paths``)         +0.118 ns    +0.118 ns    +0.118 ns    +0.055 ns
+Capture to timer, setup, ss            +5.238 ns    +5.705 ns    +5.684 ns    +8.402 ns
+Capture to timer, hold, ff             +0.187 ns    +0.193 ns    +0.192 ns    +0.212 ns
+NEIGHBOUR to timer, setup, ss          +2.939 ns    +2.385 ns    +2.360 ns    ``-``
+NEIGHBOUR to timer, hold, ff           +0.743 ns    +0.706 ns    +0.705 ns    ``-``
+Slew pins over 1 ns, ss (sign-off)     43           11           16           0
+Capacitance pins, ss (sign-off)        0            0            1            0
+Antenna nets (sign-off)                0            5            0            0
+Nets in the edge margins               11           14           0            0
+=====================================  ===========  ===========  ===========  ===========
+
+The edge stage closed the antennas and the margins, but it routed ``timer[35]`` of macropixel 0, which runs beside the west edge, round the blocked margin after the last repair, and that net now carries 243 fF behind an ``sdfxtp_1`` (1.898 ns at the compare cells and diodes it loads). These 16 slew pins and the one capacitance pin are in ``signoff/pending`` with the three attempts behind them. A repair round after the edge stage, or the clearance kept in every routing step of the ECO from the start, is the next step. The whole sign-off run of E5 is below.
+
+Sign-off of E5
+~~~~~~~~~~~~~~
+
+``signoff run signoff/macropixel_slice_eco.toml -j 6 --record`` (excerpt in ``macropixel_slice_eco_signoff.txt``, figures in ``signoff.csv``) gave SIGNOFF OPEN: 28 checks passed, among them frozen (ports, pins, pin order and outline: 0 changes against S5), equiv, drc, lvs, antenna, routing, slack, gatesim, bench, coverage (98.01% of lines, 98.72% of branches) and mutants (93.33%, control 95%), and only the electrical check is open, on its two pending rows::
+
+    slew/func/ss_100C_1v60: 16 pins over; worst ANTENNA_1219/DIODE 1.898 ns (at most 1)
+    capacitance/func/ss_100C_1v60: 1 pins over; worst g_macropixel[0].u_macropixel/timer[35]$_SDFF_PP0_/Q 243.3 fF (at most 194.1)
+    SIGNOFF OPEN macropixel_slice_eco (not signed off): 28 passed; open: electrical
+
+Setup +0.139 ns at ss, hold +0.117 ns at ff, port skew 0.103 ns, clock slew 124.5 ps, 7.12 mW, static drop 0.0073% (0.13 mV), 65.3% utilization, 1,045,400 um of wire, 23,473 synthesized cells.
+
 Not checked
 -----------
 
-- ``make slice-eco`` was not run from an empty folder. The synthesis, patch, placement and routing stages ran as their recipes' commands in scratch folders while the method changed, and their results were copied into place. The last run of the target built the repair round, finishing and path reports. Since then only the repair script has changed, so the next run repeats the repair round, which took 76 minutes at 8 threads here.
+- ``make slice-eco`` ran from an empty folder once (E5), but the edge stage was added after its third round had finished: that round's output was moved to ``eco_repaired_3.odb`` by hand and the target run again, which ran only the edge stage and the finishing.
 - The scan chains were counted in the database, not shifted in simulation.
 - Placement was not held exactly: the antenna repair legalizes its own diodes and moved 457 unchanged cells to make room for them, and the repair round moved the cells it resized. The sign-off's ``[frozen]`` table keeps ports, pins, pin order and outline only.
-- The top was not rebuilt with the ECO slice, and the slice's views were not written from it.
