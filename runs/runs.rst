@@ -327,3 +327,23 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0
      - 65.3%
      - ``slice_eco.rst``; ``make slice-eco`` from an empty folder: three repair rounds and the edge stage; SIGNOFF OPEN on electrical only (16 slew pins, 1 capacitance pin), ``macropixel_slice_eco_signoff.txt``, ``signoff.csv``
+   * - TE1
+     - top ECO
+     - GDS, whole sign-off run (not recorded)
+     - +1.01
+     - 0
+     - +0.067
+     - 0
+     - 51 (slice edge)
+     - 78.2%
+     - ``top_eco.rst``; trial on E3's slice; FAIL on routing and LVS at slice 3's east edge, which gave the slice ECO its edge stage
+   * - TE2
+     - top ECO
+     - GDS, whole sign-off run
+     - +0.89
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 78.2%
+     - ``top_eco.rst``; T18's database on E5's slice; SIGNOFF OPEN on clock-feed slew and the slice's open verdict, ``tdc_readout_eco_signoff.txt``, ``signoff.csv``

@@ -198,7 +198,7 @@ Sign-off of E5
     capacitance/func/ss_100C_1v60: 1 pins over; worst g_macropixel[0].u_macropixel/timer[35]$_SDFF_PP0_/Q 243.3 fF (at most 194.1)
     SIGNOFF OPEN macropixel_slice_eco (not signed off): 28 passed; open: electrical
 
-Setup +0.139 ns at ss, hold +0.117 ns at ff, port skew 0.103 ns, clock slew 124.5 ps, 7.12 mW, static drop 0.0073% (0.13 mV), 65.3% utilization, 1,045,400 um of wire, 23,473 synthesized cells.
+Setup +0.139 ns at ss, hold +0.117 ns at ff, port skew 0.103 ns, clock slew 124.5 ps, 7.12 mW, static drop 0.0073% (0.13 mV), 65.3% utilization, 1,045,390 um of wire, 23,473 synthesized cells.
 
 Not checked
 -----------

@@ -1,0 +1,51 @@
+Top ECO, runs TE1 and TE2
+=========================
+
+The top's ECO (``make top-eco``, ``flow/eco/top_eco.tcl``) keeps the frozen top's routed database (T18, rebuilt as
+T20): its netlist, placement, clock tree, wiring and pins. It reads the changed slice's abstract under a name of its
+own, moves the four slice instances onto it with ``swapMaster``, removes the frozen slice's library from the
+database, and writes ``6_final.odb``; ORFS then writes the GDS with the changed slice's GDS merged in.
+
+Run TE1: trial on E3's slice
+----------------------------
+
+A trial on the slice of E3 (its own build folder and a copy of the configuration pointed at it, not recorded) gave
+SIGNOFF FAIL with 27 checks passed. Besides the electrical row that the top carries from T18, and the levels and
+record checks that a copied configuration cannot pass, it failed routing and LVS of the whole macro::
+
+    routing  rules/Short/met2: 13 violations: frame_half and inst:u_slice3 at 3059.690 1019.660 um, ...
+    routing  rules/Metal_Spacing/met1 to met4: 22 violations between inst:u_slice3 and u_control_registers nets
+
+51 violations in all, at slice 3's east edge. The changed slice's abstract covered 0.065 to 739.615 um, where the
+frozen one covers 0.99 to 738.69 um, because the slice ECO's routing had put wires of 11 nets into the margin that
+the frozen slice keeps clear, and the top routes beside the slice on that clearance. The slice ECO gained its edge
+stage for this (``slice_eco.rst``, "Edge clearance").
+
+Run TE2
+-------
+
+TE2 is ``make top-eco`` on E5, whose slice keeps the clearance. Its whole sign-off run
+(``signoff run signoff/tdc_readout_eco.toml -j 8 --record``, 16 minutes; excerpt in ``tdc_readout_eco_signoff.txt``,
+figures in ``signoff.csv``) gave SIGNOFF OPEN with 29 checks passed, among them routing, DRC and LVS of the whole
+macro with the changed slice's GDS merged in, antenna, slack, frozen (0 changes to ports, netlist, placement, clock
+tree, pins, pin order and outline against T18), gatesim, bench, coverage and mutants. Two checks are open: electrical,
+on the same 34 pins as T18 (worst 0.642 ns), and levels, because the changed slice's own verdict is OPEN.
+
+==========================  ===============  ===============
+Figure                      T18 (frozen)     TE2 (ECO)
+==========================  ===============  ===============
+Setup, func, ss             +1.227 ns        +0.887 ns
+Hold, ff                    +0.067 ns        +0.067 ns
+Port skew                   0.336 ns         0.336 ns
+Clock slew, tt              130.6 ps         130.6 ps
+Clock latency, ss           5.35 ns          5.35 ns
+Power                       125.2 mW         126.0 mW
+Static IR drop              0.71% (12.9 mV)  0.72% (13.0 mV)
+Slew pins at ss             34               34
+Cells in all levels         93,241           102,205
+==========================  ===============  ===============
+
+Setup fell by 0.34 ns on a new worst path, ``u_slice3/scan_out[0]`` to the top's ``scan_out[12]`` (an output
+path in the functional mode), because the changed slice's ``scan_out[0]`` comes later in its Liberty view; the
+worst register path is T18's (+1.227 ns). The top's own clock and wiring are unchanged, so port skew, clock slew and latency are equal. The power is that of the bench's workload
+run with the hold-off count at 31.
