@@ -140,16 +140,23 @@ The neighbour hold-off change gives a meaning to HOLDOFF bits 12:8, which the fr
 
 The hold-off acts on the edge-adjacent subpixels of the interface specification's 4 x 4 numbering (s = 4 x row + column on ``pix_win_subpixel`` and ``pix_enable``). The array's own subpixel order must match that numbering, or the wrong subpixels are held off; the chip team should confirm it with the pixel team.
 
-The slice ECO has been routed once (run E1) and does not yet sign off, and the top's ECO has not been run, so there are no ECO views. The frozen figures that the ECO runs must be compared with are:
+What the ECO changed, at each level:
+
+- The slice (run E5, ``make slice-eco``) is the frozen slice's routed database with the hold-off patched in: 4,684 cells added and 125 swept by the patch, five NEIGHBOUR flops put into scan chains 1 and 2 (the slice's chains are now 634, 636, 638 and 635 flops long, the top's chains 0 to 15 accordingly), repair rounds that resized and added buffers, and every signal net routed again. Its outline, pins, pin order, supply grid and taps are the frozen slice's (sign-off's ``[frozen]`` table: 0 changes), and every wire keeps the frozen slice's 0.99 um clearance from its west and east edges.
+- The top (run TE2, ``make top-eco``) keeps the frozen top's netlist, placement, clock tree, wiring and pins. Its database is written again with the four slice instances on the changed slice's abstract, and its GDS merges the changed slice's GDS.
 
 ====================================  ==================================  ========================================
-Figure                                Frozen (S7, T16)                    ECO
+Figure                                Frozen (S7, T18)                    ECO (E5, TE2)
 ====================================  ==================================  ========================================
-Slice setup slack, func, ss           +0.257 ns                           -4.824 ns (E1)
-Slice hold slack, ff                  +0.056 ns                           not recorded (E1 failed setup)      
-Top setup slack, func, ss             +0.435 ns                           not run
-Top hold slack, ff                    +0.025 ns                           not run
-Flat setup and hold                   +0.463 ns at ss, +0.025 ns at ff    not run
-Static drop, both levels added        0.72% (VGND 13.02 mV)               not run
-Slice scan chains                     634 and 635 flops                   634, 636, 638 and 635 flops (E1)
+Slice setup slack, func, ss           +0.257 ns                           +0.139 ns
+Slice hold slack, ff                  +0.056 ns                           +0.117 ns
+Slice slew, ss                        clean                               16 pins over 1 ns (open)
+Top setup slack, func, ss             +1.227 ns                           +0.887 ns
+Top hold slack, ff                    +0.067 ns                           +0.067 ns
+Flat setup and hold                   +1.264 ns at ss, +0.067 ns at ff    +1.050 ns at ss, +0.067 ns at ff
+Static drop, both levels added        0.72% (VGND 13.02 mV)               0.73% (VGND 13.13 mV)
+Power at the bench workload           125.2 mW                            126.0 mW (hold-off count 31)
+Slice scan chains                     634 and 635 flops                   634, 636, 638 and 635 flops
 ====================================  ==================================  ========================================
+
+Neither level of the ECO signs off: the changed slice's electrical check is open (16 slew pins and one capacitance pin on one timer net of macropixel 0), and the top carries the frozen top's 34 slew pins. Flat timing of the ECO meets setup and hold, but 247 slice port figures at ss are worse flat than with the changed slice alone, by at most 0.149 ns, because the port budgets were derived from the frozen design. The ECO's views are written by ``make handoff VARIANT=eco`` into ``build/handoff/eco/``.

@@ -188,9 +188,16 @@ def main():
                     continue
                 if whole < own - TOLERANCE_NS:
                     overruns.append((whole - own, f"u_slice{copy}/{port} {side}: flat slack {whole:.3f} ns, "
-                                                  f"slice alone {own:.3f} ns"))
-        for margin, text in sorted(overruns)[:10]:
+                                                  f"slice alone {own:.3f} ns", f"{port.split('[')[0]} {side}"))
+        for margin, text, _ in sorted(overruns)[:10]:
             print(f"flat_timing: {mode:5} {corner} budget overrun {-margin:.3f} ns at {text}")
+        # The overruns by port group and check, with the worst of each
+        groups = {}
+        for margin, _, group in overruns:
+            count, worst = groups.get(group, (0, 0.0))
+            groups[group] = (count + 1, min(worst, margin))
+        for group, (count, worst) in sorted(groups.items()):
+            print(f"flat_timing: {mode:5} {corner} overruns at {group}: {count}, worst {-worst:.3f} ns")
         print(f"flat_timing: {mode:5} {corner} {len(overruns)} slice port budget overruns, "
               f"{untimed} slice port figures that only the slice times")
         faults += len(overruns)
