@@ -49,3 +49,41 @@ Setup fell by 0.34 ns on a new worst path, ``u_slice3/scan_out[0]`` to the top's
 path in the functional mode), because the changed slice's ``scan_out[0]`` comes later in its Liberty view; the
 worst register path is T18's (+1.227 ns). The top's own clock and wiring are unchanged, so port skew, clock slew and latency are equal. The power is that of the bench's workload
 run with the hold-off count at 31.
+
+The project's own checks on TE2 and E5
+--------------------------------------
+
+``make own-checks-eco`` (run as its parts, after both sign-off runs):
+
+==================  ===========================================================================================
+Check               Result
+==================  ===========================================================================================
+four-state reset    PASS on the changed RTL, its synthesized netlist and the routed layout's netlist
+scan shift          PASS: 4 chains of the changed slice and 24 of the top, 894 shift cycles at 40 ns each
+IR sum              PASS: VPWR 12.80 + 0.12 = 12.92 mV (0.72%), VGND 13.00 + 0.13 = 13.13 mV (0.73%)
+level checks        PASS: slice insertion delay 2.197 to 2.391 ns at ss; the slices' registers +0.175 to +0.182 ns
+                    from the top's mean (T20 with S8: +0.148 to +0.156 ns); 1,088 slice pins below their top pins
+flat timing         FAIL: slack met in both modes (setup +1.050 ns at ss, hold +0.067 ns at ff, +0.384 ns at ss),
+                    but 247 slice port figures at ss, in each mode, are worse flat than with the changed slice alone
+==================  ===========================================================================================
+
+The flat timing overruns by port group, at ss in each mode (none at ff)::
+
+    pix_win_code hold: 183, worst 0.013 ns
+    pix_win_subpixel hold: 53, worst 0.013 ns
+    pix_win_valid hold: 10, worst 0.010 ns
+    upd_bin setup: 1, worst 0.149 ns (flat slack 8.560 ns, slice alone 8.709 ns)
+
+The changed slice's registers sit 0.03 ns later against the top's mean than the frozen slice's, so its port budgets,
+derived from the frozen design, no longer describe its boundary exactly. The overruns are figures against a budget,
+not violations: every one of those paths keeps at least 0.9 ns of hold and 8.5 ns of setup flat. Budgets derived
+again from TE2 (``make budgets``) and a sign-off of the changed slice against them would close the check; neither
+was run.
+
+Views
+-----
+
+``make handoff VARIANT=eco`` wrote every ECO view into ``build/handoff/eco/``. Read from that folder alone
+(``make handoff-timing``), the top gives +0.885 ns of setup at ss and +0.067 ns of hold at ff (sign-off: +0.887 and
++0.067 ns), and the changed slice +0.139 and +0.117 ns (sign-off: +0.139 and +0.117 ns). The link timing at the
+top's pins is equal to the frozen design's, since the top's own paths are unchanged.
