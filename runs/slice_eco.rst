@@ -204,5 +204,5 @@ Not checked
 -----------
 
 - ``make slice-eco`` ran from an empty folder once (E5), but the edge stage was added after its third round had finished: that round's output was moved to ``eco_repaired_3.odb`` by hand and the target run again, which ran only the edge stage and the finishing.
-- The scan chains were counted in the database, not shifted in simulation.
+- The scan chains of E1 to E3 were counted in the database only. Those of E5 were shifted in simulation through the changed slice's netlist and the top's (``make scan-shift-slice-eco``, ``scan-shift-top-eco``: PASS, ``top_eco.rst``).
 - Placement was not held exactly: the antenna repair legalizes its own diodes and moved 457 unchanged cells to make room for them, and the repair round moved the cells it resized. The sign-off's ``[frozen]`` table keeps ports, pins, pin order and outline only.
