@@ -285,6 +285,10 @@ BUDGETS = build/budgets
 budgets:
 	$(PYTHON) scripts/derive_budgets.py --apply --scratch $(BUDGETS)/derivation
 
+# The late change's slice budgets, from its own sign-off runs of both levels
+budgets-eco:
+	$(PYTHON) scripts/derive_budgets.py --variant eco --apply --scratch $(BUDGETS)/derivation_eco
+
 check-bugs: four-state-bug scan-shift-bug flat-timing-bug ir-sum-bug level-checks-bug budgets-bug pin-timing-bug
 
 four-state-bug:
@@ -465,13 +469,14 @@ $(SLICE_ECO_WORK)/eco_routed.odb: $(SLICE_ECO_WORK)/eco_placed.odb flow/eco/eco_
 # The repair after routing reads the routed slice's own extracted parasitics at both corners. Each later round
 # repairs what the round before it left after routing and antenna diodes, and the last aims 25% under the limits,
 # since the second round's rerouting put 43 pins 0.1 ns over the slew limit (run E3). Arguments: round, database
-# in, database out, margin in percent.
+# in, database out, margin in percent, port budgets, and the edge clearance that the round's routing keeps (none
+# when empty).
 define slice_eco_repair
 	ECO_FROZEN=$(SLICE_RESULTS) ECO_ROUTED=$(2) ECO_OUTPUT=$(3) ECO_ROUND=$(1) ECO_REPORTS=$(SLICE_ECO_REPORTS) \
 		ECO_SLOW_SPEF=$(SLICE_ECO_WORK)/$(basename $(notdir $(2)))_ss_100C_1v60.spef \
 		ECO_FAST_SPEF=$(SLICE_ECO_WORK)/$(basename $(notdir $(2)))_ff_n40C_1v95.spef \
 		ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(4) SLICE_FLOW_DIR=$(CURDIR)/flow/slice \
-		SLICE_SDC=constraints/macropixel_slice.sdc SLICE_BUDGETS=constraints/macropixel_slice.budgets.sdc \
+		SLICE_SDC=constraints/macropixel_slice.sdc SLICE_BUDGETS=$(5) $(if $(6),ECO_EDGE_CLEARANCE=$(6)) \
 		$(SLICE_OPENROAD) flow/eco/eco_repair.tcl > $(SLICE_ECO_LOGS)/5_3_eco_repair_$(1).log 2>&1 \
 		|| { tail -20 $(SLICE_ECO_LOGS)/5_3_eco_repair_$(1).log; exit 1; }
 	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call slice_eco_paths,$(basename $(notdir $(3))),$(3),$(corner));)
@@ -482,21 +487,38 @@ SLICE_ECO_REPAIR_INPUTS = flow/eco/eco_repair.tcl flow/eco/paths.tcl constraints
 $(SLICE_ECO_WORK)/eco_repaired.odb: $(SLICE_ECO_WORK)/eco_routed.odb $(SLICE_ECO_REPAIR_INPUTS)
 	mkdir -p $(SLICE_ECO_REPORTS) $(SLICE_ECO_LOGS)
 	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call slice_eco_paths,eco_routed,$<,$(corner));)
-	$(call slice_eco_repair,1,$<,$@,10)
+	$(call slice_eco_repair,1,$<,$@,10,constraints/macropixel_slice.budgets.sdc)
 
 $(SLICE_ECO_WORK)/eco_repaired_2.odb: $(SLICE_ECO_WORK)/eco_repaired.odb $(SLICE_ECO_REPAIR_INPUTS)
-	$(call slice_eco_repair,2,$<,$@,10)
+	$(call slice_eco_repair,2,$<,$@,10,constraints/macropixel_slice.budgets.sdc)
 
 $(SLICE_ECO_WORK)/eco_repaired_3.odb: $(SLICE_ECO_WORK)/eco_repaired_2.odb $(SLICE_ECO_REPAIR_INPUTS)
-	$(call slice_eco_repair,3,$<,$@,25)
+	$(call slice_eco_repair,3,$<,$@,25,constraints/macropixel_slice.budgets.sdc)
 
-# The changed slice keeps the frozen slice's clearance at its west and east edges, beside which the top routes
+# EDGE CLEARANCE AND THE LAST ROUND
+# The changed slice keeps the frozen slice's clearance at its west and east edges, beside which the top routes.
+# The edge stage routes again the nets that the rounds above put into it. The fourth round then repairs what that
+# left, against the port budgets derived from the late change's own routed top (make budgets-eco, from runs E5
+# and TE2), with the margins blocked while it routes; rounds 1 to 3 ran before those budgets existed and keep the
+# frozen slice's. The edge stage runs once more as the check that no wire lies in the margins.
 SLICE_ECO_EDGE_CLEARANCE = 0.99
-$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_WORK)/eco_repaired_3.odb flow/eco/eco_edge.tcl flow/slice/pre_global_route.tcl
-	mkdir -p $(@D)
-	ECO_ROUTED=$< ECO_OUTPUT=$@ ECO_REPORTS=$(SLICE_ECO_REPORTS) ECO_EDGE_CLEARANCE=$(SLICE_ECO_EDGE_CLEARANCE) \
+define slice_eco_edge
+	ECO_ROUTED=$(1) ECO_OUTPUT=$(2) ECO_REPORTS=$(SLICE_ECO_REPORTS) ECO_EDGE_CLEARANCE=$(SLICE_ECO_EDGE_CLEARANCE) \
 		SLICE_FLOW_DIR=$(CURDIR)/flow/slice $(SLICE_OPENROAD) flow/eco/eco_edge.tcl \
-		> $(SLICE_ECO_LOGS)/5_4_eco_edge.log 2>&1 || { tail -20 $(SLICE_ECO_LOGS)/5_4_eco_edge.log; exit 1; }
+		> $(SLICE_ECO_LOGS)/$(3).log 2>&1 || { tail -20 $(SLICE_ECO_LOGS)/$(3).log; exit 1; }
+endef
+
+$(SLICE_ECO_WORK)/eco_edged.odb: $(SLICE_ECO_WORK)/eco_repaired_3.odb flow/eco/eco_edge.tcl flow/slice/pre_global_route.tcl
+	$(call slice_eco_edge,$<,$@,5_4_eco_edge)
+
+$(SLICE_ECO_WORK)/eco_repaired_4.odb: $(SLICE_ECO_WORK)/eco_edged.odb $(SLICE_ECO_REPAIR_INPUTS) \
+		constraints/macropixel_slice_eco.budgets.sdc
+	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call slice_eco_paths,eco_edged,$<,$(corner));)
+	$(call slice_eco_repair,4,$<,$@,25,constraints/macropixel_slice_eco.budgets.sdc,$(SLICE_ECO_EDGE_CLEARANCE))
+
+$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_WORK)/eco_repaired_4.odb flow/eco/eco_edge.tcl flow/slice/pre_global_route.tcl
+	mkdir -p $(@D)
+	$(call slice_eco_edge,$<,$@,5_5_eco_edge_check)
 	cp $(SLICE_RESULTS)/5_route.sdc $(@D)/5_route.sdc
 
 # Sign-off's equivalence check reads the reference synthesis beside the ECO's databases
@@ -634,10 +656,13 @@ HANDOFF_VIEWS = $(foreach design,macropixel_slice tdc_readout,$(design).gds $(de
 	$(HANDOFF_SDC) pin_order.tsv budgets.rst sources.sha256
 .PHONY: handoff-views pin-timing handoff-timing
 
-# Setup at ss and hold at ff of both designs, read from the views alone, each corner in a session of its own
+# Setup at ss and hold at ff of both designs, read from the views alone, each corner in a session of its own. The
+# late change's slice is timed against its own port budgets.
+HANDOFF_SDC_STEM_tdc_readout = tdc_readout
+HANDOFF_SDC_STEM_macropixel_slice = macropixel_slice$(if $(filter eco,$(VARIANT)),_eco)
 handoff-timing:
 	$(foreach design,macropixel_slice tdc_readout,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
-		cd $(HANDOFF) && VIEW_DESIGN=$(design) VIEW_CORNER=$(corner) \
+		cd $(HANDOFF) && VIEW_DESIGN=$(design) VIEW_CORNER=$(corner) VIEW_SDC=constraints/$(HANDOFF_SDC_STEM_$(design)).func.sdc \
 		VIEW_SRAM_LIB=$(CURDIR)/build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
 		sta -no_splash -exit $(CURDIR)/flow/handoff/view_timing.tcl \
 		> $(CURDIR)/$(HANDOFF_LOGS)/view_timing_$(design)_$(corner).log 2>&1 \

@@ -70,7 +70,7 @@
   "flow": {
     "config": "flow/slice/config.mk",
     "sdc": [
-      "constraints/macropixel_slice.func.sdc"
+      "constraints/macropixel_slice_eco.func.sdc"
     ]
   },
   "goal": {

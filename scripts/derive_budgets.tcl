@@ -16,7 +16,8 @@ foreach {path spef} $::env(BUDGET_SPEF) {
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-source constraints/$design.$mode.sdc
+# The mode's SDC, whose slice budgets depend on the variant
+source $::env(BUDGET_SDC)
 
 proc slack_text {value} {
   if {$value eq "" || $value eq "INF" || abs($value) > 1e6} { return none }

@@ -20,6 +20,8 @@ RESULTS = {"frozen": {"tdc_readout": ROOT / "build/tdc_readout/results",
            "eco": {"tdc_readout": ROOT / "build/tdc_readout_eco/results",
                    "macropixel_slice": ROOT / "build/macropixel_slice_eco/results/sky130hd/macropixel_slice/base"}}
 SCRATCH = {"frozen": ROOT / "build/checks/flat_timing", "eco": ROOT / "build/checks/flat_timing_eco"}
+# The slice's mode SDCs, whose port budgets come from each variant's own routed top
+SLICE_SDC_STEM = {"frozen": "macropixel_slice", "eco": "macropixel_slice_eco"}
 SIDES = {"ss_100C_1v60": ["setup", "hold"], "ff_n40C_1v95": ["hold"]}
 MODES = ["func", "shift"]
 PLACED = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
@@ -78,10 +80,11 @@ def views(name, variant, placed, chosen, scratch):
     return netlist, {}, database.name.startswith(("4_", "5_", "6_"))
 
 
-def session(design, mode, corner, netlists, spef, propagated, scratch, constraints):
+def session(design, stem, mode, corner, netlists, spef, propagated, scratch, constraints):
     tag = f"{design}.{mode}.{corner}"
     environment = {
         "FLAT_DESIGN": design, "FLAT_MODE": mode, "FLAT_SIDES": " ".join(SIDES[corner]),
+        "FLAT_SDC": f"constraints/{stem}.{mode}.sdc",
         "FLAT_PINS": str(scratch / f"slice_pins.{mode}.{corner}.txt"),
         "FLAT_LIBERTY": f"{KIT_LIB}/sky130_fd_sc_hd__{corner}.lib {SRAM_LIB}",
         "FLAT_NETLISTS": " ".join(map(str, netlists)), "FLAT_PROPAGATED": "1" if propagated else "0",
@@ -153,9 +156,9 @@ def main():
         alone_spef = [("-", slice_spef[corner])] if slice_spef else []
         flat_spef = ([("-", top_spef[corner])] if top_spef else []) + \
             ([(f"u_slice{p}", slice_spef[corner]) for p in range(4)] if slice_spef else [])
-        alone = session("macropixel_slice", mode, corner, [slice_netlist], alone_spef, propagated, scratch,
-                        constraints)
-        flat = session("tdc_readout", mode, corner, [top_netlist, slice_netlist], flat_spef, propagated, scratch,
+        alone = session("macropixel_slice", SLICE_SDC_STEM[variant], mode, corner, [slice_netlist], alone_spef,
+                        propagated, scratch, constraints)
+        flat = session("tdc_readout", "tdc_readout", mode, corner, [top_netlist, slice_netlist], flat_spef, propagated, scratch,
                        constraints)
         return mode, corner, alone, flat
 

@@ -16,7 +16,8 @@ foreach {path spef} $::env(FLAT_SPEF) {
 
 # CONSTRAINTS
 if {$::env(FLAT_PROPAGATED)} { set ::clock_tree_built 1 }
-source constraints/$design.$mode.sdc
+# The mode's SDC, whose slice budgets depend on the variant
+source $::env(FLAT_SDC)
 
 proc delay_of {side} { expr {$side eq "setup" ? "max" : "min"} }
 

@@ -94,6 +94,26 @@ foreach name [dict keys $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   incr rerouted
 }
+# EDGE CLEARANCE
+# With ECO_EDGE_CLEARANCE set, met1 to met4 are blocked within that distance of the west and east edges while the
+# round routes, as in the edge stage (flow/eco/eco_edge.tcl), so that no wire that the round routes lies in the
+# margin that the top routes beside. The edge stage of run E5 rerouted timer[35] of macropixel 0 round the blocked
+# margin after the last repair round, and left it at 243 fF and 1.9 ns of slew at ss.
+set blockages {}
+if {[info exists ::env(ECO_EDGE_CLEARANCE)]} {
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set margin [expr {round($::env(ECO_EDGE_CLEARANCE) * [$block getDbUnitsPerMicron])}]
+  foreach name {met1 met2 met3 met4} {
+    set layer [$tech findLayer $name]
+    lappend blockages [odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] \
+      [expr {[$die xMin] + $margin}] [$die yMax]]
+    lappend blockages [odb::dbObstruction_create $block $layer [expr {[$die xMax] - $margin}] [$die yMin] \
+      [$die xMax] [$die yMax]]
+  }
+  puts "eco_repair: met1 to met4 blocked within $::env(ECO_EDGE_CLEARANCE) um of the west and east edges"
+}
+
 # Guides for the nets without wires only. The incremental global route is left out, because its end stopped with a
 # segmentation fault once on this slice.
 global_route -congestion_iterations 5 -allow_congestion
@@ -105,6 +125,7 @@ if {[repair_antennas -iterations 5 -ratio_margin 30 -diode_only -allow_congestio
   detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/5_eco_repair_${round}_antennas.log
+foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 
 # FILL
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

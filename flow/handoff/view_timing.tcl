@@ -1,5 +1,6 @@
-# Setup and hold of one design at one corner, read in OpenSTA from the hand-off folder alone: its netlist,
-# SPEF and functional SDC, the kit's Liberty, the SRAM's run-time view and, for the top, the slice's Liberty view.
+# Setup and hold of one design at one corner, read in OpenSTA from the hand-off folder alone: its netlist, SPEF
+# and functional SDC (VIEW_SDC), the kit's Liberty, the SRAM's run-time view and, for the top, the slice's Liberty
+# view.
 # It is run from the hand-off folder, since the mode SDC sources the base SDC by a relative path.
 set design $::env(VIEW_DESIGN)
 set corner $::env(VIEW_CORNER)
@@ -12,7 +13,7 @@ read_verilog $design.v
 link_design $design
 read_spef ${design}_$corner.spef
 set ::clock_tree_built 1
-source constraints/$design.func.sdc
+source $::env(VIEW_SDC)
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 report_checks -path_delay min -format end -group_path_count 3
