@@ -114,6 +114,40 @@ After a new sign-off run of either level, ``make budgets`` writes the budgets ag
 slice's timing is signed off again (``signoff run signoff/macropixel_slice.toml --only
 timing``) before ``make flat-timing``.
 
+Budgets of the late change
+--------------------------
+
+The changed slice sits in the same top, but its own input and output paths and its clock tree
+differ from the frozen slice's, so its boundary differs too. Timed against the frozen budgets,
+the late change's flat timing found 247 figures per mode at ss_100C_1v60 worse flat than
+alone (``pix_win_*`` hold by at most 0.013 ns, ``upd_bin[11]`` setup by 0.149 ns; runs E5 and
+TE2). ``make budgets-eco`` derives the changed slice's budgets in the same way from the late
+change's own sign-off runs of both levels, into ``constraints/macropixel_slice_eco.budgets.sdc``
+and the port budgets of ``signoff/macropixel_slice_eco.toml``. The changed slice's mode SDCs
+(``constraints/macropixel_slice_eco.func.sdc`` and ``.shift.sdc``) source that file in place
+of the frozen slice's, and flat timing, the ECO's last repair round and the hand-off timing of
+the late change read them.
+
+Budgets from ``make budgets-eco`` on runs E5 and TE2, in ns:
+
+===============================  =========  ========  ======  ======  ======  ======
+Slice ports                      Direction  Boundary  Max     Min ss  Min ff  Min tt
+===============================  =========  ========  ======  ======  ======  ======
+``pix_win_*``                    in         5.31      5.41    -0.29   -0.15   -0.20
+``pix_enable*``, ``pix_arm*``    out        6.30      6.41    0       0       0
+``rst_n``, ``ctl_*``             in         1.92      2.03    0       0       0
+``rsp_*``, ``upd_*``             out        3.43      3.53    0       0       0
+``scan_en``, ``scan_in*``        in         9.24      9.34    -0.08   -0.07   -0.06
+``scan_out*``                    out        9.37      9.48    0       0       0
+===============================  =========  ========  ======  ======  ======  ======
+
+Against the frozen slice's budgets, the array inputs ask 0.07 ns more hold of the changed slice
+at ss_100C_1v60 and the response and update outputs allow 0.25 ns more setup outside it. With
+these budgets, E5's slice alone keeps 4.75 ns of setup and 0.17 ns of hold at the array
+inputs, and 8.28 ns of setup at the response and update outputs. The slice ECO's first three
+repair rounds ran before these budgets existed, against the frozen slice's; its fourth round
+repairs against these.
+
 Drivers, loads and limits
 -------------------------
 

@@ -347,3 +347,23 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0
      - 78.2%
      - ``top_eco.rst``; T18's database on E5's slice; SIGNOFF OPEN on clock-feed slew and the slice's open verdict, ``tdc_readout_eco_signoff.txt``, ``signoff.csv``
+   * - T21
+     - top
+     - GDS, ``--only electrical`` and ``--only antenna`` (not recorded)
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - ``top_clock_feeds.rst``; bank gate drivers and upper-band feeds put in before the tree, so that the whole global route takes them; slew misses 9 pins, worst 0.512 ns (T18: 34, 0.642 ns); FAIL on 1 antenna net (``u_slice2/scan_in[3]``, met5)
+   * - E6
+     - slice ECO
+     - GDS, whole sign-off run
+     - +0.03
+     - 0
+     - +0.116
+     - ``-``
+     - 0
+     - 65.5%
+     - ``slice_eco.rst``; E5 with a fourth repair round after the edge stage on the late change's own budgets, margins blocked while it routes; SIGNOFF PASS, ``macropixel_slice_eco_signoff.txt``, ``signoff.csv``

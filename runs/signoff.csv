@@ -17,18 +17,18 @@ macropixel_slice,wire_length_um,610763
 macropixel_slice_eco,bench_laser_period_cycles,48
 macropixel_slice_eco,bench_lost_updates,0
 macropixel_slice_eco,bench_updates_per_laser_period,32
-macropixel_slice_eco,cell_area_um2,209898
+macropixel_slice_eco,cell_area_um2,210667
 macropixel_slice_eco,core_area_um2,329826
 macropixel_slice_eco,die_area_um2,342028
 macropixel_slice_eco,excepted_endpoints,0
 macropixel_slice_eco,exceptions,1
-macropixel_slice_eco,hold_slack_ns,0.11689
+macropixel_slice_eco,hold_slack_ns,0.116396
 macropixel_slice_eco,period_ns,13.333
-macropixel_slice_eco,power_mw,7.12089
-macropixel_slice_eco,setup_slack_ns,0.138729
+macropixel_slice_eco,power_mw,7.12955
+macropixel_slice_eco,setup_slack_ns,0.026875
 macropixel_slice_eco,synth_cells,23473
 macropixel_slice_eco,timed_endpoints,10802
-macropixel_slice_eco,wire_length_um,1.04539e+06
+macropixel_slice_eco,wire_length_um,1.04862e+06
 tdc_readout,bench_laser_period_cycles,48
 tdc_readout,bench_lost_updates,0
 tdc_readout,bench_updates_per_laser_period,32

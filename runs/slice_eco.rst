@@ -200,9 +200,62 @@ Sign-off of E5
 
 Setup +0.139 ns at ss, hold +0.117 ns at ff, port skew 0.103 ns, clock slew 124.5 ps, 7.12 mW, static drop 0.0073% (0.13 mV), 65.3% utilization, 1,045,390 um of wire, 23,473 synthesized cells.
 
+Run E6: a fourth round after the edge stage, on the late change's own budgets
+----------------------------------------------------------------------------
+
+E6 goes after E5's open electrical check at its cause. ``timer[35]`` of macropixel 0 was left long because the
+edge stage rerouted it after the last repair round, so the chain now runs: rounds 1 to 3, the edge stage, a
+fourth repair round (25% margin) with met1 to met4 blocked within 0.99 um of the west and east edges while it
+routes (``ECO_EDGE_CLEARANCE`` in ``flow/eco/eco_repair.tcl``), and the edge stage again as the check. The fourth
+round repairs against the changed slice's own port budgets (``make budgets-eco`` on E5 and TE2,
+``doc/budgets.rst``); rounds 1 to 3 ran before those budgets existed, on the frozen slice's.
+
+E6 started from E5's databases. The first three rounds' scripts and inputs are unchanged for those rounds (they
+run without ``ECO_EDGE_CLEARANCE`` and on the frozen budgets), so their outputs were touched in order to keep their
+dates after the edit, and E5's edge-stage output was copied as ``eco_edged.odb``; make then ran the fourth round,
+the edge check and the finishing (``make slice-eco NUM_CORES=8``, about 40 minutes).
+
+The fourth round found 80 slew violations and 1 fanout violation at its margin, resized 75 cells, put in 5
+buffers, then 40 hold buffers (its first hold slack was +0.03 ns against the new array-input minimum of -0.29 ns
+at ss), and routed 344 nets again. The edge check found 0 nets in the margins.
+
+=====================================  ===========  ===========  ===========
+Figure, functional mode                E5           E6           Frozen S7
+=====================================  ===========  ===========  ===========
+Setup, ss, sign-off (own budgets)      +0.139 ns    +0.027 ns    +0.257 ns
+Hold, ff, sign-off                     +0.117 ns    +0.116 ns    +0.056 ns
+Capture to timer, setup, ss            +5.684 ns    +5.610 ns    +8.402 ns
+Capture to timer, hold, ff             +0.192 ns    +0.192 ns    +0.212 ns
+NEIGHBOUR to timer, setup, ss          +2.360 ns    +1.580 ns    ``-``
+NEIGHBOUR to timer, hold, ff           +0.705 ns    +0.705 ns    ``-``
+Slew pins over 1 ns, ss (sign-off)     16           0            0
+Capacitance pins, ss (sign-off)        1            0            0
+Antenna nets (sign-off)                0            0            0
+Nets in the edge margins               0            0            0
+Utilization                            65.3%        65.5%        57.0%
+=====================================  ===========  ===========  ===========
+
+E5's setup figure was read against the frozen budgets and E6's against the changed slice's own. E6's worst setup
+path is ``scan_out[0]`` in the functional mode, whose budget is 9.48 ns (frozen 9.54 ns); the capture-to-timer
+figures come from ``make slice-eco-paths``.
+
+Sign-off of E6
+~~~~~~~~~~~~~~
+
+``signoff run signoff/macropixel_slice_eco.toml --only electrical`` (its own folder, not recorded) passed with
+the two rows of E5 still pending and failed on them, since nothing fails under them; the rows were removed. The
+whole run, ``signoff run signoff/macropixel_slice_eco.toml -j 8 --record`` (excerpt in
+``macropixel_slice_eco_signoff.txt``, figures in ``signoff.csv``), gave::
+
+    SIGNOFF PASS macropixel_slice_eco: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+
+Setup +0.027 ns at ss, hold +0.116 ns at ff, port skew 0.104 ns, clock slew 124.9 ps, 7.13 mW, static drop 0.0074%
+(0.13 mV), 65.5% utilization, 1,048,620 um of wire, 23,473 synthesized cells; coverage 98.01% of lines and 98.72%
+of branches, mutants 93.33% (control 95%).
+
 Not checked
 -----------
 
-- ``make slice-eco`` ran from an empty folder once (E5), but the edge stage was added after its third round had finished: that round's output was moved to ``eco_repaired_3.odb`` by hand and the target run again, which ran only the edge stage and the finishing.
+- ``make slice-eco`` ran from an empty folder once (E5), but the edge stage was added after its third round had finished: that round's output was moved to ``eco_repaired_3.odb`` by hand and the target run again, which ran only the edge stage and the finishing. E6's fourth round and edge check ran on E5's databases (see above); the whole chain of four rounds has not run from an empty folder.
 - The scan chains of E1 to E3 were counted in the database only. Those of E5 were shifted in simulation through the changed slice's netlist and the top's (``make scan-shift-slice-eco``, ``scan-shift-top-eco``: PASS, ``top_eco.rst``).
 - Placement was not held exactly: the antenna repair legalizes its own diodes and moved 457 unchanged cells to make room for them, and the repair round moved the cells it resized. The sign-off's ``[frozen]`` table keeps ports, pins, pin order and outline only.
