@@ -214,6 +214,17 @@ for {set index 0} {$index < [llength $columns]} {incr index} {
     dict set clock_roots column${index}_$band [$root getName]
     dict set clock_groups column${index}_$band $sinks
   }
+  # UPPER FEED
+  # The wire to the upper band's root runs round the column's north SRAM, about 1,000 um. Shared with the other
+  # bands' roots behind one column root, it saw 0.495 ns of slew at ss after routing (run T18, column 3), and the
+  # route stage's copy of the buffer was then routed again on met1 and met2. The upper root gets a copy of the
+  # column root of its own here, so that the whole global route places its wire on the clock layers.
+  set upper [$block findInst clock_column${index}_upper]
+  if {$upper ne "NULL"} {
+    set feed [clock_buffer clock_column${index}_upper_feed $trunk_master $node $x $middle_y]
+    [$upper findITerm A] disconnect
+    [$upper findITerm A] connect $feed
+  }
 }
 foreach iterm $gates {
   set gate [$iterm getInst]
@@ -224,8 +235,19 @@ foreach iterm $gates {
   set tap [clock_buffer clock_bank${bank}_gate $gate_tap_master [$block findNet $node] $x [expr {$y + [to_dbu 6.0]}]]
   $iterm disconnect
   $iterm connect $tap
+  # GATE DRIVER
+  # A bank's clock gate (sdlclkp_4) feeds the roots of its gated registers' bands, one of them beyond the north
+  # SRAM, and alone it saw 0.9 to 1.2 ns of slew at ss after routing (run T16). A clkbuf_16 beside the gate
+  # drives those roots. Put in by the route stage instead (runs T16 to T18), the drivers' nets were routed again
+  # incrementally, on up to 444 um of met1 and 417 um of met2, and their upper feeds stayed over the limit.
   set gated [[$gate findITerm GCLK] getNet]
-  foreach {band root sinks} [band_roots $gated clock_bank$bank] {
+  set sinks [lmap sink [$gated getITerms] { expr {[$sink isInputSignal] ? $sink : [continue]} }]
+  set drive [clock_buffer clock_bank${bank}_drive $trunk_master $gated $x [expr {$y - [to_dbu 6.0]}]]
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $drive
+  }
+  foreach {band root sinks} [band_roots $drive clock_bank$bank] {
     lappend tree_nets [$root getName]
     dict set clock_roots bank${bank}_$band [$root getName]
     dict set clock_groups bank${bank}_$band $sinks
