@@ -367,3 +367,23 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0
      - 65.5%
      - ``slice_eco.rst``; E5 with a fourth repair round after the edge stage on the late change's own budgets, margins blocked while it routes; SIGNOFF PASS, ``macropixel_slice_eco_signoff.txt``, ``signoff.csv``
+   * - T22
+     - top
+     - GDS, whole sign-off run
+     - +1.11
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 78.2%
+     - ``top_clock_feeds.rst``; T21's detailed routing with the route stage at a 20% margin and five antenna iterations a call; one round, no miss left; SIGNOFF PASS, ``tdc_readout_signoff.txt``, ``signoff.csv``
+   * - TE3
+     - top ECO
+     - GDS, whole sign-off run
+     - +0.51
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 78.2%
+     - ``top_eco.rst``; T22's database on E6's slice; SIGNOFF PASS, ``tdc_readout_eco_signoff.txt``, ``signoff.csv``

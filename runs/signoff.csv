@@ -32,30 +32,30 @@ macropixel_slice_eco,wire_length_um,1.04862e+06
 tdc_readout,bench_laser_period_cycles,48
 tdc_readout,bench_lost_updates,0
 tdc_readout,bench_updates_per_laser_period,32
-tdc_readout,cell_area_um2,230639
+tdc_readout,cell_area_um2,230964
 tdc_readout,core_area_um2,4.98167e+06
 tdc_readout,die_area_um2,5.016e+06
 tdc_readout,excepted_endpoints,0
 tdc_readout,exceptions,1
-tdc_readout,hold_slack_ns,0.067089
+tdc_readout,hold_slack_ns,0.096432
 tdc_readout,period_ns,13.333
-tdc_readout,power_mw,125.177
-tdc_readout,setup_slack_ns,1.22696
+tdc_readout,power_mw,125.224
+tdc_readout,setup_slack_ns,1.1086
 tdc_readout,synth_cells,13111
 tdc_readout,timed_endpoints,17698
-tdc_readout,wire_length_um,1.45466e+06
+tdc_readout,wire_length_um,1.45382e+06
 tdc_readout_eco,bench_laser_period_cycles,48
 tdc_readout_eco,bench_lost_updates,0
 tdc_readout_eco,bench_updates_per_laser_period,32
-tdc_readout_eco,cell_area_um2,230639
+tdc_readout_eco,cell_area_um2,230964
 tdc_readout_eco,core_area_um2,4.98167e+06
 tdc_readout_eco,die_area_um2,5.016e+06
 tdc_readout_eco,excepted_endpoints,0
 tdc_readout_eco,exceptions,1
-tdc_readout_eco,hold_slack_ns,0.067089
+tdc_readout_eco,hold_slack_ns,0.096432
 tdc_readout_eco,period_ns,13.333
-tdc_readout_eco,power_mw,126.023
-tdc_readout_eco,setup_slack_ns,0.886891
+tdc_readout_eco,power_mw,126.107
+tdc_readout_eco,setup_slack_ns,0.509727
 tdc_readout_eco,synth_cells,13111
 tdc_readout_eco,timed_endpoints,17698
-tdc_readout_eco,wire_length_um,1.45466e+06
+tdc_readout_eco,wire_length_um,1.45382e+06

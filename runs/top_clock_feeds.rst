@@ -83,3 +83,50 @@ T22 changes only the route stage, from T21's detailed routing:
   again;
 - antenna repair runs with ``-iterations 5 -ratio_margin 30``, as the global route stage does;
 - up to three rounds, ending once no slew, capacitance or antenna miss is left.
+
+The route stage then gave (its own extraction, ss)::
+
+    route_eco: after detailed routing 217 slew, 0 capacitance and 0 antenna misses
+    route_eco: clock_bank4_drive drives 2 trunk buffers at 0.467 ns, split
+    route_eco: round 1 added 36 cells, 166 nets changed, 3727 nets to route again
+    route_eco: after round 1 0 slew, 0 capacitance and 0 antenna misses
+
+One round was enough. The route stage took about 25 minutes at 7 threads and the finishing 3.
+
+Sign-off of T22
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/tdc_readout.toml --only electrical,antenna`` (its own folder) passed both checks and failed on
+the pending row of T18, under which nothing failed any more; the row was removed. The whole run,
+``signoff run signoff/tdc_readout.toml -j 8 --record`` (excerpt in ``tdc_readout_signoff.txt``, figures in
+``signoff.csv``), gave::
+
+    SIGNOFF PASS tdc_readout: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=========================  =================  =================
+Figure                     T18                T22
+=========================  =================  =================
+Setup, ss                  +1.227 ns          +1.109 ns
+Hold, ff                   +0.067 ns          +0.096 ns
+Port skew                  0.336 ns           0.366 ns
+Clock slew, tt             130.6 ps           122.2 ps
+Clock latency, ss          5.35 ns            5.20 ns
+Slew misses at ss          34                 0
+Antenna nets               0                  0
+DRC, LVS                   clean              clean
+Power                      125.2 mW           125.2 mW
+Static IR drop             0.71% (12.9 mV)    0.71% (12.9 mV)
+Utilization                78.2%              78.2%
+=========================  =================  =================
+
+The project's own checks on T22 with the frozen slice (``make own-checks``): four-state reset on RTL, netlist and
+layout, scan shift through 24 top chains and 4 slice chains (891 cycles at 40 ns), flat timing (+1.165 ns setup
+at ss, +0.096 ns hold at ff, 0 slice port budget overruns in either mode at either corner), IR of both levels
+added (VGND 12.90 + 0.12 mV = 13.02 mV, 0.72%) and the level checks (top insertion 5.198 to 5.620 ns at ss, a
+spread of 0.422 ns; the slices' registers +0.043 to +0.053 ns from the top's mean) all pass.
+
+Against the clock aims for the top: every clock buffer input is within 0.5 ns at ss (electrical passes), the top's
+own registers spread over 0.422 ns (aim under 0.5), the slices' registers sit within 0.053 ns of the top's mean
+(aim 0.3), and the latency fell from 5.35 to 5.20 ns. Port skew is 0.366 ns, 0.016 ns over the aim of 0.35 ns
+and within the limit of 0.5 ns; the port registers were 0.132 ns from the mean after the tree, and routing, hold
+buffers and the slice pins' wires add the rest.

@@ -60,8 +60,11 @@ foreach net [$block getNets] {
 # ROUNDS
 # Antenna diodes go in after the repair and load the nets that it has just sized, so a second round repairs the
 # routed result again on its own extraction (run T17: 80 slew misses after one round, most of them diode inputs).
+# Every round routes again each net at a port or macro pin, which moves their slews: on run T21, nets that the
+# first round had left at 0.498 to 0.502 ns came out of the second at up to 0.512 ns. A third round takes what
+# the second leaves, and the rounds end once nothing is left, antennas included.
 set parasitics routed
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -145,7 +148,8 @@ for {set round 1} {$round <= 2} {incr round} {
   # their load.
   estimate_parasitics -placement
   foreach corner {slow fast} { read_spef -corner $corner $::eco_dir/$parasitics/$corner.spef }
-  repair_design -slew_margin 10 -cap_margin 10
+  # The margin leaves room for the next routing of the nets at ports and macro pins (see ROUNDS)
+  repair_design -slew_margin 20 -cap_margin 20
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -194,7 +198,9 @@ for {set round 1} {$round <= 2} {incr round} {
   set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
   detailed_route {*}$arguments
   for {set antenna_round 0} {$antenna_round < 3 && [check_antennas]} {incr antenna_round} {
-    repair_antennas
+    # One iteration a call added 11 diodes and left net14058 into u_slice2/scan_in[3] at a met5 side-area ratio
+    # of 15,253 against 11,676 after three calls (run T21). The global route stage repairs with these settings.
+    repair_antennas -iterations 5 -ratio_margin 30
     detailed_route {*}$arguments
   }
 
@@ -203,5 +209,5 @@ for {set round 1} {$round <= 2} {incr round} {
   extract_corners $::eco_dir/$parasitics.odb $parasitics
   lassign [misses] slews capacitances antennas
   puts "route_eco: after round $round $slews slew, $capacitances capacitance and $antennas antenna misses"
-  if {$slews + $capacitances == 0} break
+  if {$slews + $capacitances + $antennas == 0} break
 }
