@@ -498,9 +498,10 @@ $(SLICE_ECO_WORK)/eco_repaired_3.odb: $(SLICE_ECO_WORK)/eco_repaired_2.odb $(SLI
 # EDGE CLEARANCE AND THE LAST ROUND
 # The changed slice keeps the frozen slice's clearance at its west and east edges, beside which the top routes.
 # The edge stage routes again the nets that the rounds above put into it. The fourth round then repairs what that
-# left, against the port budgets derived from the late change's own routed top (make budgets-eco, from runs E5
-# and TE2), with the margins blocked while it routes; rounds 1 to 3 ran before those budgets existed and keep the
-# frozen slice's. The edge stage runs once more as the check that no wire lies in the margins.
+# left, against the port budgets first derived from the late change's own routed top (make budgets-eco on runs E5
+# and TE2, kept in constraints/macropixel_slice_eco.repair_budgets.sdc, so that a new derivation for sign-off does
+# not force the round again), with the margins blocked while it routes; rounds 1 to 3 ran before those budgets
+# existed and keep the frozen slice's. The edge stage runs once more as the check that no wire lies in the margins.
 SLICE_ECO_EDGE_CLEARANCE = 0.99
 define slice_eco_edge
 	ECO_ROUTED=$(1) ECO_OUTPUT=$(2) ECO_REPORTS=$(SLICE_ECO_REPORTS) ECO_EDGE_CLEARANCE=$(SLICE_ECO_EDGE_CLEARANCE) \
@@ -512,9 +513,9 @@ $(SLICE_ECO_WORK)/eco_edged.odb: $(SLICE_ECO_WORK)/eco_repaired_3.odb flow/eco/e
 	$(call slice_eco_edge,$<,$@,5_4_eco_edge)
 
 $(SLICE_ECO_WORK)/eco_repaired_4.odb: $(SLICE_ECO_WORK)/eco_edged.odb $(SLICE_ECO_REPAIR_INPUTS) \
-		constraints/macropixel_slice_eco.budgets.sdc
+		constraints/macropixel_slice_eco.repair_budgets.sdc
 	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call slice_eco_paths,eco_edged,$<,$(corner));)
-	$(call slice_eco_repair,4,$<,$@,25,constraints/macropixel_slice_eco.budgets.sdc,$(SLICE_ECO_EDGE_CLEARANCE))
+	$(call slice_eco_repair,4,$<,$@,25,constraints/macropixel_slice_eco.repair_budgets.sdc,$(SLICE_ECO_EDGE_CLEARANCE))
 
 $(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_WORK)/eco_repaired_4.odb flow/eco/eco_edge.tcl flow/slice/pre_global_route.tcl
 	mkdir -p $(@D)

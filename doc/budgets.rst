@@ -125,28 +125,33 @@ TE2). ``make budgets-eco`` derives the changed slice's budgets in the same way f
 change's own sign-off runs of both levels, into ``constraints/macropixel_slice_eco.budgets.sdc``
 and the port budgets of ``signoff/macropixel_slice_eco.toml``. The changed slice's mode SDCs
 (``constraints/macropixel_slice_eco.func.sdc`` and ``.shift.sdc``) source that file in place
-of the frozen slice's, and flat timing, the ECO's last repair round and the hand-off timing of
-the late change read them.
+of the frozen slice's, and flat timing and the hand-off timing of the late change read them.
 
-Budgets from ``make budgets-eco`` on runs E5 and TE2, in ns:
+The slice ECO's first three repair rounds ran against the frozen slice's budgets. Its fourth
+round repairs against the first derivation, on runs E5 and TE2, which is kept as written in
+``constraints/macropixel_slice_eco.repair_budgets.sdc``, so that a new derivation for sign-off
+does not force that round again. The sign-off budgets were then derived again on the frozen
+top of run T22 with the changed slice of run E6 (run TE3), where the first derivation left 3
+figures per mode at ss over budget (``u_slice3`` scan pins, setup, at most 0.053 ns).
+
+Budgets from ``make budgets-eco`` on runs E6 and TE3, in ns:
 
 ===============================  =========  ========  ======  ======  ======  ======
 Slice ports                      Direction  Boundary  Max     Min ss  Min ff  Min tt
 ===============================  =========  ========  ======  ======  ======  ======
-``pix_win_*``                    in         5.31      5.41    -0.29   -0.15   -0.20
-``pix_enable*``, ``pix_arm*``    out        6.30      6.41    0       0       0
-``rst_n``, ``ctl_*``             in         1.92      2.03    0       0       0
-``rsp_*``, ``upd_*``             out        3.43      3.53    0       0       0
-``scan_en``, ``scan_in*``        in         9.24      9.34    -0.08   -0.07   -0.06
-``scan_out*``                    out        9.37      9.48    0       0       0
+``pix_win_*``                    in         5.28      5.38    -0.24   -0.13   -0.18
+``pix_enable*``, ``pix_arm*``    out        6.27      6.38    0       0       0
+``rst_n``, ``ctl_*``             in         1.82      1.93    0       0       0
+``rsp_*``, ``upd_*``             out        3.14      3.25    0       0       0
+``scan_en``, ``scan_in*``        in         9.39      9.50    -0.10   -0.08   -0.09
+``scan_out*``                    out        9.52      9.62    0       0       0
+``scan_out[0]``                  out        8.85      8.95    0       0       0
 ===============================  =========  ========  ======  ======  ======  ======
 
-Against the frozen slice's budgets, the array inputs ask 0.07 ns more hold of the changed slice
-at ss_100C_1v60 and the response and update outputs allow 0.25 ns more setup outside it. With
-these budgets, E5's slice alone keeps 4.75 ns of setup and 0.17 ns of hold at the array
-inputs, and 8.28 ns of setup at the response and update outputs. The slice ECO's first three
-repair rounds ran before these budgets existed, against the frozen slice's; its fourth round
-repairs against these.
+``scan_out[0]`` has a budget of its own, because the slice alone cannot meet its group's
+maximum there: against 9.62 ns it would keep -0.11 ns of setup (run E6). With
+these budgets, E6 alone keeps at least 0.56 ns of setup and 0.21 ns of hold at every port
+group. Against the first derivation, the array inputs ask 0.05 ns less hold at ss.
 
 Drivers, loads and limits
 -------------------------

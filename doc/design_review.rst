@@ -56,7 +56,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - At 50% utilization before scan, the slice lands near 70% after scan, tree, repair and the neighbour hold-off change, above what routes on met1 to met4.
      - Medium
      - The slice outline is set at 50% from the netlist after the scan-flop swap.
-     - Slice routing: 57.0% after routing on met1 to met4 (run S5); the changed slice routes clean at 65.3% (run E5)
+     - Slice routing: 57.0% after routing on met1 to met4 (run S5); the changed slice routes clean at 65.5% (run E6)
    * - DR-10
      - Tying the slice width to the SRAM column pitch forces a minimum slice area that a narrower counter breaks.
      - Low
@@ -76,7 +76,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - The top's IR-drop check would leave out the four slices' current, which travels furthest.
      - Medium
      - The sign-off configuration gives each slice instance the power of its own workload run, and the side-channel straps are sized with it.
-     - Top sign-off run, ir check: 0.71% (12.9 mV) with each slice instance at the 6.9 mW of its own run (T18); both levels added 0.72% (``make ir-sum`` on T20 and S8)
+     - Top sign-off run, ir check: 0.71% (12.9 mV) with each slice instance at the 6.9 mW of its own run (T22); both levels added 0.72% (``make ir-sum`` on T22 and S8)
 
 Late change
 -----------
@@ -96,7 +96,7 @@ The neighbour hold-off changes the slice's architecture, so it was reviewed in t
      - If the 5-bit compare max(N, T') sits behind the neighbour select on the word's path, the capture-to-timer path gains 2.0 to 3.2 ns against the 1.5 ns that the plan keeps.
      - Medium
      - The compare takes NEIGHBOUR and the timer only, both registers, and the word drives only the load selects: 3 cells more on the capture-to-timer path (about 0.5 ns at ss, no wires).
-     - Capture-to-timer slack before and after the slice ECO: +8.402 ns in the frozen slice, +5.684 ns at ss in the changed slice of run E5 (hold +0.192 ns at ff), so the path keeps more than the plan's 1.5 ns
+     - Capture-to-timer slack before and after the slice ECO: +8.402 ns in the frozen slice, +5.610 ns at ss in the changed slice of run E6 (hold +0.192 ns at ff), so the path keeps more than the plan's 1.5 ns
    * - LC-2
      - Where a timer's clock gate opens only on its own win or a running count, a neighbour's load is never clocked and its enable stays high.
      - Medium

@@ -42,10 +42,10 @@ The static drop limit is 2.5% of 1.8 V (45 mV) per rail, from the south-edge pin
 ============================  =====================  ===========
 Figure                        Measured               Run
 ============================  =====================  ===========
-Top static drop               0.71% (12.9 mV)        T18
+Top static drop               0.71% (12.9 mV)        T22
 Slice static drop             0.0067%                S7
-Both levels added             0.72% (VGND 13.02 mV)  T20 and S8
-Power at the bench workload   125.2 mW               T18
+Both levels added             0.72% (VGND 13.02 mV)  T22 and S8
+Power at the bench workload   125.2 mW               T22
 ============================  =====================  ===========
 
 The chip grid must feed every south-edge pin, since these figures assume it. The chip grid's own drop up to the pins is not included in them.
@@ -53,7 +53,7 @@ The chip grid must feed every south-edge pin, since these figures assume it. The
 Clock, reset and scan entry
 ---------------------------
 
-``clk`` is the only clock. It runs at 13.333 ns (75 MHz) in the functional mode and at 40 ns (25 MHz) in scan shift, with ``scan_en`` high. The constraints assume a ``clkbuf_8`` driving the pin. The macro's own tree has an insertion delay of 5.27 to 5.86 ns to the top's registers at ss_100C_1v60 (mean 5.55 ns), and the slices' registers sit 0.15 ns after that mean (level checks on T20 and S8). Sign-off holds the registers on port paths within 0.5 ns of that mean, and run T18 has 0.336 ns. The Liberty views carry the insertion delay in their arcs, so chip-level timing with them needs no latency of its own.
+``clk`` is the only clock. It runs at 13.333 ns (75 MHz) in the functional mode and at 40 ns (25 MHz) in scan shift, with ``scan_en`` high. The constraints assume a ``clkbuf_8`` driving the pin. The macro's own tree has an insertion delay of 5.20 to 5.62 ns to the top's registers at ss_100C_1v60 (mean 5.42 ns), and the slices' registers sit 0.04 to 0.05 ns after that mean (level checks on T22 and S8). Sign-off holds the registers on port paths within 0.5 ns of that mean, and run T22 has 0.366 ns. The Liberty views carry the insertion delay in their arcs, so chip-level timing with them needs no latency of its own.
 
 ``rst_n`` is a synchronous reset, active low. It is registered at the west pin, again in each column and once more inside each unit and slice, so every flop sees it three edges after the pin. It is timed like any data input (see Port timing), so the chip must release it synchronously to ``clk``. ``cmd_ready`` rises at most 530 edges after ``rst_n`` is first sampled high, once the banks have been cleared.
 
@@ -89,15 +89,15 @@ Ports                                             Input max    Output max    Dri
 ``scan_*``                                        5.0 ns       5.0 ns        ``buf_4``, 30 fF
 ================================================  ===========  ============  ================
 
-At the pins, the command link and the stream see the figures below in the Liberty views of the frozen design (``scripts/pin_timing.py``, which ``make handoff`` runs; figures from the views of T20), against the edge at the ``clk`` pin. Setup and hold are the largest over the pins and both data edges, and clock-to-output is given at 30 fF. A negative setup means that the data may arrive after the edge at the pin, because the registers are clocked after the insertion delay.
+At the pins, the command link and the stream see the figures below in the Liberty views of the frozen design (``scripts/pin_timing.py``, which ``make handoff`` runs; figures from the views of T22), against the edge at the ``clk`` pin. Setup and hold are the largest over the pins and both data edges, and clock-to-output is given at 30 fF. A negative setup means that the data may arrive after the edge at the pin, because the registers are clocked after the insertion delay.
 
 ======================================================  ===============  ===================  ===================
 Pins                                                    Figure           ss_100C_1v60         ff_n40C_1v95
 ======================================================  ===============  ===================  ===================
-``cmd_data*``, ``cmd_valid``                            Setup, hold      −1.300, 3.248 ns     −0.714, 1.300 ns
-``m_axis_tready``                                       Setup, hold      −1.462, 3.753 ns     −0.716, 1.444 ns
-``cmd_ready``                                           Clock to output  7.372 to 7.412 ns    2.648 to 2.715 ns
-``m_axis_tdata*``, ``tvalid``, ``tlast``, ``tuser``     Clock to output  6.254 to 7.540 ns    2.289 to 2.753 ns
+``cmd_data*``, ``cmd_valid``                            Setup, hold      −1.024, 2.974 ns     −0.622, 1.209 ns
+``m_axis_tready``                                       Setup, hold      −1.165, 3.486 ns     −0.616, 1.355 ns
+``cmd_ready``                                           Clock to output  7.094 to 7.132 ns    2.556 to 2.622 ns
+``m_axis_tdata*``, ``tvalid``, ``tlast``, ``tuser``     Clock to output  5.969 to 7.264 ns    2.195 to 2.665 ns
 ======================================================  ===============  ===================  ===================
 
 Views
@@ -126,12 +126,12 @@ Points to note about the views:
 - The Liberty views are written from the flow constraints, in which ``scan_en`` is free, so they hold the arcs of both modes. The ports' driving cells are left out, because ``write_timing_model`` would count them into every arc. The top's SDC sets them whatever ``timing_model`` says, so the hand-off script skips ``set_driving_cell`` while it reads that SDC. With them kept in, every clock-to-output at ss came out 0.107 ns longer.
 - The SRAMs have a typical view only, and the constraints derate their delays by 10% each way at every corner.
 - The SPEF files are OpenROAD extractions (``extract_parasitics``) with the kit's OpenRCX rules, maximum at ss, nominal at tt and minimum at ff, with the kit's resistance for each cut layer (the technology LEF gives none). Sign-off extracts its own parasitics.
-- The netlists keep the antenna diodes (1,189 at the top, 576 in the slice) and leave out fill, tap and decap cells. A netlist without the diodes, as the flow writes it, read 0.12 ns less hold at ff than sign-off on three scan inputs of bank 3 (-0.05 ns), because the SPEF's diode pins then carry no capacitance.
+- The netlists keep the antenna diodes (1,375 at the top of run T22, 576 in the slice) and leave out fill, tap and decap cells. A netlist without the diodes, as the flow writes it, read 0.12 ns less hold at ff than sign-off on three scan inputs of bank 3 (-0.05 ns), because the SPEF's diode pins then carry no capacitance.
 - The Liberty views list VPWR and VGND as plain inputs without arcs, and the netlists have no supply ports.
 - The top's abstract has no antenna values. The slice's abstract gives every input pin an antenna gate area of 0.06 um2, as the top's flow read it.
 - The base SDC of each level sources ``/opt/signoff/sdc.tcl``, the sign-off tool's file that defines ``at_mean_arrival``. That file is not part of the views. The mode files source the base SDC as ``constraints/<design>.sdc``, so a tool that reads them must run in the view folder.
 
-We checked the frozen views of T20 and S8 as follows. Every Liberty view loads in sta, with 1,193 signal pins and a cell area of 3,236,219 um2 at the top, and 349 signal pins and 182,369 um2 in the slice. Read in OpenSTA from the view folder alone (``make handoff-timing``: netlist, SPEF and functional SDC, one session a corner), the top gives +1.228 ns of setup at ss and +0.067 ns of hold at ff, against +1.227 and +0.067 ns in sign-off on its own extraction, and the slice +0.257 and +0.056 ns, as in its sign-off. The slice's Liberty views that the top was built and signed off with were written by the flow's ``slice-views`` stage, whose extraction gives the cut layers no resistance; flat timing, which reads both levels' netlists on sign-off's own parasitics, covers the difference and passes.
+We checked the frozen views of T22 and S8 as follows. Every Liberty view loads in sta, with 1,193 signal pins and a cell area of 3,236,544 um2 at the top, and 349 signal pins and 182,369 um2 in the slice. Read in OpenSTA from the view folder alone (``make handoff-timing``: netlist, SPEF and functional SDC, one session a corner), the top gives +1.111 ns of setup at ss and +0.096 ns of hold at ff, against +1.109 and +0.096 ns in sign-off on its own extraction, and the slice +0.257 and +0.056 ns, as in its sign-off. The slice's Liberty views that the top was built and signed off with were written by the flow's ``slice-views`` stage, whose extraction gives the cut layers no resistance; flat timing, which reads both levels' netlists on sign-off's own parasitics, covers the difference and passes.
 
 Late change
 -----------
@@ -142,21 +142,21 @@ The hold-off acts on the edge-adjacent subpixels of the interface specification'
 
 What the ECO changed, at each level:
 
-- The slice (run E5, ``make slice-eco``) is the frozen slice's routed database with the hold-off patched in: 4,684 cells added and 125 swept by the patch, five NEIGHBOUR flops put into scan chains 1 and 2 (the slice's chains are now 634, 636, 638 and 635 flops long, the top's chains 0 to 15 accordingly), repair rounds that resized and added buffers, and every signal net routed again. Its outline, pins, pin order, supply grid and taps are the frozen slice's (sign-off's ``[frozen]`` table: 0 changes), and every wire keeps the frozen slice's 0.99 um clearance from its west and east edges.
-- The top (run TE2, ``make top-eco``) keeps the frozen top's netlist, placement, clock tree, wiring and pins. Its database is written again with the four slice instances on the changed slice's abstract, and its GDS merges the changed slice's GDS.
+- The slice (run E6, ``make slice-eco``) is the frozen slice's routed database with the hold-off patched in: 4,684 cells added and 125 swept by the patch, five NEIGHBOUR flops put into scan chains 1 and 2 (the slice's chains are now 634, 636, 638 and 635 flops long, the top's chains 0 to 15 accordingly), four repair rounds that resized and added buffers, and every signal net routed again. It is timed against port budgets of its own (``make budgets-eco``). Its outline, pins, pin order, supply grid and taps are the frozen slice's (sign-off's ``[frozen]`` table: 0 changes), and every wire keeps the frozen slice's 0.99 um clearance from its west and east edges.
+- The top (run TE3, ``make top-eco``) keeps the frozen top's netlist, placement, clock tree, wiring and pins. Its database is written again with the four slice instances on the changed slice's abstract, and its GDS merges the changed slice's GDS.
 
 ====================================  ==================================  ========================================
-Figure                                Frozen (S7, T18)                    ECO (E5, TE2)
+Figure                                Frozen (S7, T22)                    ECO (E6, TE3)
 ====================================  ==================================  ========================================
-Slice setup slack, func, ss           +0.257 ns                           +0.139 ns
-Slice hold slack, ff                  +0.056 ns                           +0.117 ns
-Slice slew, ss                        clean                               16 pins over 1 ns (open)
-Top setup slack, func, ss             +1.227 ns                           +0.887 ns
-Top hold slack, ff                    +0.067 ns                           +0.067 ns
-Flat setup and hold                   +1.264 ns at ss, +0.067 ns at ff    +1.050 ns at ss, +0.067 ns at ff
+Slice setup slack, func, ss           +0.257 ns                           +0.557 ns (own budgets)
+Slice hold slack, ff                  +0.056 ns                           +0.116 ns
+Slice slew, ss                        clean                               clean
+Top setup slack, func, ss             +1.109 ns                           +0.510 ns
+Top hold slack, ff                    +0.096 ns                           +0.096 ns
+Flat setup and hold                   +1.165 ns at ss, +0.096 ns at ff    +0.657 ns at ss, +0.096 ns at ff
 Static drop, both levels added        0.72% (VGND 13.02 mV)               0.73% (VGND 13.13 mV)
-Power at the bench workload           125.2 mW                            126.0 mW (hold-off count 31)
+Power at the bench workload           125.2 mW                            126.1 mW (hold-off count 31)
 Slice scan chains                     634 and 635 flops                   634, 636, 638 and 635 flops
 ====================================  ==================================  ========================================
 
-Neither level of the ECO signs off: the changed slice's electrical check is open (16 slew pins and one capacitance pin on one timer net of macropixel 0), and the top carries the frozen top's 34 slew pins. Flat timing of the ECO meets setup and hold, but 247 slice port figures at ss are worse flat than with the changed slice alone, by at most 0.149 ns, because the port budgets were derived from the frozen design. The ECO's views are written by ``make handoff VARIANT=eco`` into ``build/handoff/eco/``.
+Both levels of the ECO give SIGNOFF PASS in their recorded runs, and flat timing of the ECO finds no slice port budget overrun. The link timing at the top's pins is that of the frozen design. The ECO's views are written by ``make handoff VARIANT=eco`` into ``build/handoff/eco/``.

@@ -360,13 +360,13 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
    * - E6
      - slice ECO
      - GDS, whole sign-off run
-     - +0.03
+     - +0.56
      - 0
      - +0.116
      - ``-``
      - 0
      - 65.5%
-     - ``slice_eco.rst``; E5 with a fourth repair round after the edge stage on the late change's own budgets, margins blocked while it routes; SIGNOFF PASS, ``macropixel_slice_eco_signoff.txt``, ``signoff.csv``
+     - ``slice_eco.rst``; E5 with a fourth repair round after the edge stage on the late change's own budgets, margins blocked while it routes; SIGNOFF PASS (+0.03 ns on the first derivation's budgets, +0.56 ns on those from TE3), ``macropixel_slice_eco_signoff.txt``, ``signoff.csv``
    * - T22
      - top
      - GDS, whole sign-off run

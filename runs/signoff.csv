@@ -25,7 +25,7 @@ macropixel_slice_eco,exceptions,1
 macropixel_slice_eco,hold_slack_ns,0.116396
 macropixel_slice_eco,period_ns,13.333
 macropixel_slice_eco,power_mw,7.12955
-macropixel_slice_eco,setup_slack_ns,0.026875
+macropixel_slice_eco,setup_slack_ns,0.556875
 macropixel_slice_eco,synth_cells,23473
 macropixel_slice_eco,timed_endpoints,10802
 macropixel_slice_eco,wire_length_um,1.04862e+06

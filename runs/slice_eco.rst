@@ -253,6 +253,18 @@ Setup +0.027 ns at ss, hold +0.116 ns at ff, port skew 0.104 ns, clock slew 124.
 (0.13 mV), 65.5% utilization, 1,048,620 um of wire, 23,473 synthesized cells; coverage 98.01% of lines and 98.72%
 of branches, mutants 93.33% (control 95%).
 
+Budgets derived again on TE3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ECO on E6 and the new frozen top T22 (run TE3) moved the boundary at ``u_slice3``'s scan pins, and flat
+timing of the late change found 3 figures per mode at ss over the first derivation's budgets (setup, at most
+0.053 ns at ``scan_in[3]``). ``make budgets-eco`` on E6 and TE3 wrote new sign-off budgets (``doc/budgets.rst``),
+which give ``scan_out[0]`` a budget of its own. The fourth round's budgets stay as they were, in
+``constraints/macropixel_slice_eco.repair_budgets.sdc``. The whole sign-off run of E6 against the new budgets
+(``-j 8 --record``, excerpt in ``macropixel_slice_eco_signoff.txt``) gave SIGNOFF PASS with 29 checks passed,
+setup +0.557 ns at ss and hold +0.116 ns at ff; every other figure is as above. ``make flat-timing-eco`` then
+passed with no overrun (``top_eco.rst``).
+
 Not checked
 -----------
 

@@ -1,5 +1,5 @@
-Top ECO, runs TE1 and TE2
-=========================
+Top ECO, runs TE1 to TE3
+========================
 
 The top's ECO (``make top-eco``, ``flow/eco/top_eco.tcl``) keeps the frozen top's routed database (T18, rebuilt as
 T20): its netlist, placement, clock tree, wiring and pins. It reads the changed slice's abstract under a name of its
@@ -80,10 +80,53 @@ not violations: every one of those paths keeps at least 0.9 ns of hold and 8.5 n
 again from TE2 (``make budgets``) and a sign-off of the changed slice against them would close the check; neither
 was run.
 
+Run TE3
+-------
+
+TE3 is ``make top-eco`` on the new frozen top T22 (``top_clock_feeds.rst``) and the changed slice E6
+(``slice_eco.rst``). The target took 23 seconds, since it only swaps the slice masters and writes the GDS. Its
+whole sign-off run (``signoff run signoff/tdc_readout_eco.toml -j 6 --record``; excerpt in
+``tdc_readout_eco_signoff.txt``) gave::
+
+    SIGNOFF PASS tdc_readout_eco: 31 passed; not applicable: rebuilt, faults, record
+
+Frozen passed with 0 changes to ports, netlist, placement, clock tree, pins, pin order and outline against T22, and
+DRC and LVS passed on the whole macro with E6's GDS merged in. The two pending rows of TE2 were removed first,
+since ``--only electrical,antenna`` on TE3 found nothing under them.
+
+==========================  ===============  ===============  ===============
+Figure                      TE2              T22 (frozen)     TE3 (ECO)
+==========================  ===============  ===============  ===============
+Setup, func, ss             +0.887 ns        +1.109 ns        +0.510 ns
+Hold, ff                    +0.067 ns        +0.096 ns        +0.096 ns
+Port skew                   0.336 ns         0.366 ns         0.366 ns
+Clock slew, tt              130.6 ps         122.2 ps         122.2 ps
+Slew pins at ss             34               0                0
+Power                       126.0 mW         125.2 mW         126.1 mW
+Static IR drop              0.72% (13.0 mV)  0.71% (12.9 mV)  0.72% (13.0 mV)
+==========================  ===============  ===============  ===============
+
+The worst path is again ``u_slice3/scan_out[0]`` to the top's ``scan_out[12]`` in the functional mode. E6's fourth
+round made that pin later at the slice's boundary: its slack alone against a zero output delay fell from 9.68 ns
+(E5) to 9.51 ns.
+
+``make own-checks-eco`` on TE3 and E6: four-state reset (RTL, netlist, layout), scan shift through 4 slice and
+24 top chains (894 cycles at 40 ns), IR sum (VGND 13.00 + 0.13 mV = 13.13 mV, 0.73%) and the level checks (the
+slices' registers +0.070 to +0.080 ns from the top's mean) passed. Flat timing met slack but failed on 3 figures
+per mode at ss over the first derivation's budgets::
+
+    flat_timing: func  ss_100C_1v60 budget overrun 0.053 ns at u_slice3/scan_in[3] setup: flat slack 1.285 ns, slice alone 1.338 ns
+    flat_timing: func  ss_100C_1v60 budget overrun 0.039 ns at u_slice3/scan_out[3] setup: flat slack 1.944 ns, slice alone 1.983 ns
+    flat_timing: func  ss_100C_1v60 budget overrun 0.018 ns at u_slice3/scan_out[2] setup: flat slack 2.152 ns, slice alone 2.170 ns
+
+After ``make budgets-eco`` on E6 and TE3 and E6's sign-off against the new budgets (SIGNOFF PASS), ``make
+flat-timing-eco`` passed: +0.657 ns of setup at ss and +0.096 ns of hold at ff, in both modes, with no overrun.
+
 Views
 -----
 
-``make handoff VARIANT=eco`` wrote every ECO view into ``build/handoff/eco/``. Read from that folder alone
-(``make handoff-timing``), the top gives +0.885 ns of setup at ss and +0.067 ns of hold at ff (sign-off: +0.887 and
-+0.067 ns), and the changed slice +0.139 and +0.117 ns (sign-off: +0.139 and +0.117 ns). The link timing at the
-top's pins is equal to the frozen design's, since the top's own paths are unchanged.
+``make handoff VARIANT=eco`` wrote every ECO view of TE3 and E6 into ``build/handoff/eco/``. Read from that folder
+alone (``make handoff-timing``, the changed slice on its own budgets), the top gives +0.507 ns of setup at ss and
++0.096 ns of hold at ff (sign-off: +0.510 and +0.096 ns), and the changed slice +0.557 and +0.116 ns (sign-off:
++0.557 and +0.116 ns). The link timing at the top's pins is equal to the frozen design's, since the top's own
+paths are unchanged. On TE2 and E5 the same reading gave +0.885 and +0.067 ns at the top.
