@@ -611,10 +611,24 @@ ci-top: ci-slice
 # Both levels from a clean checkout to GDS, the slice's views from its routed database, then the sign-off
 # command on each level and the project's own checks, first for the frozen design and then for the late change,
 # whose [frozen] tables compare against it. In each, the slice runs first, because the top's levels check reads
-# its verdict.
+# its verdict. The slice ECO needs only the routed frozen slice, so it is built beside the frozen top, with its
+# log in build/signoff_eco_branch.log; one after the other, the two take about seven hours.
 SIGNOFF_OUT = build/signoff
-.PHONY: signoff signoff-slice signoff-top own-checks signoff-slice-eco signoff-top-eco own-checks-eco handoff
-signoff: signoff-slice signoff-top own-checks signoff-slice-eco signoff-top-eco own-checks-eco
+ECO_CORES ?= $(NUM_CORES)
+.PHONY: signoff signoff-frozen signoff-slice signoff-top own-checks signoff-slice-eco signoff-top-eco own-checks-eco \
+	handoff
+signoff:
+	$(MAKE) --no-print-directory slice-finish
+	$(MAKE) --no-print-directory slice-eco-views NUM_CORES=$(ECO_CORES) > build/signoff_eco_branch.log 2>&1 & \
+	eco_job=$$!; \
+	$(MAKE) --no-print-directory signoff-frozen; frozen_status=$$?; \
+	wait $$eco_job; eco_status=$$?; \
+	echo "signoff: frozen design exit $$frozen_status, slice ECO exit $$eco_status"; \
+	[ $$eco_status -eq 0 ] || tail -20 build/signoff_eco_branch.log; \
+	[ $$frozen_status -eq 0 ] && [ $$eco_status -eq 0 ]
+	$(MAKE) --no-print-directory -o slice-eco-views signoff-slice-eco signoff-top-eco own-checks-eco
+
+signoff-frozen: signoff-slice signoff-top own-checks
 
 signoff-slice: slice-finish
 	$(MAKE) --no-print-directory slice-views ABSTRACT_SOURCE=6_final
