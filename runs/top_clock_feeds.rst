@@ -127,6 +127,8 @@ spread of 0.422 ns; the slices' registers +0.043 to +0.053 ns from the top's mea
 
 Against the clock aims for the top: every clock buffer input is within 0.5 ns at ss (electrical passes), the top's
 own registers spread over 0.422 ns (aim under 0.5), the slices' registers sit within 0.053 ns of the top's mean
-(aim 0.3), and the latency fell from 5.35 to 5.20 ns. Port skew is 0.366 ns, 0.016 ns over the aim of 0.35 ns
+(aim 0.3), and the latency fell from 5.35 to 5.20 ns. That is still 0.16 ns above the 5.04 ns of the stock tree
+in T13, the aim's reference, because the top's registers are clocked with the slices' registers, 2.29 ns below
+slice pins that are themselves about 3 ns from the clock pin (``top_clock.rst``). Port skew is 0.366 ns, 0.016 ns over the aim of 0.35 ns
 and within the limit of 0.5 ns; the port registers were 0.132 ns from the mean after the tree, and routing, hold
 buffers and the slice pins' wires add the rest.
