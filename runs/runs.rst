@@ -387,3 +387,13 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0
      - 78.2%
      - ``top_eco.rst``; T22's database on E6's slice; SIGNOFF PASS, ``tdc_readout_eco_signoff.txt``, ``signoff.csv``
+   * - C1
+     - both
+     - ``make signoff`` from a clean checkout of 321a435; frozen half done, late change still running
+     - +1.11
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 78.2%
+     - ``clean_signoff.rst``; SIGNOFF PASS for ``macropixel_slice`` and ``tdc_readout`` with the record check, every figure equal to S7 and T22; own checks pass
