@@ -42,3 +42,16 @@ Late change
 
 The slice ECO was still in its routing and repair rounds when these results were committed, so C1 has not yet
 signed off the late change. By the stage times of E5 and E6 it needs about five hours from the routed frozen slice.
+
+Release bars
+------------
+
+``signoff run --release`` (each in a folder of its own, not recorded) on the recorded databases of all four
+configurations gave::
+
+    SIGNOFF PASS macropixel_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS tdc_readout: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS macropixel_slice_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS tdc_readout_eco: 32 passed; not applicable: rebuilt, faults
+
+Release 1.0 is not made yet. It waits for the late change's half of a clean ``make signoff``.
