@@ -247,7 +247,7 @@ top-clean:
 CHECKS = build/checks
 PLACED_TOP = --database tdc_readout=$(TOP_RESULTS)/$(TOP_STAGE).odb
 .PHONY: four-state four-state-rtl four-state-layout scan-shift-slice scan-shift-top flat-timing flat-timing-placed \
-	ir-sum level-checks level-checks-placed budgets
+	ir-sum level-checks level-checks-placed budgets budgets-eco
 .PHONY: check-bugs four-state-bug scan-shift-bug flat-timing-bug ir-sum-bug level-checks-bug budgets-bug pin-timing-bug
 
 four-state: four-state-rtl
