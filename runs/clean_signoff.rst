@@ -40,8 +40,11 @@ level checks (top insertion 5.198 to 5.620 ns at ss, the slices' registers +0.04
 Late change
 -----------
 
-The slice ECO was still in its routing and repair rounds when these results were committed, so C1 has not yet
-signed off the late change. By the stage times of E5 and E6 it needs about five hours from the routed frozen slice.
+The slice ECO was still running when these results were committed, so C1 has not signed off the late change. Its
+routing stage and its first three repair rounds had finished, 2 hours 40 minutes after the frozen slice was routed,
+and each printed the same record as E5's (routing: 28,649 nets, 6,743 changed, 0 left open; round 1: 41 cells
+added and 405 resized; round 3: 14 added and 406 resized, 1,232 nets routed again). The edge stage, the fourth
+round, the finishing and the late change's sign-off and checks were still to come.
 
 Release bars
 ------------
