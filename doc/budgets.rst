@@ -17,7 +17,7 @@ Plan budgets
 ------------
 
 Each slice array pin lies directly below its top pin, about 43 um away, behind one buffer of
-the top's port strip. We allow 0.6 ns for that buffer and wire at ss_100C_1v60, so the slice
+the top's port strip. The budget allows 0.6 ns for that buffer and wire at ss_100C_1v60, so the slice
 budget is the top budget plus 0.6 ns.
 
 The control, response and update pins on the south edge meet top registers in the channels
@@ -26,7 +26,7 @@ for the top's wire between its register and the slice pin. The budget scales wit
 so the shift mode gets 16 ns.
 
 The scan pins are wired from the top's west edge to each slice without a register. The
-farthest pin (``u_slice3``) is about 3.3 mm of Manhattan wire away, and we allow 1.5 ns for
+farthest pin (``u_slice3``) is about 3.3 mm of Manhattan wire away, and the budget allows 1.5 ns for
 that wire and its repeaters.
 
 =======================================  =========  ==========  ===========  ============
@@ -181,7 +181,7 @@ The outline is sized from the synthesized netlist after the scan swap, at 50% ut
 the core and an aspect of about 1.6:1. The core is rounded to whole sites (0.46 um) and rows
 (2.72 um), and the die adds a margin of 4.6 um at the sides and 5.44 um at the top and bottom.
 Of the row counts near the ideal height, each takes the sites that hold the target area, and
-we keep the one whose die comes nearest 1.6:1. ``make slice-outline`` prints these steps.
+the one whose die comes nearest 1.6:1 is kept. ``make slice-outline`` prints these steps.
 
 ==================================  ==========================
 Step                                Value

@@ -131,7 +131,7 @@ Points to note about the views:
 - The top's abstract has no antenna values. The slice's abstract gives every input pin an antenna gate area of 0.06 um2, as the top's flow read it.
 - The base SDC of each level sources ``/opt/signoff/sdc.tcl``, the sign-off tool's file that defines ``at_mean_arrival``. That file is not part of the views. The mode files source the base SDC as ``constraints/<design>.sdc``, so a tool that reads them must run in the view folder.
 
-We checked the frozen views of T22 and S8 as follows. Every Liberty view loads in sta, with 1,193 signal pins and a cell area of 3,236,544 um2 at the top, and 349 signal pins and 182,369 um2 in the slice. Read in OpenSTA from the view folder alone (``make handoff-timing``: netlist, SPEF and functional SDC, one session a corner), the top gives +1.111 ns of setup at ss and +0.096 ns of hold at ff, against +1.109 and +0.096 ns in sign-off on its own extraction, and the slice +0.257 and +0.056 ns, as in its sign-off. The slice's Liberty views that the top was built and signed off with were written by the flow's ``slice-views`` stage, whose extraction gives the cut layers no resistance; flat timing, which reads both levels' netlists on sign-off's own parasitics, covers the difference and passes.
+The frozen views of T22 and S8 were read back as follows. Every Liberty view loads in sta, with 1,193 signal pins and a cell area of 3,236,544 um2 at the top, and 349 signal pins and 182,369 um2 in the slice. Read in OpenSTA from the view folder alone (``make handoff-timing``: netlist, SPEF and functional SDC, one session a corner), the top gives +1.111 ns of setup at ss and +0.096 ns of hold at ff, against +1.109 and +0.096 ns in sign-off on its own extraction, and the slice +0.257 and +0.056 ns, as in its sign-off. The slice's Liberty views that the top was built and signed off with were written by the flow's ``slice-views`` stage, whose extraction gives the cut layers no resistance; flat timing, which reads both levels' netlists on sign-off's own parasitics, covers the difference and passes.
 
 Late change
 -----------
@@ -159,4 +159,4 @@ Power at the bench workload           125.2 mW                            126.1 
 Slice scan chains                     634 and 635 flops                   634, 636, 638 and 635 flops
 ====================================  ==================================  ========================================
 
-Both levels of the ECO give SIGNOFF PASS in their recorded runs, and flat timing of the ECO finds no slice port budget overrun. The link timing at the top's pins is that of the frozen design. The ECO's views are written by ``make handoff VARIANT=eco`` into ``build/handoff/eco/``.
+Both levels of the ECO give SIGNOFF PASS in their recorded runs, and flat timing of the ECO finds no slice port budget overrun. Release 1.0 is commit 321a435: ``make signoff`` from a clean checkout of it (run C1) gave SIGNOFF PASS for all four configurations with every figure of this table, and its final DEF files and netlists are byte-equal to those of S8, T22, E6 and TE3. The link timing at the top's pins is that of the frozen design. The ECO's views are written by ``make handoff VARIANT=eco`` into ``build/handoff/eco/``.

@@ -27,7 +27,7 @@ In each macropixel the winner's one-hot vector is shifted by one column and one 
 Cost
 ----
 
-We synthesized the slice with the project's ORFS settings (slang front end, hierarchical, area mapping) from the frozen tree and from the patched copy.
+The slice was synthesized with the project's ORFS settings (slang front end, hierarchical, area mapping) from the frozen tree and from the patched copy.
 
 =========================  ========  ========
 Figure                     Frozen    Patched

@@ -6,6 +6,15 @@ and the lock beside the checkout. ``make signoff`` first routes the frozen slice
 slice ECO in the background while it signs off the frozen slice, builds and signs off the frozen top and runs the
 project's own checks, and signs off the late change once both halves are done.
 
+The first invocation started at 21:08 on 2026-12-21 and was stopped by the end of the working session at about
+00:17, in the late change's edge stage, after the frozen half had passed (below). Nothing in the worktree was
+edited. The same command was then run again in the same worktree at 00:25 and ended at 01:45 with exit status 0:
+every stage of the frozen slice and top printed ``inputs unchanged``, so neither level was rebuilt; the frozen
+slice's views were written again and the top's stamps found them byte-equal; the frozen sign-off and the own
+checks ran again and passed again with the same figures; and the late change's chain went on from its edge stage,
+whose output file had not been written. The whole chain thus ran once, each stage to completion, from an empty
+folder.
+
 Frozen design
 -------------
 
@@ -40,21 +49,100 @@ level checks (top insertion 5.198 to 5.620 ns at ss, the slices' registers +0.04
 Late change
 -----------
 
-The slice ECO was still running when these results were committed, so C1 has not signed off the late change. Its
-routing stage and its first three repair rounds had finished, 2 hours 40 minutes after the frozen slice was routed,
-and each printed the same record as E5's (routing: 28,649 nets, 6,743 changed, 0 left open; round 1: 41 cells
-added and 405 resized; round 3: 14 added and 406 resized, 1,232 nets routed again). The edge stage, the fourth
-round, the finishing and the late change's sign-off and checks were still to come.
+The slice ECO's stages took, at 8 threads: patch and placement 2 minutes, routing 55 minutes, repair rounds 1 to 3
+31, 27 and 45 minutes, the edge stage 21 minutes (after the restart), the fourth round 31 minutes, the edge check
+1 minute, finishing 4 minutes and the three views 1 minute. Each stage printed the same record as the recorded run
+E6 (and E5 before the edge stage): routing 28,649 nets, 6,743 changed, 0 left open; round 1 added 41 cells and
+resized 405; round 3 added 14 and resized 406 and routed 1,232 nets again; round 4 added 45 cells (5 buffers and
+40 hold buffers) and resized 74, and routed 344 nets again; the edge check found 0 nets in the margins. The
+capture-to-timer slack (``make slice-eco-paths``) was +5.610 ns at ss and +0.192 ns at ff, against +8.402 ns and
++0.212 ns in the frozen slice. The ``whole slice`` line of that report reads the frozen slice's port budgets
+(-0.035 ns at ss); the changed slice is signed off against its own.
 
-Release bars
-------------
+Both late-change levels gave SIGNOFF PASS, with the lock, frozen and record checks passing::
 
-``signoff run --release`` (each in a folder of its own, not recorded) on the recorded databases of all four
-configurations gave::
+    PASS  frozen       4 of 4 items passed, 90 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS macropixel_slice_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 112 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tdc_readout_eco: 32 passed; not applicable: rebuilt, faults
+
+=================================  ==============  ==============
+Figure                             C1              Recorded
+=================================  ==============  ==============
+ECO slice setup, ss (own budgets)  +0.557 ns       +0.557 ns (E6)
+ECO slice hold, ff                 +0.116 ns       +0.116 ns (E6)
+ECO slice wire length              1,048,619 um    1,048,620 um (E6)
+ECO slice power                    7.13 mW         7.13 mW (E6)
+ECO top setup, ss                  +0.510 ns       +0.510 ns (TE3)
+ECO top hold, ff                   +0.096 ns       +0.096 ns (TE3)
+ECO top power                      126.1 mW        126.1 mW (TE3)
+=================================  ==============  ==============
+
+The final DEF of each of the four databases and the final netlists of the changed slice and the top are
+byte-equal to those of the recorded runs (S8, T22, E6, TE3), compared by SHA-256.
+
+The own checks of the late change in the same run all passed: four-state reset on RTL, netlist and layout, scan
+shift through 4 slice and 24 top chains (894 cycles at 40 ns), flat timing (+0.657 ns setup at ss, +0.096 ns hold
+at ff, in both modes, no budget overrun), IR of both levels added (VGND 13.00 + 0.13 mV = 13.13 mV, 0.73%) and the
+level checks (top insertion 5.198 to 5.620 ns at ss, the changed slices' registers +0.070 to +0.080 ns from its
+mean).
+
+Record and release bars
+-----------------------
+
+On C1's databases, in the same worktree and each in a folder of its own, ``signoff run --record`` was run on each
+of the four configurations, and then ``signoff run --release`` (the sign-off command refuses both in one run).
+Each recording run left ``runs/signoff.csv`` unchanged, since every figure equals the one recorded. The recording
+runs gave::
+
+    SIGNOFF PASS macropixel_slice: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS tdc_readout: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS macropixel_slice_eco: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+    SIGNOFF PASS tdc_readout_eco: 31 passed; not applicable: rebuilt, faults, record
+
+and the release runs::
 
     SIGNOFF PASS macropixel_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
     SIGNOFF PASS tdc_readout: 31 passed; not applicable: frozen, rebuilt, faults
     SIGNOFF PASS macropixel_slice_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
     SIGNOFF PASS tdc_readout_eco: 32 passed; not applicable: rebuilt, faults
 
-Release 1.0 is not made yet. It waits for the late change's half of a clean ``make signoff``.
+Hand-off
+--------
+
+``make handoff`` and ``make handoff VARIANT=eco`` (3 threads each) then ran in the same worktree and wrote every
+view of both variants. Read back from the view folders alone (``make handoff-timing``), frozen::
+
+    view_timing: macropixel_slice ff_n40C_1v95 setup 1.861 ns hold 0.056 ns
+    view_timing: macropixel_slice ss_100C_1v60 setup 0.257 ns hold 0.523 ns
+    view_timing: tdc_readout ff_n40C_1v95 setup 4.130 ns hold 0.096 ns
+    view_timing: tdc_readout ss_100C_1v60 setup 1.111 ns hold 0.425 ns
+
+and ECO::
+
+    view_timing: macropixel_slice ff_n40C_1v95 setup 2.686 ns hold 0.116 ns
+    view_timing: macropixel_slice ss_100C_1v60 setup 0.557 ns hold 0.495 ns
+    view_timing: tdc_readout ff_n40C_1v95 setup 4.130 ns hold 0.096 ns
+    view_timing: tdc_readout ss_100C_1v60 setup 0.507 ns hold 0.425 ns
+
+The frozen pin timing report is byte-equal to the one built earlier from T22, whose figures the integration notes
+give. Compared file by file with the views built earlier from the recorded databases, the Liberty views, LEF
+abstracts and netlists are byte-equal; each SPEF file differs only in its date line; the GDS files differ and were not compared shape by shape (the sign-off's
+DRC and LVS passed on C1's). The frozen variant's constraint copies and ``budgets.rst`` differ because the earlier
+frozen views predate the second ECO budget derivation.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 321a435, the commit that C1 checked out; git tag ``release-1.0`` names it. The commits after
+it add run records and notes, and one Makefile line that declares ``budgets-eco`` phony.
+
+Not checked
+-----------
+
+- C1 ran in a worktree under ``/var/cache``, with the lock folder linked beside it by hand so that the lock check
+  could compare.
+- The run was stopped once, by the end of a working session, and continued by the same command (see above); it
+  is not one uninterrupted invocation.

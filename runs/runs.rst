@@ -389,11 +389,11 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - ``top_eco.rst``; T22's database on E6's slice; SIGNOFF PASS, ``tdc_readout_eco_signoff.txt``, ``signoff.csv``
    * - C1
      - both
-     - ``make signoff`` from a clean checkout of 321a435; frozen half done, late change still running
-     - +1.11
+     - ``make signoff`` from a clean checkout of 321a435 (release 1.0), both variants, continued once after a stop
+     - +1.11 (ECO +0.51)
      - 0
      - +0.096
      - 0
      - 0
      - 78.2%
-     - ``clean_signoff.rst``; SIGNOFF PASS for ``macropixel_slice`` and ``tdc_readout`` with the record check, every figure equal to S7 and T22; own checks pass
+     - ``clean_signoff.rst``; SIGNOFF PASS for all four configurations with the record check, every figure equal to S7, T22, E6 and TE3, final DEFs and netlists byte-equal; own checks pass; ``--record`` unchanged, ``--release`` PASS

@@ -104,7 +104,7 @@ What failed
 The plain cone copy came first: the changed cones copied from the synthesis of the patched RTL itself. Its ABC mapping shares almost nothing with the frozen one, so the copy brought 7,091 cells (876 a macropixel) and swept 2,957, with 9,751 nets to route. It could not be routed in the frozen slice:
 
 - ``global_route -end_incremental`` after the edits stopped with a segmentation fault in ``updateDirtyRoutes``. A debugger was attached to the process at the time, so the fault is not shown to be the tool's.
-- A global route of the open nets with the frozen wires kept ended with 33,330 overflows under the slice's derating (met1 at 142%, met2 at 126%) and 17,549 under a flat 0.1. The detailed router's first pass then had done a fifth of the slice after 17 minutes, so we stopped it.
+- A global route of the open nets with the frozen wires kept ended with 33,330 overflows under the slice's derating (met1 at 142%, met2 at 126%) and 17,549 under a flat 0.1. The detailed router's first pass then had done a fifth of the slice after 17 minutes, so it was stopped.
 - With every signal wire removed, the global route still had overflow after 30 iterations, with the slice's derating and with the lighter set (0.45, 0.35, 0.1, 0.1), and went on to take the clock nets' non-default rules off. The new nets alone had 441,500 um of half-perimeter, as much as the rest of the slice.
 
 The overlay keeps the frozen cones and adds only the selects, which left 370 overflows and let detailed routing start. Two tool traps remain in the flow and are worked around in ``flow/eco/eco_route.tcl``:
@@ -268,6 +268,6 @@ passed with no overrun (``top_eco.rst``).
 Not checked
 -----------
 
-- ``make slice-eco`` ran from an empty folder once (E5), but the edge stage was added after its third round had finished: that round's output was moved to ``eco_repaired_3.odb`` by hand and the target run again, which ran only the edge stage and the finishing. E6's fourth round and edge check ran on E5's databases (see above); the whole chain of four rounds has not run from an empty folder.
+- ``make slice-eco`` ran from an empty folder once (E5), but the edge stage was added after its third round had finished: that round's output was moved to ``eco_repaired_3.odb`` by hand and the target run again, which ran only the edge stage and the finishing. E6's fourth round and edge check ran on E5's databases (see above). The whole chain of four rounds then ran from an empty folder in run C1 (``clean_signoff.rst``), with every stage's record and the final DEF and netlist equal to E6's.
 - The scan chains of E1 to E3 were counted in the database only. Those of E5 were shifted in simulation through the changed slice's netlist and the top's (``make scan-shift-slice-eco``, ``scan-shift-top-eco``: PASS, ``top_eco.rst``).
 - Placement was not held exactly: the antenna repair legalizes its own diodes and moved 457 unchanged cells to make room for them, and the repair round moved the cells it resized. The sign-off's ``[frozen]`` table keeps ports, pins, pin order and outline only.

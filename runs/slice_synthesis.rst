@@ -8,7 +8,7 @@ That much slack meant the fast adders bought nothing. A trial with ABC's own map
     -noabc, no adder map       28,739 cells  170,650 um2
     ABC, kit adder cells       21,743 cells  159,833 um2
 
-We kept the ABC mapping, and set ``HOT_COUNT_WIDTH`` to 8 bits, the width in the allowed 8 to 12 nearest the estimate. The slice then synthesized to 20,851 cells (20,167 logic cells and 2,538 registers, run S4), still 39% above the estimate. Nothing was padded or cut to reach it. The outline at 50% after the scan swap became 739.68 x 462.40 um and the top die went back to 3,300 x 1,520 um.
+The ABC mapping was kept, and ``HOT_COUNT_WIDTH`` set to 8 bits, the width in the allowed 8 to 12 nearest the estimate. The slice then synthesized to 20,851 cells (20,167 logic cells and 2,538 registers, run S4), still 39% above the estimate. Nothing was padded or cut to reach it. The outline at 50% after the scan swap became 739.68 x 462.40 um and the top die went back to 3,300 x 1,520 um.
 
 =====================  ============  ============  ============
 Setting                S1            S3            S4

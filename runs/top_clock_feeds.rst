@@ -9,7 +9,7 @@ stopped). T21 and T22 go after the cause that the databases of T20 show.
 Cause
 -----
 
-We read the clock feeds of T20 at each stage, in its databases:
+The clock feeds of T20 were read at each stage, in its databases:
 
 - At global routing (``5_1_grt.odb``), the guides of ``clock_column3``'s net ran 959 um on met3 and 545 um on met4,
   with about 20 um on each lower layer for pin access. ``set_routing_layers -clock met3-met5`` was in effect.

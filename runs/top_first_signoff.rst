@@ -3,7 +3,7 @@ Top route and first sign-off checks
 
 With met2 and met4 no longer derated (run T8), the top's global route had no overflow, with +0.03 ns of setup in the flow's constraints and +0.15 ns of hold. Detailed routing at 8 threads went from 4,560 violations in the first pass to 0 in 22 iterations (25 minutes), and two rounds of antenna repair took 104 violations to none. The finished top (run T9) had +0.20 ns of worst slack in the flow's report, where ``scan_en`` is free.
 
-We ran the sign-off command on the finished top by group (``--only timing``, ``layout``, ``logic,gatesim``, ``decks`` and ``project``, each with its own output folder), so the groups could run side by side. The excerpt is in ``tdc_readout_signoff.txt``.
+The sign-off command ran on the finished top by group (``--only timing``, ``layout``, ``logic,gatesim``, ``decks`` and ``project``, each with its own output folder), so the groups could run side by side. The excerpt is in ``tdc_readout_signoff.txt``.
 
 ====================  ================  ==================
 Figure                Value             Limit

@@ -1,7 +1,7 @@
 Top global route
 ================
 
-The first global route of the top (run T7) used the layer adjustments that suit a partition (0.45, 0.35, 0.1, 0.1 and 0.1 on met1 to met5). It did not converge: after more than 130 extra iterations in 17 minutes it still had overflow, and we stopped it. A separate global route of the same database with congestion allowed gave the map::
+The first global route of the top (run T7) used the layer adjustments that suit a partition (0.45, 0.35, 0.1, 0.1 and 0.1 on met1 to met5). It did not converge: after more than 130 extra iterations in 17 minutes it still had overflow, and it was stopped. A separate global route of the same database with congestion allowed gave the map::
 
     Layer    Resource    Demand    Usage    Max H / Max V / Total Overflow
     met1       223451     58527   26.19%        1 /  0 /  57
@@ -13,7 +13,7 @@ The first global route of the top (run T7) used the layer adjustments that suit 
 
 Usage was low everywhere, and 517 of the 901 overflowing cells had a capacity of 0. Almost all were vertical, between y = 500 and 950 um, in the side channels between the SRAM columns (x near 0 to 100, 700 to 800, 1,500 to 1,600 and 2,200 to 2,300 um). Every vertical signal between the north row, the middle channel and the south row (read data of the mirrored banks, the slices' update buses, the SRAM west and east pin groups) runs there on met2 and met4, beside the wide met4 supply straps. The derating left those cells with no track.
 
-We kept met1's derating for pin access and took it off met2 and met4, where the channels need every track:
+Met1's derating was kept for pin access and taken off met2 and met4, where the channels need every track:
 
 ==============================  ===================  ==============
 Adjustment (met1 to met5)       Total overflow       Max per cell

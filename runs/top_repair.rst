@@ -6,7 +6,7 @@ Run T16 failed sign-off on its electrical check only: 71 slew pins, 6 capacitanc
 Causes in T16
 -------------
 
-We read the worst nets of T16's sign-off report in its routed database:
+The worst nets of T16's sign-off report were read in its routed database:
 
 - The worst misses were the repair stage's own buffers. ``u_bank5/load_slew14757`` (``clkbuf_1``) stood 508 um from its only load and drove 177 fF, 3.2 ns at ss. ``wire14784`` (``clkbuf_2``) drove a load 700 um away. The repair read the extracted parasitics, and a net that it made or changed had no parasitics at all (``EST-0027 no estimated parasitics. Using wire load models``), so every new net looked like a wire of zero length.
 - Two of its fanout buffers were delay cells (``fanout14755`` and ``fanout14756``, ``clkdlybuf4s15_1``).
@@ -105,4 +105,4 @@ T19 tried to give each band feed a driver halfway round its SRAM. In the repair 
     clock_delay15/A     0.58 ns  (T18: within the limit)
     clock_delay39/A     0.50 ns  (T18: 0.642 ns)
 
-We stopped T19 in its second round and restored T18's databases. The change was not kept in the flow. A feed that follows the channel the router takes, or a band fed from the slice trunk in the north channel instead of across the SRAM, are the next steps for these three nets.
+T19 was stopped in its second round and T18's databases restored. The change was not kept in the flow. A feed that follows the channel the router takes, or a band fed from the slice trunk in the north channel instead of across the SRAM, are the next steps for these three nets.
