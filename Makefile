@@ -12,6 +12,7 @@ help:
 	@echo "slice views: slice-views (ABSTRACT_SOURCE=4_cts or 6_final) slice-timing slice-outline"
 	@echo "slice checks: slice-check slice-check-spoiled slice-picture (STAGE=2_floorplan)"
 	@echo "views: kit-views pin-order pin-order-check"
+	@echo "proofs: prove-queue prove-queue-pointer prove-queue-bug"
 	@echo "NUM_CORES=$(NUM_CORES) (override on the command line)"
 
 # RUN-TIME KIT VIEWS
@@ -289,7 +290,43 @@ budgets:
 budgets-eco:
 	$(PYTHON) scripts/derive_budgets.py --variant eco --apply --scratch $(BUDGETS)/derivation_eco
 
-check-bugs: four-state-bug scan-shift-bug flat-timing-bug ir-sum-bug level-checks-bug budgets-bug pin-timing-bug
+# QUEUE PROOF
+# k-induction (SymbiYosys, yices) that no buffer of the slice's round-robin queue takes a second entry while the
+# array keeps its rule of at most one word per macropixel in any 4 consecutive cycles (tb/formal). It shows a
+# mutant of the buffer's second-entry condition to be equivalent under that rule. The -bug target narrows the
+# rule to 3 cycles and passes only when the proof finds a trace that fills a second entry.
+FORMAL = build/formal
+.PHONY: prove-queue prove-queue-bug prove-queue-pointer
+prove-queue:
+	rm -rf $(FORMAL)/queue_spacing4
+	mkdir -p $(FORMAL)
+	sby -d $(FORMAL)/queue_spacing4 tb/formal/slice_queue_entries.sby spacing4 > $(FORMAL)/queue_spacing4.log 2>&1 \
+		|| { tail -20 $(FORMAL)/queue_spacing4.log; exit 1; }
+	grep -q "^PASS" $(FORMAL)/queue_spacing4/status
+	grep "successful proof by k-induction" $(FORMAL)/queue_spacing4.log
+
+prove-queue-bug:
+	rm -rf $(FORMAL)/queue_spacing3
+	mkdir -p $(FORMAL)
+	! sby -d $(FORMAL)/queue_spacing3 tb/formal/slice_queue_entries.sby spacing3 > $(FORMAL)/queue_spacing3.log 2>&1
+	grep -q "^FAIL" $(FORMAL)/queue_spacing3/status
+	grep -m1 "failed assertion slice_queue_entries.second_entry_" $(FORMAL)/queue_spacing3.log
+
+# The slice draw's surviving round-robin pointer mutant keeps every buffer to one entry too, so it changes only the
+# order in which ready buffers are served (tests/mutants)
+prove-queue-pointer:
+	rm -rf $(FORMAL)/pointer $(FORMAL)/queue_pointer
+	mkdir -p $(FORMAL)/pointer/rtl
+	cp rtl/slice_queue.sv $(FORMAL)/pointer/rtl/
+	patch -p1 --forward --fuzz=0 --batch -d $(FORMAL)/pointer < tests/mutants/queue_pointer.patch
+	! cmp -s rtl/slice_queue.sv $(FORMAL)/pointer/rtl/slice_queue.sv
+	sby -d $(FORMAL)/queue_pointer tb/formal/slice_queue_entries.sby pointer > $(FORMAL)/queue_pointer.log 2>&1 \
+		|| { tail -20 $(FORMAL)/queue_pointer.log; exit 1; }
+	grep -q "^PASS" $(FORMAL)/queue_pointer/status
+	grep "successful proof by k-induction" $(FORMAL)/queue_pointer.log
+
+check-bugs: four-state-bug scan-shift-bug flat-timing-bug ir-sum-bug level-checks-bug budgets-bug pin-timing-bug \
+	prove-queue-bug
 
 four-state-bug:
 	mkdir -p $(CHECKS)
@@ -593,7 +630,7 @@ ci:
 	echo "ci: function checks exit $$function_status, slice and top exit $$flow_status"; \
 	[ $$function_status -eq 0 ] && [ $$flow_status -eq 0 ]
 
-ci-function:
+ci-function: prove-queue prove-queue-bug prove-queue-pointer
 	signoff run signoff/tdc_readout.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_OUT)/function
 
 ci-slice: slice-place

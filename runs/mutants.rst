@@ -36,3 +36,50 @@ Mutants that time out in the equivalence proof are redrawn, so one seed's counts
 Not tested: a histogram count reaching 65,535, output-buffer count bits of 4,096 and above, and frame-number bits above about bit 4.
 
 The whole sign-off run of the top in run T13 drew its own mutants and left two survivors, of kinds listed above: ``u_bank5.newest_valid`` stuck at 0 under reset, in the logic of the older write-history entry's valid bit, and bit 0 of a slice queue buffer's next occupancy stuck at 0, in the logic of its second entry.
+
+The same two survive in the top's draw of every sign-off run since, C1's four runs included. The slice's draw
+(C1, and the late change's alike) leaves three: bit 0 of the round-robin pointer's next value inverted
+(``slice_queue.sv``, line 68), the second entry's frame bit inverted (``slice_buffer.sv``, line 40), and, in the
+control draw, the frame field's shift on a pop held off (``slice_buffer.sv``, line 33).
+
+Second entry of a queue buffer, proved
+--------------------------------------
+
+``make prove-queue`` proves by k-induction (SymbiYosys with Yices, depth 12, under a second) that no buffer of
+``slice_queue`` ever holds a second entry after reset, for any traffic in which each macropixel pushes at most
+once in any 4 consecutive cycles. The mapper registers the captured word, which registers the winner word, so the
+pushes keep the interface specification's rule that the array presents at most one word per macropixel in any 4
+consecutive cycles. The harness (``tb/formal/slice_queue_entries.sv``) also asserts that each buffer's reset
+counter, which its own ``push_into_full`` assertion uses, is 0 before the first reset; the induction needs that.
+``make prove-queue-bug`` narrows the rule to 3 cycles: the proof then fails with a trace that fills a second entry
+at step 5, and the target passes only on that failure.
+
+Under the rule, therefore:
+
+- the top draw's survivor in ``slice_buffer`` (the condition ``occupied_next[0]`` of a push held at 0, so that a
+  push always writes the head) is equivalent, since the two differ only where a push meets an occupied head that
+  is not popped, which is how a second entry fills;
+- the slice draw's second-entry frame bit is never read, since a head only takes it from an empty second entry,
+  as an empty head;
+- the slice draw's held-off frame shift leaves a stale frame only in a head that the same pop empties;
+- lines 40 to 43 of the buffer, which coverage reports as never run, cannot run.
+
+``make prove-queue-pointer`` applies the pointer mutant (``tests/mutants/queue_pointer.patch``) to a copy of the
+queue and proves the same property on it (depth 30). With that mutant every update still leaves its buffer before
+the macropixel's next one arrives, so none is delayed by more than the queue's four cycles or lost; only the
+order in which ready buffers are served changes. Updates carry their frame bit from the push, and the banks take
+updates in any order, so the histograms are unchanged; this last step is reasoned, not proved.
+
+All three targets run in CI. No test can kill these mutants with legal traffic, so none was added.
+
+Older history entry's valid bit, reasoned and not proved
+--------------------------------------------------------
+
+The survivor in ``bank_engine`` holds ``older_valid`` at 0. In the RTL ``older_valid`` drives nothing but the
+bank's clock-gate enable: the older-entry forwarding compare reads ``newest_valid`` a cycle early. The term keeps
+the gate open for one edge after ``newest_valid`` falls when nothing else is active. At that edge every valid bit
+of the bank is already 0 and stays 0, and the registers that reload (history words and address, fetch and modify
+fields, the capture register) are each read only under a valid bit that a later edge sets together with them, so
+each is loaded again before it is read; both SRAM ports are deselected. By this reasoning the mutant is equivalent
+in the RTL, where the bench cannot kill it. It has not been proved: a proof would need both copies of the bank with
+a memory model under clocks that differ between them.
