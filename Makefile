@@ -436,6 +436,32 @@ $(ECO_SRC)/sources.sha256: $(ECO_HASH)
 	! find $(ECO_SRC) -name "*.rej" -o -name "*.orig" | grep .
 	cp $< $@
 
+# OVERFLOW CODE (release 1.1)
+# The metal-only change that drops the TDC's overflow code is carried as patches on top of the late change's:
+# metal-sources copies the late change's sources to build/metal/src and applies eco/overflow/rtl.patch, then every
+# other patch in eco/overflow in name order. The late change's copy and patches stay as they are.
+METAL_BUILD = build/metal
+METAL_SRC = $(METAL_BUILD)/src
+METAL_PATCHES = eco/overflow/rtl.patch $(filter-out eco/overflow/rtl.patch,$(sort $(wildcard eco/overflow/*.patch)))
+METAL_HASH = $(METAL_BUILD)/sources.sha256
+.PHONY: metal-sources
+
+metal-sources: $(METAL_SRC)/sources.sha256
+
+$(METAL_HASH): $(ECO_SRC)/sources.sha256 eco-force
+	mkdir -p $(@D)
+	cat $< > $@.new
+	sha256sum $(METAL_PATCHES) >> $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(METAL_SRC)/sources.sha256: $(METAL_HASH)
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,$(ECO_SOURCE_DIRS)) $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do patch -p1 --forward --fuzz=0 --batch -d $(METAL_SRC) < $$patch || exit 1; done
+	! find $(METAL_SRC) -name "*.rej" -o -name "*.orig" | grep .
+	cp $< $@
+
 # SLICE ECO
 # The patched RTL is synthesised with the slice's own settings, the register cones that changed are copied into
 # the frozen routed slice, and ORFS finishes the result from 5_route.odb as usual. The cones come from a second

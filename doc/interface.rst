@@ -41,6 +41,24 @@ A winner word is sampled at the edge where ``pix_win_valid[m]`` is high, togethe
 Bin mapping
   The bin is (code − RANGE_OFFSET) shifted right by BIN_WIDTH. A word whose code is below RANGE_OFFSET, or whose bin is above 127, is dropped from the histogram and counted in its slice's DROP_COUNT. It still counts as a win, still starts the recharge timer and still holds off the subpixel's neighbours.
 
+Overflow code
+  Code 4095 (all twelve bits set) is the array TDC's overflow code: no stop came within its range. From release 1.1 a word with code 4095 never reaches a histogram, whatever RANGE_OFFSET and BIN_WIDTH are. It is treated as a word outside the range: dropped from the histogram and counted in its slice's DROP_COUNT, which saturates at 65,535 as before. Capture, the recharge timer, the neighbour hold-off and the win counter take it as a win exactly as they take any other word, so ``pix_enable`` and the hot masks are the same as for any other code. Codes 4094 and below are mapped as before. Releases 1.0 and earlier map code 4095 like any other code.
+
+  Code 4095 lies in the range, and so reached a histogram before release 1.1, when 4095 − RANGE_OFFSET < 128 × 2^BIN_WIDTH:
+
+  =========  ===================================  ======================================
+  BIN_WIDTH  RANGE_OFFSET that puts 4095 in range  Bin that took it before release 1.1
+  =========  ===================================  ======================================
+  0          3968 to 4095                         4095 − RANGE_OFFSET (127 at 3968)
+  1          3840 to 4095                         (4095 − RANGE_OFFSET) >> 1
+  2          3584 to 4095                         (4095 − RANGE_OFFSET) >> 2
+  3          3072 to 4095                         (4095 − RANGE_OFFSET) >> 3
+  4          2048 to 4095                         (4095 − RANGE_OFFSET) >> 4
+  5          0 to 4095                            (4095 − RANGE_OFFSET) >> 5
+  =========  ===================================  ======================================
+
+  For example, with RANGE_OFFSET 0 and BIN_WIDTH 5 every code has a bin, and 4095 fell in bin 127 together with codes 4064 to 4094. From release 1.1 a frame with n words of code 4094 and m words of code 4095 for one macropixel, and no other word, drains with n in bin 127 of that macropixel, and the slice's DROP_COUNT reads m more than before the frame (at most 65,535). With RANGE_OFFSET 2048 and BIN_WIDTH 4, 4095 fell in bin 127 (codes 4080 to 4095); now bin 127 counts codes 4080 to 4094 only. Where 4095 was already outside the range (RANGE_OFFSET 0 and BIN_WIDTH 4, say) nothing changes: the word was and is dropped and counted once. A word is counted in DROP_COUNT once, never twice, even when it is both out of range and the overflow code. A word with code 4095 from a subpixel that is masked (statically or as hot) or held off by its recharge timer or a neighbour's win is processed like any other accepted word from such a subpixel: the mask and the timer act on ``pix_enable`` only, so the word is dropped and counted, and counts as the subpixel's win.
+
 Histogram
   The count of that bin in the macropixel's histogram of the current frame is incremented by one. Counts are 16 bits and saturate at 65,535.
 
@@ -159,7 +177,7 @@ Offset  Name                Access  Reset       Fields
 0x02    HOT_THRESHOLD       RW      0xFF        7:0 win count above which a subpixel is masked
 0x03    HOLDOFF             RW      0           4:0 RECHARGE count, 12:8 NEIGHBOUR count
 0x04    MACROPIXEL_ENABLE   RW      0           7:0 one bit per macropixel of the slice
-0x05    DROP_COUNT          RO      0           15:0 words dropped by bin mapping, saturating
+0x05    DROP_COUNT          RO      0           15:0 words dropped by bin mapping or overflow, saturating
 0x08+k  STATIC_MASK k       RW      0           15:0 one bit per subpixel of macropixel 8p+k
 0x10+k  HOT_MASK k          RO      0           15:0 hot mask of macropixel 8p+k
 ======  ==================  ======  ==========  ==============================================

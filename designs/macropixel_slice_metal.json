@@ -1,0 +1,84 @@
+{
+  "top": "macropixel_slice",
+  "files": [
+    "build/metal/src/rtl/tdc_pkg.sv",
+    "build/metal/src/rtl/clock_gate.sv",
+    "build/metal/src/rtl/slice_registers.sv",
+    "build/metal/src/rtl/slice_macropixel.sv",
+    "build/metal/src/rtl/slice_mapper.sv",
+    "build/metal/src/rtl/slice_buffer.sv",
+    "build/metal/src/rtl/slice_queue.sv",
+    "build/metal/src/rtl/macropixel_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tdc_readout_tb",
+    "files": [
+      "build/metal/src/rtl/sram_512x32.sv",
+      "build/metal/src/rtl/bank_engine.sv",
+      "build/metal/src/rtl/reset_pipeline.sv",
+      "build/metal/src/rtl/command_buffer.sv",
+      "build/metal/src/rtl/command_decoder.sv",
+      "build/metal/src/rtl/control_registers.sv",
+      "build/metal/src/rtl/control_pipeline.sv",
+      "build/metal/src/rtl/response_pipeline.sv",
+      "build/metal/src/rtl/response_queue.sv",
+      "build/metal/src/rtl/drain_sequencer.sv",
+      "build/metal/src/rtl/bank_request_bus.sv",
+      "build/metal/src/rtl/bank_return_bus.sv",
+      "build/metal/src/rtl/stream_buffer.sv",
+      "build/metal/src/rtl/stream_output.sv",
+      "build/metal/src/rtl/tdc_readout.sv",
+      "build/metal/src/tb/tdc_readout_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/metal/src/tests/cases"
+    ],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset",
+      "+test=guard +cases=build/metal/src/tests/cases",
+      "+test=forwarding +cases=build/metal/src/tests/cases",
+      "+test=overrun",
+      "+test=stream",
+      "+test=enables +cases=build/metal/src/tests/cases",
+      "+test=bins +cases=build/metal/src/tests/cases",
+      "+test=commands +cases=build/metal/src/tests/cases",
+      "+test=saturation",
+      "+test=neighbour +cases=build/metal/src/tests/cases",
+      "+test=workload +neighbour=31"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/metal/src/model/tdc_model.py",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/macropixel_slice_eco.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
