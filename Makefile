@@ -634,6 +634,236 @@ top-eco: top-finish slice-eco-views
 	test -s $(ECO_TOP_RESULTS_DIR)/6_final.gds
 
 # ==============================================================================
+# SPARE BASE (release 1.1)
+# Spare cells go into the fill space of the late change's routed slice and top, their tie nets are routed, and
+# the slice is finished by ORFS as the late change was. The mix, pitch and reach of each level are derived in the
+# physical design plan, section "Spare cells". No cell of the late change moves.
+SPARE_SLICE_BUILD = build/macropixel_slice_spare
+SPARE_SLICE_RESULTS = $(SPARE_SLICE_BUILD)/results/sky130hd/macropixel_slice/base
+SPARE_SLICE_REPORTS = $(SPARE_SLICE_BUILD)/reports/sky130hd/macropixel_slice/base
+SPARE_SLICE_LOGS = $(SPARE_SLICE_BUILD)/logs/sky130hd/macropixel_slice/base
+SPARE_SLICE_VIEWS = $(SPARE_SLICE_BUILD)/views
+SPARE_SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(SPARE_SLICE_BUILD) NUM_CORES=$(NUM_CORES)
+SPARE_REACH = 100
+SPARE_SLICE_PITCH = SPARE_PITCH_X=146 SPARE_PITCH_Y=113
+SPARE_TOP_PITCH = SPARE_PITCH_X=400 SPARE_PITCH_Y=300
+SPARE_TOP_MIX = inv_2 nand2_2 nor2_2 dfrtp_2|a21oi_2 o21ai_2 nand4_2 buf_4|nand3_2 nor3_2 xor2_2 mux2_2|inv_2 a22oi_2 o22ai_2 dfxtp_2
+.PHONY: slice-spare slice-spare-views top-spare
+
+slice-spare: $(SPARE_SLICE_RESULTS)/6_final.gds
+
+$(SPARE_SLICE_RESULTS)/5_route.odb: $(SLICE_ECO_RESULTS)/5_route.odb flow/spare/insert_spares.tcl flow/slice/pre_global_route.tcl
+	mkdir -p $(@D) $(SPARE_SLICE_REPORTS) $(SPARE_SLICE_LOGS)
+	SPARE_DB_IN=$< SPARE_DB_OUT=$@ SPARE_REPORTS=$(SPARE_SLICE_REPORTS) SPARE_REACH=$(SPARE_REACH) $(SPARE_SLICE_PITCH) \
+		SPARE_SIGNAL_LAYERS=met1-met4 SPARE_CLOCK_LAYERS=met3-met4 SPARE_EDGE_CLEARANCE=$(SLICE_ECO_EDGE_CLEARANCE) \
+		SPARE_PRE_GLOBAL_ROUTE=flow/slice/pre_global_route.tcl SLICE_FLOW_DIR=$(CURDIR)/flow/slice \
+		$(SLICE_OPENROAD) flow/spare/insert_spares.tcl > $(SPARE_SLICE_LOGS)/5_6_spares.log 2>&1 \
+		|| { tail -20 $(SPARE_SLICE_LOGS)/5_6_spares.log; exit 1; }
+	cp $(SLICE_ECO_RESULTS)/5_route.sdc $(@D)/5_route.sdc
+
+$(SPARE_SLICE_RESULTS)/6_final.gds: $(SPARE_SLICE_RESULTS)/5_route.odb $(SLICE_ECO_NETLIST) $(SLICE_LYT) $(SLICE_FILL)
+	mkdir -p $(SPARE_SLICE_BUILD)/kit
+	cp $(SLICE_LYT) $(SLICE_FILL) $(SPARE_SLICE_BUILD)/kit/
+	cp $(SLICE_ECO_NETLIST) $(SPARE_SLICE_RESULTS)/1_2_yosys.v
+	$(SPARE_SLICE_ORFS) do-finish do-gds KLAYOUT_TECH_FILE=$(abspath $(SPARE_SLICE_BUILD)/kit/sky130hd.lyt) \
+		FILL_CONFIG=$(abspath $(SPARE_SLICE_BUILD)/kit/fill.json)
+
+slice-spare-views: slice-spare
+	$(MAKE) --no-print-directory slice-views SLICE_BUILD=$(SPARE_SLICE_BUILD) ABSTRACT_SOURCE=6_final
+
+# The top's spares go into the late change's final top, after its slices take the spare slice's abstract. Its
+# groups are smaller and take four mixes in turn, because the top's registers lie along channels several
+# millimetres long and the reach alone needs about a hundred groups.
+SPARE_TOP_BUILD = build/tdc_readout_spare
+SPARE_TOP_RESULTS = $(SPARE_TOP_BUILD)/results
+SPARE_TOP_ORFS = $(TOP_ORFS) WORK_HOME=$(CURDIR)/$(SPARE_TOP_BUILD) RESULTS_DIR=$(CURDIR)/$(SPARE_TOP_RESULTS) \
+	LOG_DIR=$(CURDIR)/$(SPARE_TOP_BUILD)/logs REPORTS_DIR=$(CURDIR)/$(SPARE_TOP_BUILD)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(SPARE_TOP_BUILD)/objects SLICE_GDS=$(CURDIR)/$(SPARE_SLICE_RESULTS)/6_final.gds \
+	SLICE_LEF=$(CURDIR)/$(SPARE_SLICE_VIEWS)/macropixel_slice.lef \
+	SLICE_SLOW_LIB=$(CURDIR)/$(SPARE_SLICE_VIEWS)/macropixel_slice_ss_100C_1v60.lib \
+	SLICE_FAST_LIB=$(CURDIR)/$(SPARE_SLICE_VIEWS)/macropixel_slice_ff_n40C_1v95.lib
+
+top-spare: top-eco slice-spare-views
+	rm -rf $(SPARE_TOP_BUILD)
+	mkdir -p $(SPARE_TOP_RESULTS) $(SPARE_TOP_BUILD)/logs $(SPARE_TOP_BUILD)/reports $(SPARE_TOP_BUILD)/objects
+	cp $(ECO_TOP_RESULTS_DIR)/1_synth.v $(TOP_RESULTS)/5_route.sdc $(SPARE_TOP_RESULTS)/
+	ECO_FROZEN_DB=$(ECO_TOP_RESULTS_DIR)/6_final.odb ECO_SLICE_LEF=$(SPARE_SLICE_VIEWS)/macropixel_slice.lef \
+		ECO_DB=$(SPARE_TOP_BUILD)/objects/slices.odb ECO_ABSTRACT=$(SPARE_TOP_BUILD)/objects/macropixel_slice_spare.lef \
+		$(TOP_OPENROAD) flow/eco/top_eco.tcl \
+		> $(SPARE_TOP_BUILD)/logs/5_5_slices.log 2>&1 || { tail -20 $(SPARE_TOP_BUILD)/logs/5_5_slices.log; exit 1; }
+	SPARE_DB_IN=$(SPARE_TOP_BUILD)/objects/slices.odb SPARE_DB_OUT=$(SPARE_TOP_RESULTS)/5_route.odb \
+		SPARE_REPORTS=$(SPARE_TOP_BUILD)/reports SPARE_REACH=$(SPARE_REACH) $(SPARE_TOP_PITCH) SPARE_MIX="$(SPARE_TOP_MIX)" \
+		SPARE_SIGNAL_LAYERS=met1-met5 SPARE_CLOCK_LAYERS=met3-met5 SPARE_PRE_GLOBAL_ROUTE=flow/top/pre_global_route.tcl \
+		PROJECT_DIR=$(CURDIR) $(TOP_OPENROAD) flow/spare/insert_spares.tcl \
+		> $(SPARE_TOP_BUILD)/logs/5_6_spares.log 2>&1 || { tail -20 $(SPARE_TOP_BUILD)/logs/5_6_spares.log; exit 1; }
+	$(SPARE_TOP_ORFS) do-finish do-gds
+	test -s $(SPARE_TOP_RESULTS)/6_final.gds
+
+# ==============================================================================
+# METAL-ONLY CHANGE (release 1.1)
+# The overflow code is dropped by logic built from the spare base's free spares (flow/spare/metal_change.tcl),
+# with only the touched nets routed again. The sign-off compares the result with the synthesis of the changed
+# RTL, which is made here with the slice's own settings.
+METAL_SLICE_BUILD = build/macropixel_slice_metal
+METAL_SLICE_RESULTS = $(METAL_SLICE_BUILD)/results/sky130hd/macropixel_slice/base
+METAL_SLICE_REPORTS = $(METAL_SLICE_BUILD)/reports/sky130hd/macropixel_slice/base
+METAL_SLICE_LOGS = $(METAL_SLICE_BUILD)/logs/sky130hd/macropixel_slice/base
+METAL_SLICE_VIEWS = $(METAL_SLICE_BUILD)/views
+METAL_SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(METAL_SLICE_BUILD) NUM_CORES=$(NUM_CORES)
+METAL_SLICE_SYNTH = $(METAL_BUILD)/slice_synth
+METAL_SLICE_NETLIST = $(METAL_SLICE_SYNTH)/results/sky130hd/macropixel_slice/base/1_2_yosys.v
+METAL_SLICE_RTL = $(patsubst rtl/%,$(CURDIR)/$(METAL_SRC)/rtl/%,$(SLICE_RTL))
+.PHONY: slice-metal slice-metal-views top-metal slice-metal-paths
+
+slice-metal: $(METAL_SLICE_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory slice-metal-paths
+
+METAL_SLICE_HASH = $(METAL_SLICE_SYNTH)/slice.sha256
+$(METAL_SLICE_HASH): $(METAL_SRC)/sources.sha256 $(SLICE_CONFIG) constraints/macropixel_slice.sdc
+	mkdir -p $(@D)
+	cd $(METAL_SRC) && sha256sum $(SLICE_RTL) > $(CURDIR)/$@.new
+	sha256sum $(filter-out $<,$^) >> $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(METAL_SLICE_NETLIST): $(METAL_SLICE_HASH)
+	$(SLICE_ECO_SYNTH_ORFS) WORK_HOME=$(CURDIR)/$(METAL_SLICE_SYNTH) VERILOG_FILES="$(METAL_SLICE_RTL)" \
+		do-yosys-canonicalize do-yosys
+
+$(METAL_SLICE_RESULTS)/5_route.odb: $(SPARE_SLICE_RESULTS)/5_route.odb flow/spare/metal_change.tcl flow/slice/pre_global_route.tcl
+	mkdir -p $(@D) $(METAL_SLICE_REPORTS) $(METAL_SLICE_LOGS)
+	METAL_DB_IN=$< METAL_DB_OUT=$@ METAL_REPORTS=$(METAL_SLICE_REPORTS) METAL_SIGNAL_LAYERS=met1-met4 \
+		METAL_CLOCK_LAYERS=met3-met4 METAL_EDGE_CLEARANCE=$(SLICE_ECO_EDGE_CLEARANCE) \
+		METAL_PRE_GLOBAL_ROUTE=flow/slice/pre_global_route.tcl SLICE_FLOW_DIR=$(CURDIR)/flow/slice \
+		$(SLICE_OPENROAD) flow/spare/metal_change.tcl > $(METAL_SLICE_LOGS)/5_7_metal_change.log 2>&1 \
+		|| { tail -20 $(METAL_SLICE_LOGS)/5_7_metal_change.log; exit 1; }
+	cp $(SPARE_SLICE_RESULTS)/5_route.sdc $(@D)/5_route.sdc
+
+$(METAL_SLICE_RESULTS)/6_final.gds: $(METAL_SLICE_RESULTS)/5_route.odb $(METAL_SLICE_NETLIST) $(SLICE_LYT) $(SLICE_FILL)
+	mkdir -p $(METAL_SLICE_BUILD)/kit
+	cp $(SLICE_LYT) $(SLICE_FILL) $(METAL_SLICE_BUILD)/kit/
+	cp $(METAL_SLICE_NETLIST) $(METAL_SLICE_RESULTS)/1_2_yosys.v
+	$(METAL_SLICE_ORFS) do-finish do-gds KLAYOUT_TECH_FILE=$(abspath $(METAL_SLICE_BUILD)/kit/sky130hd.lyt) \
+		FILL_CONFIG=$(abspath $(METAL_SLICE_BUILD)/kit/fill.json)
+
+slice-metal-views: slice-metal
+	$(MAKE) --no-print-directory slice-views SLICE_BUILD=$(METAL_SLICE_BUILD) ABSTRACT_SOURCE=6_final
+
+# Capture to mapper and mapper to queue, before (spare base) and after (metal-only change) at ss and ff
+define metal_paths
+PATHS_LABEL=$(1) PATHS_DB=$(2) PATHS_CORNER=$(3) PATHS_SPEF=$(METAL_SLICE_BUILD)/$(1)_$(3).spef \
+	$(SLICE_OPENROAD) flow/spare/paths.tcl > $(METAL_SLICE_REPORTS)/paths_$(1)_$(3).txt 2>&1 \
+	|| { tail -20 $(METAL_SLICE_REPORTS)/paths_$(1)_$(3).txt; exit 1; }
+endef
+
+slice-metal-paths:
+	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call metal_paths,spare,$(SPARE_SLICE_RESULTS)/6_final.odb,$(corner)); \
+		$(call metal_paths,metal,$(METAL_SLICE_RESULTS)/6_final.odb,$(corner));)
+	grep -h "^paths:" $(METAL_SLICE_REPORTS)/paths_*.txt
+
+# The top keeps the spare top's netlist, placement, tree and wiring, and takes the changed slice's views and GDS
+METAL_TOP_BUILD = build/tdc_readout_metal
+METAL_TOP_RESULTS = $(METAL_TOP_BUILD)/results
+
+top-metal: top-spare slice-metal-views
+	rm -rf $(METAL_TOP_BUILD)
+	mkdir -p $(METAL_TOP_RESULTS) $(METAL_TOP_BUILD)/logs $(METAL_TOP_BUILD)/reports $(METAL_TOP_BUILD)/objects
+	cp $(SPARE_TOP_RESULTS)/1_synth.v $(SPARE_TOP_RESULTS)/6_final.def $(SPARE_TOP_RESULTS)/6_final.sdc \
+		$(SPARE_TOP_RESULTS)/6_final.v $(METAL_TOP_RESULTS)/
+	ECO_FROZEN_DB=$(SPARE_TOP_RESULTS)/6_final.odb ECO_SLICE_LEF=$(METAL_SLICE_VIEWS)/macropixel_slice.lef \
+		ECO_DB=$(METAL_TOP_RESULTS)/6_final.odb ECO_ABSTRACT=$(METAL_TOP_BUILD)/objects/macropixel_slice_metal.lef \
+		$(TOP_OPENROAD) flow/eco/top_eco.tcl \
+		> $(METAL_TOP_BUILD)/logs/6_eco.log 2>&1 || { tail -20 $(METAL_TOP_BUILD)/logs/6_eco.log; exit 1; }
+	$(TOP_ORFS) WORK_HOME=$(CURDIR)/$(METAL_TOP_BUILD) RESULTS_DIR=$(CURDIR)/$(METAL_TOP_RESULTS) \
+		LOG_DIR=$(CURDIR)/$(METAL_TOP_BUILD)/logs REPORTS_DIR=$(CURDIR)/$(METAL_TOP_BUILD)/reports \
+		OBJECTS_DIR=$(CURDIR)/$(METAL_TOP_BUILD)/objects SLICE_GDS=$(CURDIR)/$(METAL_SLICE_RESULTS)/6_final.gds \
+		SLICE_LEF=$(CURDIR)/$(METAL_SLICE_VIEWS)/macropixel_slice.lef \
+		SLICE_SLOW_LIB=$(CURDIR)/$(METAL_SLICE_VIEWS)/macropixel_slice_ss_100C_1v60.lib \
+		SLICE_FAST_LIB=$(CURDIR)/$(METAL_SLICE_VIEWS)/macropixel_slice_ff_n40C_1v95.lib do-gds
+	test -s $(METAL_TOP_RESULTS)/6_final.gds
+
+# RELEASE 1.1 CHECKS
+# The same checks on the spare base (spare) and on the metal-only change built on it (metal), from their own
+# databases, views and sign-off runs. Both are timed on the late change's slice budgets. Their scratch folders end
+# in _spare and _metal (build/checks/flat_timing_metal), so that a run never overwrites another variant's.
+.PHONY: four-state-spare four-state-rtl-spare four-state-layout-spare scan-shift-slice-spare scan-shift-top-spare \
+	flat-timing-spare ir-sum-spare level-checks-spare own-checks-spare
+.PHONY: four-state-metal four-state-rtl-metal four-state-layout-metal scan-shift-slice-metal scan-shift-top-metal \
+	flat-timing-metal ir-sum-metal level-checks-metal own-checks-metal
+
+four-state-spare: four-state-rtl-spare
+	$(PYTHON) scripts/four_state_reset.py netlist --variant spare
+
+# The spare base has the late change's RTL
+four-state-rtl-spare: eco-sources
+	$(PYTHON) scripts/four_state_reset.py rtl --variant spare
+
+four-state-layout-spare:
+	$(PYTHON) scripts/four_state_reset.py layout --variant spare
+
+scan-shift-slice-spare:
+	$(PYTHON) scripts/scan_shift.py slice --variant spare
+
+scan-shift-top-spare:
+	$(PYTHON) scripts/scan_shift.py top --variant spare
+
+flat-timing-spare:
+	$(PYTHON) scripts/flat_timing.py --variant spare
+
+ir-sum-spare:
+	$(PYTHON) scripts/ir_sum.py --variant spare
+
+level-checks-spare:
+	$(PYTHON) scripts/level_checks.py --variant spare
+
+own-checks-spare:
+	$(MAKE) --no-print-directory -k four-state-spare four-state-layout-spare scan-shift-slice-spare \
+		scan-shift-top-spare flat-timing-spare ir-sum-spare level-checks-spare
+
+four-state-metal: four-state-rtl-metal
+	$(PYTHON) scripts/four_state_reset.py netlist --variant metal
+
+four-state-rtl-metal: metal-sources
+	$(PYTHON) scripts/four_state_reset.py rtl --variant metal
+
+four-state-layout-metal:
+	$(PYTHON) scripts/four_state_reset.py layout --variant metal
+
+scan-shift-slice-metal:
+	$(PYTHON) scripts/scan_shift.py slice --variant metal
+
+scan-shift-top-metal:
+	$(PYTHON) scripts/scan_shift.py top --variant metal
+
+flat-timing-metal:
+	$(PYTHON) scripts/flat_timing.py --variant metal
+
+ir-sum-metal:
+	$(PYTHON) scripts/ir_sum.py --variant metal
+
+level-checks-metal:
+	$(PYTHON) scripts/level_checks.py --variant metal
+
+own-checks-metal:
+	$(MAKE) --no-print-directory -k four-state-metal four-state-layout-metal scan-shift-slice-metal \
+		scan-shift-top-metal flat-timing-metal ir-sum-metal level-checks-metal
+
+# RELEASE 1.1 SIGN-OFF
+.PHONY: signoff-slice-spare signoff-top-spare signoff-slice-metal signoff-top-metal
+signoff-slice-spare: slice-spare-views
+	signoff run signoff/macropixel_slice_spare.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/macropixel_slice_spare
+
+signoff-top-spare: top-spare
+	signoff run signoff/tdc_readout_spare.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/tdc_readout_spare
+
+signoff-slice-metal: metal-sources slice-metal-views
+	signoff run signoff/macropixel_slice_metal.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/macropixel_slice_metal
+
+signoff-top-metal: metal-sources top-metal
+	signoff run signoff/tdc_readout_metal.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/tdc_readout_metal
+
+# ==============================================================================
 # CONTINUOUS INTEGRATION
 # Function checks, the slice through placement with its floorplan and scan check, and the early constraint
 # checks of both levels. A sign-off verdict of FAIL stops the run; PARTIAL is the best that these subsets give.

@@ -128,3 +128,77 @@ The neighbour hold-off changes the slice's architecture, so it was reviewed in t
      - None: the reset pipeline's behaviour is that of the frozen design, and a word in the window is treated as before reset.
      - Bench run ``test=neighbour_reset``
 
+Overflow code
+-------------
+
+Release 1.1 drops code 4095, the array TDC's overflow code, in every macropixel's mapper. The change was reviewed by a reader who had no part in it, against the interface specification (sections "Overflow code", "Bin mapping", "Neighbour hold-off" and "Registers"), the RTL and model patches in ``eco/overflow`` applied by ``make metal-sources``, and the metal-only edit in ``flow/spare``. Rows with severity None are cases that were worked through and hold. They are kept because each names the run that must keep holding it.
+
+We ran the following. Everything else below was read or reasoned.
+
+* ``make metal-sources``, then the model's self-test in ``build/metal/src``, which passes.
+* The patched model on the in-range table's edges and the cases of OC-6 and OC-7, from a scratch script that is not kept: 0 mismatches against the specification's rule.
+* The patched model's case files, written to a scratch folder and compared with ``build/metal/src/tests/cases``: ``bins.hist.hex`` and ``bins.resp.hex`` differ, and every other file is byte-equal.
+* A SymbiYosys proof (k-induction, yices) of the patched ``slice_mapper`` against a property written from the specification, for every code, RANGE_OFFSET, BIN_WIDTH 0 to 5, ``captured`` and reset. It passes. The same property fails on the late change's mapper, so it is not vacuous.
+* The testbench on the patched RTL (Verilator 5.046), with the twelve runs of ``designs/macropixel_slice_metal.json``. Eleven pass and ``+test=bins`` fails (OC-1).
+
+No database or netlist of the spare base or the metal-only slice exists under ``build/``, so no timing, electrical or equivalence check of the change was run. For the timing rows we read the frozen slice's final netlist (``6_final.v``) and its sign-off setup report at ss_100C_1v60. The mapper is the same RTL in the frozen design and the late change. Delays quoted from the ss library are from its tables at the smallest input slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - OC-1
+     - ``+test=bins`` fails on the patched RTL. The case files in ``build/metal/src/tests/cases`` are the late change's, written before the model patch, so the bins case still expects code 4095 in bin 63 of macropixel 21 (RANGE_OFFSET 0xF00, BIN_WIDTH 2), in bin 127 at RANGE_OFFSET 0 and 1 with BIN_WIDTH 5 and in bin 0 at RANGE_OFFSET 4095, and each DROP_COUNT read 1 to 3 lower than the RTL gives. The run stopped at the bench's limit of 25 errors. The testbench's own scoreboard (``count_word``) also still maps 4095 like any other code. With the case files rewritten from the patched model, every stream word matches the model and 15 scoreboard errors remain.
+     - High
+     - Open. The change needs a testbench patch in ``eco/overflow`` that drops code 12'hFFF in the scoreboard, and the bins case files in the copy rewritten from the patched model. ``+test=overflow`` is not yet in the bench list.
+     - ``+test=bins`` and ``+test=overflow`` on the metal-only RTL and netlists, and the sign-off's mutants check, which must kill a mapper without the overflow term
+   * - OC-2
+     - The worst register-to-register path of the frozen slice at ss is ``u_registers/range_offset[0]`` to ``g_macropixel[1].u_mapper/mapped_drop``, 25 cells at +1.298 ns (the four worse paths start at ``scan_in``). The edit puts two spare cells into every path to the mapped and drop registers (``inv_2`` and ``nor2_2``, ``a21oi_2`` and ``inv_2``) and sends the old D nets, driven by a ``nor2_2`` and an ``a21oi_1``, out to the nearest free spares. On the plan's grid these lie up to about 92 um from a register, and farther once a group's cells are taken. The ``a21oi_1`` slows by about 23 ps per fF at ss, so we estimate that 0.5 to 1 ns of this slack will go. ``flow/spare/paths.tcl`` starts its mapper group at ``captured_code`` only, and its whole-slice line is led by ``scan_out[0]`` (+0.557 ns in E6), so a mapper path that falls to about +0.6 ns would not be seen.
+     - Medium
+     - Add a group from ``range_offset``, ``bin_width`` and ``captured`` to the mapper registers, reported before and after the edit.
+     - Register-to-mapper and capture-to-mapper path reports of the metal-only slice at ss and ff, and the sign-off's slack check
+   * - OC-3
+     - ``flow/spare/paths.tcl`` takes the queue registers with the pattern ``^u_queue/``. The queues are ``g_queue[0].u_queue`` and ``g_queue[1].u_queue``, and no instance of the frozen final netlist begins with ``u_queue``. The procedure then stops with "no register matches", which stops ``make slice-metal-paths`` and so ``make slice-metal``. Read only, because the script has no database to run on yet.
+     - Medium
+     - Match ``u_queue/`` without the anchor.
+     - Mapper-to-queue path reports of the metal-only slice at ss and ff
+   * - OC-4
+     - The 96 ``captured_code`` flops are ``sdfxtp_1`` with 2 to 4 loads (the next flop's scan input and 1 to 3 mapper cells). Each gains a ``nand4_2`` input (4.3 fF) and the wire to it, and a metal-only change cannot resize them. At ss the flop's Q delay goes from 0.708 ns at 13 fF to 0.974 ns at 39 fF. For hold, the new paths from ``captured_code`` are 3 and 4 cells long into D pins that already have shorter paths (from ``captured`` and the reset), and the added load on the scan path only slows it.
+     - Low
+     - None needed if the reports hold.
+     - Capture-to-mapper path reports at ss (setup) and ff (hold), and the sign-off's electrical check on the ``captured_code`` nets
+   * - OC-5
+     - The RTL patch against the specification: for every code, RANGE_OFFSET and BIN_WIDTH, a captured word sets exactly one of mapped and drop, code 4095 always sets drop, and a bin is given only for a mapped word. A word that is both out of range and code 4095 is counted once, because the drop is one bit per word.
+     - None
+     - None needed. The proof above holds.
+     - The sign-off's equivalence of the metal-only layout to the synthesis of the changed RTL, and ``+test=overflow``
+   * - OC-6
+     - The in-range table, its examples and the model agree. The first offset that puts 4095 in range is 4096 − 128 × 2^BIN_WIDTH (3968, 3840, 3584, 3072, 2048 and 0), where 4095 took bin 127 before release 1.1. The model drops 4095 at that offset, at one below it and at 4095, and keeps 4094 in bin 127 with RANGE_OFFSET 0 and BIN_WIDTH 5. With RANGE_OFFSET 2048 and BIN_WIDTH 4, bin 127 takes 4080 to 4094. With RANGE_OFFSET 0 and BIN_WIDTH 4, 4095 is dropped and counted once. BIN_WIDTH 7 is stored as 5 and gives the same result.
+     - None
+     - None needed.
+     - ``+test=overflow`` with at least RANGE_OFFSET 0 and BIN_WIDTH 5, 3968 and 3967 with BIN_WIDTH 0, 2048 with BIN_WIDTH 4, 4095 with any width, and 0 with BIN_WIDTH 4
+   * - OC-7
+     - Masked and held-off subpixels, several words in one cycle, saturation and reset. The patch changes only ``slice_mapper``, which has no mask or timer input. In the model a 4095 word from a statically masked subpixel, or from one held off by a neighbour's win, is dropped, counted in DROP_COUNT and in the win counter, and loads the neighbours' timers. The eight macropixels of a slice can drop at one edge, and the 4-bit drop total in ``slice_registers`` holds eight. From a count of 65,533, four 4095 words read 65,535. ``captured_code`` has no reset, but ``captured`` is reset and gates both D terms in the RTL and in the edit, so an unknown code after power-up reaches neither register.
+     - None
+     - None needed.
+     - ``+test=overflow`` (a masked and a held-off 4095 word with ``pix_enable`` checked at every edge, a 4095 word at the same edge as mapped and dropped words of other macropixels, a 4095 word after DROP_COUNT saturates, a 4095 word in the first cycle after reset), ``+test=saturation`` as it stands, and the four-state netlist simulation of the metal-only slice
+   * - OC-8
+     - The edit uses 8 spares per macropixel, not 4. Besides the 3 ``nand4_2`` and the ``nor3_2`` of the AND, the mapped register takes ``inv_2`` and ``nor2_2`` (old D and not overflow) and the drop register ``a21oi_2`` and ``inv_2`` (old D, or old mapped D and overflow). This equals the RTL only because both old D cones already contain the reset and ``captured``, which their cone leaves in the frozen final netlist confirm. A slice needs 24 ``nand4_2``, 8 ``nor3_2``, 16 ``inv_2``, 8 ``nor2_2`` and 8 ``a21oi_2``, and its 20 groups hold 40, 20, 40, 40 and 20.
+     - Low
+     - None needed.
+     - The sign-off's equivalence check, and the edit's own record of the spares that it used
+   * - OC-9
+     - The neighbour hold-off section still says that a sequence that never writes a non-zero NEIGHBOUR gives the frozen design's trace at every port. From release 1.1 that fails with RANGE_OFFSET 0, BIN_WIDTH 5 and one word of code 4095, which release 1.0 adds to bin 127. The plan's bin mapping paragraph also names only the borrow and a bin above 127 as reasons to drop.
+     - Low
+     - Open. The sentence should hold for words other than code 4095, and the plan should name the overflow code.
+     - The frozen design's bench runs on the metal-only RTL, which pass apart from OC-1
+   * - OC-10
+     - Software cannot tell release 1.0 from release 1.1. ID reads 0x7D32 in both, in the RTL and in the model, so a host cannot find out from the chip whether code 4095 reaches bin 127 at RANGE_OFFSET 0 and BIN_WIDTH 5.
+     - Low
+     - None in a slice-only metal change, because ID is top logic. The specification should say that the release is known from the part and not from ID.
+     - ``+test=commands`` (ID read-back)

@@ -12,7 +12,11 @@ LIMIT_MV = 0.025 * SUPPLY_MV
 REPORTS = {"frozen": {"top": ROOT / "build/signoff/tdc_readout/report.json",
                       "slice": ROOT / "build/signoff/macropixel_slice/report.json"},
            "eco": {"top": ROOT / "build/signoff/tdc_readout_eco/report.json",
-                   "slice": ROOT / "build/signoff/macropixel_slice_eco/report.json"}}
+                   "slice": ROOT / "build/signoff/macropixel_slice_eco/report.json"},
+           "spare": {"top": ROOT / "build/signoff/tdc_readout_spare/report.json",
+                     "slice": ROOT / "build/signoff/macropixel_slice_spare/report.json"},
+           "metal": {"top": ROOT / "build/signoff/tdc_readout_metal/report.json",
+                     "slice": ROOT / "build/signoff/macropixel_slice_metal/report.json"}}
 
 
 def absolute(text):
@@ -68,7 +72,9 @@ def drops(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop of the top and a slice added per rail.")
-    parser.add_argument("--variant", choices=REPORTS, default="frozen", help="the frozen design or the late change")
+    parser.add_argument("--variant", choices=REPORTS, default="frozen",
+                        help="the frozen design, the late change, the spare-cell base of release 1.1 "
+                             "or its metal-only change")
     parser.add_argument("--top", type=absolute, help="the top's sign-off report, in place of the variant's")
     parser.add_argument("--slice", type=absolute, help="the slice's sign-off report, in place of the variant's")
     arguments = parser.parse_args()

@@ -11,14 +11,21 @@ ROOT = Path(__file__).resolve().parents[1]
 KIT_LIB = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/lib"
 SRAM_LIB = ROOT / "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 SLICE_LIB = {"frozen": ROOT / "build/macropixel_slice/views/macropixel_slice_ss_100C_1v60.lib",
-             "eco": ROOT / "build/macropixel_slice_eco/views/macropixel_slice_ss_100C_1v60.lib"}
+             "eco": ROOT / "build/macropixel_slice_eco/views/macropixel_slice_ss_100C_1v60.lib",
+             "spare": ROOT / "build/macropixel_slice_spare/views/macropixel_slice_ss_100C_1v60.lib",
+             "metal": ROOT / "build/macropixel_slice_metal/views/macropixel_slice_ss_100C_1v60.lib"}
 SESSION = ROOT / "scripts/level_checks.tcl"
 ORDER = ROOT / "flow/floorplan/pin_order.tsv"
 RESULTS = {"frozen": {"macropixel_slice": ROOT / "build/macropixel_slice/results/sky130hd/macropixel_slice/base",
                       "tdc_readout": ROOT / "build/tdc_readout/results"},
            "eco": {"macropixel_slice": ROOT / "build/macropixel_slice_eco/results/sky130hd/macropixel_slice/base",
-                   "tdc_readout": ROOT / "build/tdc_readout_eco/results"}}
-SCRATCH = {"frozen": ROOT / "build/checks/level_checks", "eco": ROOT / "build/checks/level_checks_eco"}
+                   "tdc_readout": ROOT / "build/tdc_readout_eco/results"},
+           "spare": {"macropixel_slice": ROOT / "build/macropixel_slice_spare/results/sky130hd/macropixel_slice/base",
+                     "tdc_readout": ROOT / "build/tdc_readout_spare/results"},
+           "metal": {"macropixel_slice": ROOT / "build/macropixel_slice_metal/results/sky130hd/macropixel_slice/base",
+                     "tdc_readout": ROOT / "build/tdc_readout_metal/results"}}
+SCRATCH = {"frozen": ROOT / "build/checks/level_checks", "eco": ROOT / "build/checks/level_checks_eco",
+           "spare": ROOT / "build/checks/level_checks_spare", "metal": ROOT / "build/checks/level_checks_metal"}
 STAGES = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
 TOLERANCE_UM = 0.01
 
@@ -80,6 +87,8 @@ def measure(level, database, clocked, slice_lib, scratch):
                 found["utilization"] = float(fields[2])
             elif fields[:2] == ["LEVEL", "insertion"]:
                 found["insertion"] = tuple(map(float, fields[3:6]))
+            elif fields[:2] == ["LEVEL", "idle_spares"] and len(fields) == 3:
+                found["idle_spares"] = int(fields[2])
             elif fields[:2] == ["LEVEL", "slice_clock"]:
                 found["slice_clock"][fields[2]] = float(fields[3])
             elif fields[:2] in (["LEVEL", "die"], ["LEVEL", "abstract"]):
@@ -135,7 +144,9 @@ def latest(level, results, chosen):
 
 def main():
     parser = argparse.ArgumentParser(description="Utilization, clock insertion and pin order at both levels.")
-    parser.add_argument("--variant", choices=RESULTS, default="frozen", help="the frozen design or the late change")
+    parser.add_argument("--variant", choices=RESULTS, default="frozen",
+                        help="the frozen design, the late change, the spare-cell base of release 1.1 "
+                             "or its metal-only change")
     parser.add_argument("--placed", action="store_true", help="accept a level without a clock tree")
     parser.add_argument("--database", action="append", default=[], metavar="LEVEL=ODB")
     parser.add_argument("--slice-lib", type=absolute, help="the slice's slow Liberty for the top")
@@ -178,6 +189,9 @@ def main():
             low, mean, high = found[level]["insertion"]
             print(f"level_checks: {level} insertion delay {low:.3f} to {high:.3f} ns, mean {mean:.3f} ns, "
                   f"skew {high - low:.3f} ns at ss_100C_1v60")
+            if found[level].get("idle_spares"):
+                print(f"level_checks: {level} {found[level]['idle_spares']} idle spare flops left out of the "
+                      f"insertion delay")
         elif arguments.placed:
             print(f"level_checks: {level} note: no clock tree yet, insertion delay and skew not measured")
         else:

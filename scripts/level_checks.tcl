@@ -38,14 +38,26 @@ if {$::env(LEVEL_CLOCKED)} {
     return [expr {[$path arrival] * 1e9}]
   }
 
-  # Macros' clock pins are left out, as the slice and the SRAMs have timing checks that count them as registers
+  # Macros' clock pins are left out, as the slice and the SRAMs have timing checks that count them as registers.
+  # Spare flops whose clock pin is open or on a spare tie net are left out too, because they would count with a
+  # zero arrival. A spare that a metal change has clocked counts like any other register.
   set arrivals {}
+  set idle_spares 0
   foreach pin [all_registers -clock_pins] {
-    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { lappend arrivals [arrival $pin] }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set clock_net [[sta::sta_to_db_pin $pin] getNet]
+    if {[regexp {^spare_\d+_\d+_} [$inst getName]] \
+        && ($clock_net eq "NULL" || [string match "spare_tie_*" [$clock_net getName]])} {
+      incr idle_spares
+      continue
+    }
+    lappend arrivals [arrival $pin]
   }
   if {![llength $arrivals]} { error "level checks: no register clock pins" }
   puts [format "LEVEL insertion %d %.4f %.4f %.4f" [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+  if {$idle_spares} { puts "LEVEL idle_spares $idle_spares" }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "macropixel_slice"} {
       puts [format "LEVEL slice_clock %s %.4f" [$inst getName] [arrival [sta::find_pin [$inst getName]/clk]]]
