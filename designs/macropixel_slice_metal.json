@@ -56,7 +56,7 @@
       "+test=overrun",
       "+test=stream",
       "+test=enables +cases=build/metal/src/tests/cases",
-      "+test=bins +cases=build/metal/src/tests/cases",
+      "+test=overflow +cases=build/metal/src/tests/cases",
       "+test=commands +cases=build/metal/src/tests/cases",
       "+test=saturation",
       "+test=neighbour +cases=build/metal/src/tests/cases",

@@ -49,6 +49,12 @@ proc centroid {insts} {
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
+proc distance {point inst} {
+  lassign $point x y
+  lassign [centre $inst] sx sy
+  return [expr {abs($sx - $x) + abs($sy - $y)}]
+}
+
 # RECONNECTION
 # A used spare leaves dont_touch for its edit and gets it back after. Every net that gains or loses a pin is
 # recorded, so that its wire can be destroyed and routed again.
@@ -127,6 +133,40 @@ foreach cell [lsort -unique [lmap gate $gates {lindex $gate 2}]] {
   }
   if {[dict size $taken] < $wanted} {
     error "metal_change: $wanted $cell wanted, [dict size $taken] free"
+  }
+
+  # The greedy pass can leave a late gate far away, so two gates swap their spares, or a gate takes a free spare,
+  # while that shortens the sum of distances
+  set keys {}
+  foreach gate $gates {
+    lassign $gate macropixel role type near
+    if {$type eq $cell} { lappend keys $macropixel,$role; dict set targets $macropixel,$role [centroid $near] }
+  }
+  set spares [dict get $free $cell]
+  set better 1
+  while {$better} {
+    set better 0
+    foreach key $keys {
+      foreach spare $spares {
+        set current [dict get $chosen $key]
+        if {$spare eq $current} continue
+        set other {}
+        foreach candidate $keys {
+          if {[dict get $chosen $candidate] eq $spare} { set other $candidate }
+        }
+        set before [distance [dict get $targets $key] $current]
+        set after [distance [dict get $targets $key] $spare]
+        if {$other ne ""} {
+          set before [expr {$before + [distance [dict get $targets $other] $spare]}]
+          set after [expr {$after + [distance [dict get $targets $other] $current]}]
+        }
+        if {$after < $before} {
+          dict set chosen $key $spare
+          if {$other ne ""} { dict set chosen $other $current }
+          set better 1
+        }
+      }
+    }
   }
 }
 
@@ -207,7 +247,8 @@ global_route -congestion_iterations 5 -allow_congestion
 set route_args [list -output_drc $reports/metal_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
-# A diode would be a new cell, so an antenna violation is repaired by jumpers to a higher layer only
+# A diode would be a new cell, so an antenna violation is repaired by jumpers to a higher layer only. Run before
+# detailed routing, the jumpers left a mapper pin with no access point (DRT-1231).
 if {[repair_antennas -iterations 5 -ratio_margin 30 -jumper_only -allow_congestion]} {
   detailed_route {*}$route_args
 }
