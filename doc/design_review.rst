@@ -140,6 +140,7 @@ We ran the following. Everything else below was read or reasoned.
 * The patched model's case files, written to a scratch folder and compared with ``build/metal/src/tests/cases``: ``bins.hist.hex`` and ``bins.resp.hex`` differ, and every other file is byte-equal.
 * A SymbiYosys proof (k-induction, yices) of the patched ``slice_mapper`` against a property written from the specification, for every code, RANGE_OFFSET, BIN_WIDTH 0 to 5, ``captured`` and reset. It passes. The same property fails on the late change's mapper, so it is not vacuous.
 * The testbench on the patched RTL (Verilator 5.046), with the twelve runs of ``designs/macropixel_slice_metal.json``. Eleven pass and ``+test=bins`` fails (OC-1).
+* After the bench patch, run F1 and four more mutant draws (F2 to F5, seeds 11 to 14); see OC-1 and the mutant record in runs/ (``mutants.rst``).
 
 No database or netlist of the spare base or the metal-only slice exists under ``build/``, so no timing, electrical or equivalence check of the change was run. For the timing rows we read the frozen slice's final netlist (``6_final.v``) and its sign-off setup report at ss_100C_1v60. The mapper is the same RTL in the frozen design and the late change. Delays quoted from the ss library are from its tables at the smallest input slew.
 
@@ -155,7 +156,7 @@ No database or netlist of the spare base or the metal-only slice exists under ``
    * - OC-1
      - ``+test=bins`` fails on the patched RTL. The case files in ``build/metal/src/tests/cases`` are the late change's, written before the model patch, so the bins case still expects code 4095 in bin 63 of macropixel 21 (RANGE_OFFSET 0xF00, BIN_WIDTH 2), in bin 127 at RANGE_OFFSET 0 and 1 with BIN_WIDTH 5 and in bin 0 at RANGE_OFFSET 4095, and each DROP_COUNT read 1 to 3 lower than the RTL gives. The run stopped at the bench's limit of 25 errors. The testbench's own scoreboard (``count_word``) also still maps 4095 like any other code. With the case files rewritten from the patched model, every stream word matches the model and 15 scoreboard errors remain.
      - High
-     - Open. The change needs a testbench patch in ``eco/overflow`` that drops code 12'hFFF in the scoreboard, and the bins case files in the copy rewritten from the patched model. ``+test=overflow`` is not yet in the bench list.
+     - Closed. ``eco/overflow/tb.patch`` drops code 12'hFFF in the scoreboard, rewrites the bins case files from the patched model and adds ``+test=overflow`` (the bins case, then code 4095 in every slice at several offsets and widths) and ``+test=overflow_steps``. Run F1 (sign-off of ``macropixel_slice_metal`` with only lock, design, bench, coverage and mutants): 15 of 15 bench items pass, line coverage 98.01%, branch coverage 98.72%, mutants 28 of 30 and control 19 of 20 caught; the drawn mutants on the overflow term (F1 and the draw with seed 11) were caught by ``+test=workload`` and ``+test=overflow``. A trial of the patched bench on the late change's RTL, made while the patch was written, failed with ``DROP_COUNT of slice 0 read 0, expected 5``; that trial was not repeated with F1.
      - ``+test=bins`` and ``+test=overflow`` on the metal-only RTL and netlists, and the sign-off's mutants check, which must kill a mapper without the overflow term
    * - OC-2
      - The worst register-to-register path of the frozen slice at ss is ``u_registers/range_offset[0]`` to ``g_macropixel[1].u_mapper/mapped_drop``, 25 cells at +1.298 ns (the four worse paths start at ``scan_in``). The edit puts two spare cells into every path to the mapped and drop registers (``inv_2`` and ``nor2_2``, ``a21oi_2`` and ``inv_2``) and sends the old D nets, driven by a ``nor2_2`` and an ``a21oi_1``, out to the nearest free spares. On the plan's grid these lie up to about 92 um from a register, and farther once a group's cells are taken. The ``a21oi_1`` slows by about 23 ps per fF at ss, so we estimate that 0.5 to 1 ns of this slack will go. ``flow/spare/paths.tcl`` starts its mapper group at ``captured_code`` only, and its whole-slice line is led by ``scan_out[0]`` (+0.557 ns in E6), so a mapper path that falls to about +0.6 ns would not be seen.

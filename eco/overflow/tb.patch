@@ -1,6 +1,6 @@
 diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
 --- a/tb/tdc_readout_tb.sv	2026-12-22 12:53:13.466447506 +0000
-+++ b/tb/tdc_readout_tb.sv	2026-12-22 15:44:54.919470543 +0000
++++ b/tb/tdc_readout_tb.sv	2026-12-22 17:10:42.797400026 +0000
 @@ -22,6 +22,7 @@
    localparam int RESET_DEPTH = 3;
    localparam int GRID_SIDE = 4;
@@ -100,7 +100,7 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
      end else begin
        hist[s][w.macropixel*BINS + bin] = saturate(hist[s][w.macropixel*BINS + bin] + 1, COUNT_MAX);
        slot_words[s]++;
-@@ -2690,6 +2705,355 @@
+@@ -2690,6 +2705,356 @@
      test_name = "neighbour";
    endtask
  
@@ -207,8 +207,9 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
 +      bin_expected[i] = 0;
 +    end
 +    foreach (wins_expected[i]) wins_expected[i] = 0;
-+    $display("%s: DROP_COUNT %0d %0d %0d %0d", step, drops_expected[0], drops_expected[1], drops_expected[2],
-+             drops_expected[3]);
++    $display("%s: DROP_COUNT %0d %0d %0d %0d", step, saturate(drops_expected[0], COUNT_MAX),
++             saturate(drops_expected[1], COUNT_MAX), saturate(drops_expected[2], COUNT_MAX),
++             saturate(drops_expected[3], COUNT_MAX));
 +  endtask
 +
 +  // Three macropixels of each slice a round. The first presents codes 4095 and 4094 alone,
@@ -456,7 +457,7 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
    // MAIN
    initial begin : main
      string test;
-@@ -2729,6 +3093,10 @@
+@@ -2729,6 +3094,11 @@
        "enables": test_enables();
        "reset": test_reset();
        "bins": run_case("bins");
@@ -464,6 +465,7 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
 +        run_case("bins");
 +        test_overflow();
 +      end
++      "overflow_steps": test_overflow();
        "commands": run_case("commands");
        "forwarding": run_case("forwarding");
        "saturation": test_saturation();
