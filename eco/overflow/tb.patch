@@ -1,6 +1,6 @@
 diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
---- a/tb/tdc_readout_tb.sv	2026-12-22 12:53:13.466447506 +0000
-+++ b/tb/tdc_readout_tb.sv	2026-12-22 17:10:42.797400026 +0000
+--- a/tb/tdc_readout_tb.sv	2026-12-22 20:00:03.475448966 +0000
++++ b/tb/tdc_readout_tb.sv	2026-12-22 20:23:15.668330204 +0000
 @@ -22,6 +22,7 @@
    localparam int RESET_DEPTH = 3;
    localparam int GRID_SIDE = 4;
@@ -100,7 +100,96 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
      end else begin
        hist[s][w.macropixel*BINS + bin] = saturate(hist[s][w.macropixel*BINS + bin] + 1, COUNT_MAX);
        slot_words[s]++;
-@@ -2690,6 +2705,356 @@
+@@ -2313,6 +2328,68 @@
+     finish_neighbour_test();
+   endtask
+ 
++  // Words at edge c for subpixel first and at edge c + delay for its neighbour second, into
++  // an idle macropixel. Both counts must be at least delay, so that second stays low from its
++  // hold-off into its own recharge.
++  function automatic void expect_pair(int m, int first, int second, int c, int delay, int recharge_count,
++                                      int neighbour_count);
++    logic [15:0] around_first;
++    logic [15:0] around_second;
++    around_first = neighbour_mask(first);
++    around_second = neighbour_mask(second);
++    for (int i = 0; i < grid_subpixels; i++) begin
++      if (i == first) expect_low(m, i, c + 1, max2(c + recharge_count, c + delay + neighbour_count));
++      else if (i == second) expect_low(m, i, c + 1, c + delay + recharge_count);
++      else if (around_first[i]) expect_low(m, i, c + 1, c + neighbour_count);
++      else if (around_second[i]) begin
++        expect_high(m, i, c, c + delay);
++        expect_low(m, i, c + delay + 1, c + delay + neighbour_count);
++      end else expect_high(m, i, c, c + delay + max2(recharge_count, neighbour_count) + 1);
++    end
++  endfunction
++
++  // Neighbours of a subpixel counted from subpixel 0, with k taken modulo their number
++  function automatic int nth_neighbour(int s, int k);
++    logic [15:0] around;
++    around = neighbour_mask(s);
++    k = k % $countones(around);
++    for (int i = 0; i < SUBPIXELS; i++) begin
++      if (!around[i]) continue;
++      if (k == 0) return i;
++      k--;
++    end
++    return -1;
++  endfunction
++
++  // A subpixel wins, and a neighbour wins 4 edges later, when the first timer reads N or
++  // N + 2. At N the timer is reloaded with N, so its enable stays low one edge past its own
++  // count, and at N + 2 it keeps its own count. Each bit of N is set in 27 or 28. Each bit
++  // from bit 1 up is clear in 4 or 8, where N + 2 is at most N with that bit set.
++  task automatic test_neighbour_compare();
++    int counts [4] = '{27, 28, 4, 8};
++    int recharges [4] = '{30, 31, 9, 13};
++    int c;
++    int s;
++    int second [MACROPIXELS];
++    start_neighbour_test("neighbour_compare", 8000);
++    foreach (counts[round]) begin
++      holdoff_all(recharges[round], counts[round]);
++      for (int step = 0; step < grid_subpixels; step++) begin
++        c = next_edge();
++        for (int m = 0; m < driven_macropixels; m++) begin
++          s = (step + 3*m) % SUBPIXELS;
++          second[m] = nth_neighbour(s, m + step + round);
++          inject(m, s, m);
++          expect_pair(m, s, second[m], c, 4, recharges[round], counts[round]);
++        end
++        ticks(4);
++        for (int m = 0; m < driven_macropixels; m++) inject(m, second[m], m + 32);
++        ticks(recharges[round] + 6);
++      end
++    end
++    finish_neighbour_test();
++  endtask
++
+   // A subpixel held off by a neighbour wins, and takes its recharge count
+   task automatic test_neighbour_winner();
+     int recharges [3] = '{3, 25, 0};
+@@ -2666,6 +2743,7 @@
+     case (name)
+       "neighbour_grid": test_neighbour_grid();
+       "neighbour_larger": test_neighbour_larger();
++      "neighbour_compare": test_neighbour_compare();
+       "neighbour_winner": test_neighbour_winner();
+       "neighbour_zero": test_neighbour_zero();
+       "neighbour_write": test_neighbour_write();
+@@ -2681,8 +2759,9 @@
+ 
+   // Every neighbour test in turn, with a reset between
+   task automatic test_neighbours();
+-    string names [8] = '{"neighbour_grid", "neighbour_larger", "neighbour_winner", "neighbour_zero",
+-                         "neighbour_write", "neighbour_reset", "neighbour_masked", "neighbour_case"};
++    string names [9] = '{"neighbour_grid", "neighbour_larger", "neighbour_compare", "neighbour_winner",
++                         "neighbour_zero", "neighbour_write", "neighbour_reset", "neighbour_masked",
++                         "neighbour_case"};
+     foreach (names[k]) begin
+       if (k > 0) reset_dut(4);
+       test_neighbour(names[k]);
+@@ -2690,6 +2769,356 @@
      test_name = "neighbour";
    endtask
  
@@ -457,7 +546,7 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
    // MAIN
    initial begin : main
      string test;
-@@ -2729,6 +3094,11 @@
+@@ -2729,6 +3158,11 @@
        "enables": test_enables();
        "reset": test_reset();
        "bins": run_case("bins");
