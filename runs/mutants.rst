@@ -83,3 +83,50 @@ fields, the capture register) are each read only under a valid bit that a later 
 each is loaded again before it is read; both SRAM ports are deselected. By this reasoning the mutant is equivalent
 in the RTL, where the bench cannot kill it. It has not been proved: a proof would need both copies of the bank with
 a memory model under clocks that differ between them.
+
+Overflow change (release 1.1)
+-----------------------------
+
+The metal-only change's bench runs on the release 1.1 sources (``make metal-sources``). Run F1 is the sign-off of
+``macropixel_slice_metal`` with only lock, design, bench, coverage and mutants; F2 to F5 are the mutants check
+alone with seeds 11 to 14, drawn for more mutants on the changed mapper.
+
+=====  ====  ============  ========  ==========================================================================
+Run    Seed  All modules   Control   Mutants on the overflow term
+=====  ====  ============  ========  ==========================================================================
+F1     -     28 of 30      19 of 20  1, caught by ``test=workload`` (``overflow`` inverted)
+F2     11    29 of 30      19 of 20  1, caught by ``test=overflow`` (``captured_code[1]`` stuck at 0 in the AND)
+F3     12    29 of 30      20 of 20  none drawn
+F4     13    30 of 30      19 of 20  none drawn
+F5     14    27 of 30      19 of 20  none drawn
+=====  ====  ============  ========  ==========================================================================
+
+Every survivor of F1 to F4 lies in the second entry of a queue buffer (``slice_buffer.sv``, lines 33 to 43, or
+``frame[1]``) or in the queue's round-robin pointer (``slice_queue.sv``, line 68), which the proofs above answer.
+F5 also left two in the late change's hold-off logic (``slice_macropixel.sv``): bit 1 of the hold-off count held
+at 0 in the compare ``neighbour >= timer[s]`` (macropixel 6), and bit 11 of the timers' reset value inverted
+(macropixel 4, control draw).
+
+The bench's ``neighbour`` run now also works the hold-off compare through every bit (step ``neighbour_compare``,
+also run alone by ``+test=neighbour_compare``). In all 32 macropixels, with each subpixel held in turn, the held
+subpixel's timer reads exactly N when its neighbour wins, with N of 27 and 28 and RECHARGE at N + 3, so that the
+specification asks for a reload, and N + 2 with N of 4 and 8, where it asks for none. Clearing any one bit of N,
+or setting any bit from bit 1 up, changes the enable's fall by an edge. Setting bit 0 cannot be seen, because it
+matters only where the timer reads N + 1, and reload or not then gives the same count. The run grew from 46,996 to
+51,807 cycles.
+
+- F5's draw repeated with the new bench (same 51 mutants, none redrawn) catches the compare survivor by
+  ``test=neighbour`` and leaves the reset-value survivor, at 28 of 30 and 19 of 20.
+- The compare fault put in by hand in a scratch copy of the sources (Verilator 5.046 at ``-O0``, the sign-off
+  builds at ``-O1``) fails ``+test=neighbour_compare``, as did each of 432 variants (every bit cleared and bits 1 to
+  4 set, in every macropixel, and 144 single-subpixel faults, a sample of the 4,608).
+- The whole function run after the change (design, bench, coverage and mutants at 4 threads, 4 minutes) passes:
+  bench 15 of 15, coverage 98.01% of lines and 98.72% of branches, mutants 28 of 30 and control 19 of 20.
+
+The reset-value survivor is not observable at the slice's ports, and no test was added for it. With the fault, the
+timer of macropixel 4, subpixel 2 leaves reset at 2, and since the clock gate stays open while any timer is not 0,
+it counts down to 0 within two edges. MACROPIXEL_ENABLE resets to 0 and can first be written once ``cmd_ready``
+rises, 520 edges after reset, so the enables are low and winner words are ignored until long after every timer
+has run out. The same fault passed all twelve runs in the scratch copy. This is reasoned from the specification's
+reset values and one trace, not proved.
+
