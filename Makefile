@@ -850,18 +850,21 @@ own-checks-metal:
 		scan-shift-top-metal flat-timing-metal ir-sum-metal level-checks-metal
 
 # RELEASE 1.1 SIGN-OFF
+# SIGNOFF_RECORD=--record writes the figures of these runs to runs/signoff.csv, which the record check of every
+# later run compares with
+SIGNOFF_RECORD ?=
 .PHONY: signoff-slice-spare signoff-top-spare signoff-slice-metal signoff-top-metal
 signoff-slice-spare: slice-spare-views
-	signoff run signoff/macropixel_slice_spare.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/macropixel_slice_spare
+	signoff run signoff/macropixel_slice_spare.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/macropixel_slice_spare
 
 signoff-top-spare: top-spare
-	signoff run signoff/tdc_readout_spare.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/tdc_readout_spare
+	signoff run signoff/tdc_readout_spare.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tdc_readout_spare
 
 signoff-slice-metal: metal-sources slice-metal-views
-	signoff run signoff/macropixel_slice_metal.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/macropixel_slice_metal
+	signoff run signoff/macropixel_slice_metal.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/macropixel_slice_metal
 
 signoff-top-metal: metal-sources top-metal
-	signoff run signoff/tdc_readout_metal.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/tdc_readout_metal
+	signoff run signoff/tdc_readout_metal.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tdc_readout_metal
 
 # ==============================================================================
 # CONTINUOUS INTEGRATION
@@ -886,8 +889,11 @@ ci:
 	echo "ci: function checks exit $$function_status, slice and top exit $$flow_status"; \
 	[ $$function_status -eq 0 ] && [ $$flow_status -eq 0 ]
 
-ci-function: prove-queue prove-queue-bug prove-queue-pointer
+# The metal-only change's bench, coverage and mutants run on its own sources (release 1.1)
+ci-function: prove-queue prove-queue-bug prove-queue-pointer metal-sources
 	signoff run signoff/tdc_readout.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_OUT)/function
+	signoff run signoff/macropixel_slice_metal.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+		--out $(CI_OUT)/function_metal
 
 ci-slice: slice-place
 	$(MAKE) --no-print-directory slice-check
@@ -901,25 +907,73 @@ ci-top: ci-slice
 
 # ==============================================================================
 # SIGN-OFF AND HAND-OFF
-# Both levels from a clean checkout to GDS, the slice's views from its routed database, then the sign-off
-# command on each level and the project's own checks, first for the frozen design and then for the late change,
-# whose [frozen] tables compare against it. In each, the slice runs first, because the top's levels check reads
-# its verdict. The slice ECO needs only the routed frozen slice, so it is built beside the frozen top, with its
-# log in build/signoff_eco_branch.log; one after the other, the two take about seven hours.
+# All eight configurations from a clean checkout: the frozen design, the late change, the spare base and the
+# metal-only change, each at both levels, with the project's own checks of each. In each pair the slice signs off
+# first, because the top's levels check reads its verdict. The critical path is the late change's slice chain
+# (routing and four repair rounds), which needs only the routed frozen slice, so the slice branch starts beside
+# the frozen top at ECO_CORES threads (log in build/signoff_eco_branch.log). Once the late change's slice is
+# routed, that branch finishes it and builds the spare base and the metal-only change of the slice side by side.
+# After both halves, the late change's top is built, and three jobs run together, each at NUM_CORES: the late
+# change's sign-off and checks, the slice sign-offs of release 1.1, and release 1.1's two tops with their
+# sign-offs and checks (logs in build/signoff_*.log). Each run keeps the thread count that its records were made
+# at; release 1.0's are those of run C1 (NUM_CORES=7, ECO_CORES=8).
 SIGNOFF_OUT = build/signoff
 ECO_CORES ?= $(NUM_CORES)
 .PHONY: signoff signoff-frozen signoff-slice signoff-top own-checks signoff-slice-eco signoff-top-eco own-checks-eco \
-	handoff
+	signoff-slice-branch signoff-late signoff-late-eco signoff-slice-1.1 signoff-top-1.1 handoff
 signoff:
 	$(MAKE) --no-print-directory slice-finish
-	$(MAKE) --no-print-directory slice-eco-views NUM_CORES=$(ECO_CORES) > build/signoff_eco_branch.log 2>&1 & \
+	$(MAKE) --no-print-directory signoff-slice-branch NUM_CORES=$(ECO_CORES) > build/signoff_eco_branch.log 2>&1 & \
 	eco_job=$$!; \
 	$(MAKE) --no-print-directory signoff-frozen; frozen_status=$$?; \
 	wait $$eco_job; eco_status=$$?; \
-	echo "signoff: frozen design exit $$frozen_status, slice ECO exit $$eco_status"; \
+	echo "signoff: frozen design exit $$frozen_status, slice branch exit $$eco_status"; \
 	[ $$eco_status -eq 0 ] || tail -20 build/signoff_eco_branch.log; \
 	[ $$frozen_status -eq 0 ] && [ $$eco_status -eq 0 ]
-	$(MAKE) --no-print-directory -o slice-eco-views signoff-slice-eco signoff-top-eco own-checks-eco
+	$(MAKE) --no-print-directory signoff-late
+
+# The late change's routed slice, and what both of its users read, are made once before the branch splits. The
+# second make then takes eco-force as made, so that the two never write the same source hashes at once.
+signoff-slice-branch:
+	$(MAKE) --no-print-directory $(SLICE_ECO_RESULTS)/5_route.odb metal-sources $(METAL_SLICE_NETLIST)
+	$(MAKE) --no-print-directory slice-eco-views > build/signoff_eco_views.log 2>&1 & views_job=$$!; \
+	$(MAKE) --no-print-directory -o eco-force slice-spare-views slice-metal-views; spare_status=$$?; \
+	wait $$views_job; views_status=$$?; \
+	echo "signoff-slice-branch: late change's views exit $$views_status, spare base and metal-only slice exit $$spare_status"; \
+	[ $$views_status -eq 0 ] || tail -20 build/signoff_eco_views.log; \
+	[ $$views_status -eq 0 ] && [ $$spare_status -eq 0 ]
+
+signoff-late:
+	$(MAKE) --no-print-directory -o slice-eco-views top-eco
+	rm -f build/signoff_slice_1.1.status
+	$(MAKE) --no-print-directory signoff-late-eco > build/signoff_late_eco.log 2>&1 & eco_job=$$!; \
+	$(MAKE) --no-print-directory signoff-slice-1.1 > build/signoff_slice_1.1.log 2>&1 & slice_job=$$!; \
+	$(MAKE) --no-print-directory signoff-top-1.1; top_status=$$?; \
+	wait $$eco_job; eco_status=$$?; wait $$slice_job; slice_status=$$?; \
+	echo "signoff: late change exit $$eco_status, release 1.1 slices exit $$slice_status, tops exit $$top_status"; \
+	[ $$eco_status -eq 0 ] || tail -20 build/signoff_late_eco.log; \
+	[ $$slice_status -eq 0 ] || tail -20 build/signoff_slice_1.1.log; \
+	[ $$eco_status -eq 0 ] && [ $$slice_status -eq 0 ] && [ $$top_status -eq 0 ]
+
+SIGNOFF_LATE_MADE = -o eco-force -o slice-eco-views -o top-eco -o slice-spare-views -o slice-metal-views
+signoff-late-eco:
+	$(MAKE) --no-print-directory $(SIGNOFF_LATE_MADE) signoff-slice-eco signoff-top-eco own-checks-eco
+
+# The tops' sign-offs read the slices' verdicts, so they wait for this job's exit status
+signoff-slice-1.1:
+	$(MAKE) --no-print-directory $(SIGNOFF_LATE_MADE) signoff-slice-spare signoff-slice-metal; status=$$?; \
+	echo $$status > build/signoff_slice_1.1.status; exit $$status
+
+signoff-top-1.1:
+	$(MAKE) --no-print-directory $(SIGNOFF_LATE_MADE) top-metal
+	while [ ! -e build/signoff_slice_1.1.status ]; do sleep 30; done
+	test "$$(cat build/signoff_slice_1.1.status)" = 0
+	$(MAKE) --no-print-directory $(SIGNOFF_LATE_MADE) -o top-spare signoff-top-spare > build/signoff_top_spare.log 2>&1 & \
+	spare_job=$$!; \
+	$(MAKE) --no-print-directory $(SIGNOFF_LATE_MADE) -o top-spare -o top-metal signoff-top-metal; metal_status=$$?; \
+	wait $$spare_job; spare_status=$$?; cat build/signoff_top_spare.log; \
+	[ $$spare_status -eq 0 ] && [ $$metal_status -eq 0 ]
+	$(MAKE) --no-print-directory -k own-checks-spare own-checks-metal
 
 signoff-frozen: signoff-slice signoff-top own-checks
 
@@ -945,7 +999,8 @@ own-checks-eco:
 
 # HAND-OFF
 # VARIANT=eco writes the views of the late change from the databases under ECO_SLICE_RESULTS and ECO_TOP_RESULTS,
-# which make slice-eco and make top-eco build.
+# which make slice-eco and make top-eco build; VARIANT=spare those of the spare base (make slice-spare, top-spare)
+# and VARIANT=metal those of the metal-only change (make slice-metal, top-metal).
 VARIANT ?= frozen
 ECO_SLICE_RESULTS ?= build/macropixel_slice_eco/results/sky130hd/macropixel_slice/base
 ECO_TOP_RESULTS ?= build/tdc_readout_eco/results
@@ -953,8 +1008,16 @@ HANDOFF_ROOT ?= build/handoff
 HANDOFF = $(HANDOFF_ROOT)/$(VARIANT)
 HANDOFF_LOGS = $(HANDOFF_ROOT)/logs/$(VARIANT)
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_SLICE_RESULTS = $(if $(filter eco,$(VARIANT)),$(ECO_SLICE_RESULTS),$(SLICE_RESULTS))
-HANDOFF_TOP_RESULTS = $(if $(filter eco,$(VARIANT)),$(ECO_TOP_RESULTS),$(TOP_RESULTS))
+HANDOFF_SLICE_RESULTS_frozen = $(SLICE_RESULTS)
+HANDOFF_SLICE_RESULTS_eco = $(ECO_SLICE_RESULTS)
+HANDOFF_SLICE_RESULTS_spare = $(SPARE_SLICE_RESULTS)
+HANDOFF_SLICE_RESULTS_metal = $(METAL_SLICE_RESULTS)
+HANDOFF_TOP_RESULTS_frozen = $(TOP_RESULTS)
+HANDOFF_TOP_RESULTS_eco = $(ECO_TOP_RESULTS)
+HANDOFF_TOP_RESULTS_spare = $(SPARE_TOP_RESULTS)
+HANDOFF_TOP_RESULTS_metal = $(METAL_TOP_RESULTS)
+HANDOFF_SLICE_RESULTS = $(HANDOFF_SLICE_RESULTS_$(VARIANT))
+HANDOFF_TOP_RESULTS = $(HANDOFF_TOP_RESULTS_$(VARIANT))
 HANDOFF_SOURCES = $(foreach results,$(HANDOFF_SLICE_RESULTS) $(HANDOFF_TOP_RESULTS),\
 	$(results)/6_final.odb $(results)/6_final.gds $(results)/6_final.v)
 # Every SDC goes along, so that the mode files find whatever they source
@@ -965,9 +1028,10 @@ HANDOFF_VIEWS = $(foreach design,macropixel_slice tdc_readout,$(design).gds $(de
 .PHONY: handoff-views pin-timing handoff-timing
 
 # Setup at ss and hold at ff of both designs, read from the views alone, each corner in a session of its own. The
-# late change's slice is timed against its own port budgets.
+# late change's slice, and the spare base's and metal-only change's built on it, are timed against the late
+# change's port budgets.
 HANDOFF_SDC_STEM_tdc_readout = tdc_readout
-HANDOFF_SDC_STEM_macropixel_slice = macropixel_slice$(if $(filter eco,$(VARIANT)),_eco)
+HANDOFF_SDC_STEM_macropixel_slice = macropixel_slice$(if $(filter eco spare metal,$(VARIANT)),_eco)
 handoff-timing:
 	$(foreach design,macropixel_slice tdc_readout,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
 		cd $(HANDOFF) && VIEW_DESIGN=$(design) VIEW_CORNER=$(corner) VIEW_SDC=constraints/$(HANDOFF_SDC_STEM_$(design)).func.sdc \
@@ -989,7 +1053,8 @@ handoff: $(if $(filter frozen,$(VARIANT)),top-finish)
 
 # Extraction and one openroad session a corner, the slice first, since the top's Liberty reads the slice's
 handoff-views:
-	@case "$(VARIANT)" in frozen|eco) ;; *) echo "handoff: VARIANT must be frozen or eco, not $(VARIANT)"; exit 1;; esac
+	@case "$(VARIANT)" in frozen|eco|spare|metal) ;; \
+		*) echo "handoff: VARIANT must be frozen, eco, spare or metal, not $(VARIANT)"; exit 1;; esac
 	@for source in $(HANDOFF_SOURCES); do \
 		test -s $$source || { echo "handoff: $$source is missing or empty ($(VARIANT) databases)"; exit 1; }; done
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
