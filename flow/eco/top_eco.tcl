@@ -12,7 +12,11 @@ file copy -force $::env(ECO_SLICE_LEF) $abstract
 read_lef $abstract
 set libraries [[ord::get_db] getLibs]
 if {[llength $libraries] != $before + 1} { error "top_eco: $::env(ECO_SLICE_LEF) gave no library of its own" }
-set slice [[lindex $libraries end] findMaster macropixel_slice]
+
+# A new library can take the slot of one destroyed earlier, so it is found by its name and not by its place
+set changed [[ord::get_db] findLib [file rootname [file tail $abstract]]]
+if {$changed eq "NULL"} { error "top_eco: no library [file rootname [file tail $abstract]] after reading $abstract" }
+set slice [$changed findMaster macropixel_slice]
 if {$slice eq "NULL"} { error "top_eco: no macropixel_slice in $::env(ECO_SLICE_LEF)" }
 
 set swapped 0
@@ -25,7 +29,8 @@ if {$swapped != 4} { error "top_eco: $swapped slice instances swapped, 4 expecte
 puts "top_eco: $swapped slice instances on the changed slice's abstract"
 
 # The frozen abstract goes, so that the layout holds one macropixel_slice
-foreach library [lrange $libraries 0 end-1] {
+foreach library $libraries {
+  if {$library eq $changed} continue
   set frozen [$library findMaster macropixel_slice]
   if {$frozen eq "NULL"} continue
   if {[llength [$library getMasters]] != 1} { error "top_eco: [$library getName] holds more than the slice" }
