@@ -29,6 +29,21 @@ macropixel_slice_eco,setup_slack_ns,0.556875
 macropixel_slice_eco,synth_cells,23473
 macropixel_slice_eco,timed_endpoints,10802
 macropixel_slice_eco,wire_length_um,1.04862e+06
+macropixel_slice_spare,bench_laser_period_cycles,48
+macropixel_slice_spare,bench_lost_updates,0
+macropixel_slice_spare,bench_updates_per_laser_period,32
+macropixel_slice_spare,cell_area_um2,215121
+macropixel_slice_spare,core_area_um2,329826
+macropixel_slice_spare,die_area_um2,342028
+macropixel_slice_spare,excepted_endpoints,0
+macropixel_slice_spare,exceptions,1
+macropixel_slice_spare,hold_slack_ns,0.116192
+macropixel_slice_spare,period_ns,13.333
+macropixel_slice_spare,power_mw,7.13403
+macropixel_slice_spare,setup_slack_ns,0.553464
+macropixel_slice_spare,synth_cells,23473
+macropixel_slice_spare,timed_endpoints,10802
+macropixel_slice_spare,wire_length_um,1.05766e+06
 tdc_readout,bench_laser_period_cycles,48
 tdc_readout,bench_lost_updates,0
 tdc_readout,bench_updates_per_laser_period,32

@@ -49,5 +49,5 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 [frozen]
 start = "build/tdc_readout_eco/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
-except = ["FILLER_*", "spare_*", "SPARE_FILL_*"]
-reason = "spare cells (spare_*) and their tie cells are placed where fill cells (FILLER_*) stood, those fill cells are removed and the sites left over are filled again (SPARE_FILL_*); the spares hang on tie nets with open outputs; no other cell moves, and the logic and clock tree are the late change's"
+except = ["spare_*"]
+reason = "spare cells and their tie cells (spare_*) are placed where fill cells stood, and only fill cells were removed; the comparison leaves fill out, so spare_* is the whole exception; the spares hang on tie nets with open outputs, no other cell moves, and the logic and clock tree are the late change's"
