@@ -731,13 +731,23 @@ $(METAL_SLICE_NETLIST): $(METAL_SLICE_HASH)
 	$(SLICE_ECO_SYNTH_ORFS) WORK_HOME=$(CURDIR)/$(METAL_SLICE_SYNTH) VERILOG_FILES="$(METAL_SLICE_RTL)" \
 		do-yosys-canonicalize do-yosys
 
-$(METAL_SLICE_RESULTS)/5_route.odb: $(SPARE_SLICE_RESULTS)/5_route.odb flow/spare/metal_change.tcl flow/slice/pre_global_route.tcl
+METAL_ROUTING = METAL_REPORTS=$(METAL_SLICE_REPORTS) METAL_SIGNAL_LAYERS=met1-met4 METAL_CLOCK_LAYERS=met3-met4 \
+	METAL_EDGE_CLEARANCE=$(SLICE_ECO_EDGE_CLEARANCE) METAL_PRE_GLOBAL_ROUTE=flow/slice/pre_global_route.tcl \
+	SLICE_FLOW_DIR=$(CURDIR)/flow/slice
+
+$(METAL_SLICE_BUILD)/objects/5_7_change.odb: $(SPARE_SLICE_RESULTS)/5_route.odb flow/spare/metal_change.tcl \
+		flow/slice/pre_global_route.tcl
 	mkdir -p $(@D) $(METAL_SLICE_REPORTS) $(METAL_SLICE_LOGS)
-	METAL_DB_IN=$< METAL_DB_OUT=$@ METAL_REPORTS=$(METAL_SLICE_REPORTS) METAL_SIGNAL_LAYERS=met1-met4 \
-		METAL_CLOCK_LAYERS=met3-met4 METAL_EDGE_CLEARANCE=$(SLICE_ECO_EDGE_CLEARANCE) \
-		METAL_PRE_GLOBAL_ROUTE=flow/slice/pre_global_route.tcl SLICE_FLOW_DIR=$(CURDIR)/flow/slice \
-		$(SLICE_OPENROAD) flow/spare/metal_change.tcl > $(METAL_SLICE_LOGS)/5_7_metal_change.log 2>&1 \
-		|| { tail -20 $(METAL_SLICE_LOGS)/5_7_metal_change.log; exit 1; }
+	METAL_DB_IN=$< METAL_DB_OUT=$@ $(METAL_ROUTING) $(SLICE_OPENROAD) flow/spare/metal_change.tcl \
+		> $(METAL_SLICE_LOGS)/5_7_metal_change.log 2>&1 || { tail -20 $(METAL_SLICE_LOGS)/5_7_metal_change.log; exit 1; }
+
+# The change's long new nets can break the antenna rule, and a diode would be a new cell, so each such net takes
+# the input of a free spare beside its failing pin as extra gate area
+$(METAL_SLICE_RESULTS)/5_route.odb: $(METAL_SLICE_BUILD)/objects/5_7_change.odb flow/spare/metal_antenna.tcl \
+		flow/slice/pre_global_route.tcl
+	mkdir -p $(@D)
+	METAL_DB_IN=$< METAL_DB_OUT=$@ $(METAL_ROUTING) $(SLICE_OPENROAD) flow/spare/metal_antenna.tcl \
+		> $(METAL_SLICE_LOGS)/5_8_metal_antenna.log 2>&1 || { tail -20 $(METAL_SLICE_LOGS)/5_8_metal_antenna.log; exit 1; }
 	cp $(SPARE_SLICE_RESULTS)/5_route.sdc $(@D)/5_route.sdc
 
 $(METAL_SLICE_RESULTS)/6_final.gds: $(METAL_SLICE_RESULTS)/5_route.odb $(METAL_SLICE_NETLIST) $(SLICE_LYT) $(SLICE_FILL)

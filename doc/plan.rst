@@ -137,10 +137,10 @@ Mix
   A slice group holds 20 cells: 2 ``inv_2``, a ``buf_4``, 2 ``nand2_2``, a ``nand3_2``, 2 ``nand4_2``, 2 ``nor2_2``, a ``nor3_2``, a ``nor4_2``, an ``a21oi_2``, an ``o21ai_2``, an ``a22oi_2``, an ``o22ai_2``, an ``xor2_2``, a ``mux2_2``, a ``dfxtp_2`` and a ``dfrtp_2``. Drive strength 2 drives a net of about 100 um with a few loads at 75 MHz. The top's groups take four mixes of 4 cells in turn (``inv_2 nand2_2 nor2_2 dfrtp_2``, ``a21oi_2 o21ai_2 nand4_2 buf_4``, ``nand3_2 nor3_2 xor2_2 mux2_2`` and ``inv_2 a22oi_2 o22ai_2 dfxtp_2``), so that any four neighbouring groups hold the whole set.
 
 Spread
-  Groups stand on a regular grid over the core, 146 um by 113 um in a slice (5 by 4 points) and 400 um by 300 um at the top, each at the fill space nearest its grid point. A register farther than 100 um from every group gets a group at the fill space nearest to it. In a slice the grid alone leaves no register farther than 92 um (half the pitch diagonal). At the top the registers lie along the channels and the east logic, and the reach adds about 60 groups to the 40 grid points.
+  Groups stand on a regular grid over the core, 146 um by 113 um in a slice (5 by 4 points) and 400 um by 300 um at the top, each at the fill space nearest its grid point. A register farther than 100 um from every group gets a group at the fill space nearest to it. In a slice the grid alone leaves no register farther than about 92 um (half the pitch diagonal), and run SP1 measured 92.3 um to the farthest, from the fill space actually used. At the top the registers lie along the channels and the east logic, and in run TSP1 the reach added 56 groups to the 40 grid points, with the farthest register at 98.8 um.
 
 Count
-  About 1.4% of a slice's cells and 1.8% of the top's standard cells are spares, which is inside the 1 to 2% that is usual for a block of this size. The tie cells come on top.
+  In SP1 the 400 spares are 1.41% of the slice's 28,385 placed cells, and in TSP1 the 384 spares are 1.75% of the top's 21,968, inside the 1 to 2% that is usual for a block of this size. The tie cells come on top.
 
 Ties
   Every input is tied through the group's own ``conb_1`` cells, at most 14 loads on an output. A ``conb_1`` keeps one free site on each side, because it breaks the npc.2 spacing rule beside some cells. A spare flip-flop has D and CLK tied low and a ``dfrtp_2`` also RESET_B low, so that it is held and never toggles. The clock pins are tied rather than joined to the clock tree. Joined, they would be sinks that the tree was not built for, and a dont_touch flop on a clock net stops the tree builder (ODB-0370). A fix that uses a spare flip-flop connects its CLK to the nearest leaf net of the tree in the same edit.

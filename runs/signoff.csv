@@ -29,6 +29,21 @@ macropixel_slice_eco,setup_slack_ns,0.556875
 macropixel_slice_eco,synth_cells,23473
 macropixel_slice_eco,timed_endpoints,10802
 macropixel_slice_eco,wire_length_um,1.04862e+06
+macropixel_slice_metal,bench_laser_period_cycles,48
+macropixel_slice_metal,bench_lost_updates,0
+macropixel_slice_metal,bench_updates_per_laser_period,32
+macropixel_slice_metal,cell_area_um2,215121
+macropixel_slice_metal,core_area_um2,329826
+macropixel_slice_metal,die_area_um2,342028
+macropixel_slice_metal,excepted_endpoints,0
+macropixel_slice_metal,exceptions,1
+macropixel_slice_metal,hold_slack_ns,0.119594
+macropixel_slice_metal,period_ns,13.333
+macropixel_slice_metal,power_mw,7.16044
+macropixel_slice_metal,setup_slack_ns,-1.22302
+macropixel_slice_metal,synth_cells,23485
+macropixel_slice_metal,timed_endpoints,10802
+macropixel_slice_metal,wire_length_um,1.08485e+06
 macropixel_slice_spare,bench_laser_period_cycles,48
 macropixel_slice_spare,bench_lost_updates,0
 macropixel_slice_spare,bench_updates_per_laser_period,32
@@ -74,3 +89,18 @@ tdc_readout_eco,setup_slack_ns,0.509727
 tdc_readout_eco,synth_cells,13111
 tdc_readout_eco,timed_endpoints,17698
 tdc_readout_eco,wire_length_um,1.45382e+06
+tdc_readout_spare,bench_laser_period_cycles,48
+tdc_readout_spare,bench_lost_updates,0
+tdc_readout_spare,bench_updates_per_laser_period,32
+tdc_readout_spare,cell_area_um2,235601
+tdc_readout_spare,core_area_um2,4.98167e+06
+tdc_readout_spare,die_area_um2,5.016e+06
+tdc_readout_spare,excepted_endpoints,0
+tdc_readout_spare,exceptions,1
+tdc_readout_spare,hold_slack_ns,0.096657
+tdc_readout_spare,period_ns,13.333
+tdc_readout_spare,power_mw,126.127
+tdc_readout_spare,setup_slack_ns,0.503825
+tdc_readout_spare,synth_cells,13111
+tdc_readout_spare,timed_endpoints,17698
+tdc_readout_spare,wire_length_um,1.45735e+06

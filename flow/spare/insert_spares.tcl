@@ -285,7 +285,15 @@ if {[info exists ::env(SPARE_EDGE_CLEARANCE)]} {
 
 # As in the repair rounds, guides only for the nets without wires, then detailed routing
 global_route -congestion_iterations 5 -allow_congestion
-detailed_route -output_drc $reports/spare_route_drc.rpt -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc $reports/spare_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Routing the tie nets moves wires of nearby nets too, which broke the met2 antenna rule on two top nets. Jumpers
+# can't be added once the nets are routed in detail, so diodes go into the free sites beside the gates, as in the
+# flow's own step after detailed routing.
+if {[repair_antennas -iterations 1]} {
+  detailed_route {*}$route_args
+}
 check_antennas -report_file $reports/spare_antennas.log
 foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 

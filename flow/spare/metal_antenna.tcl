@@ -1,0 +1,119 @@
+# Antenna repair of the metal-only change without new cells: each net that breaks the rule gets the input of a
+# free spare beside its failing pin, which adds gate area to the net, and is routed again.
+set reports $::env(METAL_REPORTS)
+read_db $::env(METAL_DB_IN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set instances [dict create]
+foreach inst [$block getInsts] {
+  dict set instances [string map {\\ {}} [$inst getName]] $inst
+}
+
+# VIOLATIONS
+check_antennas -report_file $reports/metal_antennas_before.log
+set violations {}
+set net ""
+set report [open $reports/metal_antennas_before.log]
+while {[gets $report line] >= 0} {
+  if {[regexp {^Net: (\S+)} $line -> net]} continue
+  if {[regexp {^\s+Pin:\s+(\S+)/(\w+) } $line -> name pin] && $net ne ""} {
+    lappend violations [list $net [string map {\\ {}} $name] $pin]
+    set net ""
+  }
+}
+close $report
+puts "metal_antenna: [llength $violations] nets break the antenna rule"
+
+# FREE SPARES
+# Free means the output is open and every input is still on a tie net. A spare that serves as antenna load keeps
+# its output open, so the second condition tells it apart.
+proc is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set type [[$iterm getMTerm] getIoType]
+    if {$type eq "OUTPUT" && $net ne "NULL"} { return 0 }
+    if {$type eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL" && $net ne "NULL" &&
+        ![string match spare_tie_* [$net getName]]} { return 0 }
+  }
+  return 1
+}
+
+# Inverters and two-input gates first, since their inputs carry the most gate area of the mix
+set load_cells {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__buf_4}
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match spare_tie_* [$inst getName]]} continue
+  if {[lsearch $load_cells [[$inst getMaster] getName]] < 0 || ![is_free $inst]} continue
+  lappend candidates $inst
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# LOADS
+set touched [dict create]
+set record [open $reports/metal_antenna.tsv w]
+puts $record "net\tfailing_pin\tspare\tcell\tpin\tdistance_um"
+foreach violation $violations {
+  lassign $violation net_name sink pin
+  if {![dict exists $instances $sink]} { error "metal_antenna: no instance $sink" }
+  lassign [centre [dict get $instances $sink]] x y
+  set best ""
+  set nearest 0
+  foreach inst $candidates {
+    lassign [centre $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $nearest} {
+      set best $inst
+      set nearest $distance
+    }
+  }
+  if {$best eq ""} { error "metal_antenna: no free spare left for $net_name" }
+  set candidates [lsearch -all -inline -not -exact $candidates $best]
+
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { error "metal_antenna: no net $net_name" }
+  set input [$best findITerm A]
+  set tie [$input getNet]
+  $best setDoNotTouch 0
+  $input disconnect
+  $input connect $net
+  $best setDoNotTouch 1
+  dict set touched $net_name 1
+  if {$tie ne "NULL"} { dict set touched [$tie getName] 1 }
+  puts $record [format "%s\t%s/%s\t%s\t%s\tA\t%.1f" $net_name $sink $pin [$best getName] \
+    [[$best getMaster] getName] [expr {double($nearest) / $dbu}]]
+}
+close $record
+
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "metal_antenna: [dict size $touched] nets routed again"
+
+# ROUTING
+# As in the change itself, with the slice's edge margins blocked
+set_routing_layers -signal $::env(METAL_SIGNAL_LAYERS) -clock $::env(METAL_CLOCK_LAYERS)
+source $::env(METAL_PRE_GLOBAL_ROUTE)
+set blockages {}
+if {[info exists ::env(METAL_EDGE_CLEARANCE)]} {
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set margin [expr {round($::env(METAL_EDGE_CLEARANCE) * $dbu)}]
+  foreach name {met1 met2 met3 met4} {
+    set layer [$tech findLayer $name]
+    lappend blockages [odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] \
+      [expr {[$die xMin] + $margin}] [$die yMax]]
+    lappend blockages [odb::dbObstruction_create $block $layer [expr {[$die xMax] - $margin}] [$die yMin] \
+      [$die xMax] [$die yMax]]
+  }
+}
+global_route -congestion_iterations 5 -allow_congestion
+detailed_route -output_drc $reports/metal_antenna_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/metal_antennas.log
+foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+write_db $::env(METAL_DB_OUT)
