@@ -107,7 +107,7 @@ Neighbour hold-off
 
   NEIGHBOUR is a slice register, like RECHARGE, and applies to all eight macropixels of its slice. A write to HOLDOFF changes RECHARGE and NEIGHBOUR at the same edge and follows the rule for every configuration write (see Registers). It applies to words sampled a few cycles after it has been accepted, and a word sampled close to it sees the old or the new value of both fields, which is free. A write never changes a running timer, so hold-offs loaded before NEIGHBOUR is written to 0 run to their end. A FRAME event leaves every timer running. A reset clears every timer and NEIGHBOUR, so a hold-off in progress ends with it, and ``pix_enable`` stays 0 after reset until software sets MACROPIXEL_ENABLE bits.
 
-  A sequence that never writes a non-zero value to HOLDOFF bits 12:8 gives the same trace at every port as the frozen design, edge for edge. Once NEIGHBOUR has been non-zero, hold-offs that were loaded before it returned to 0 still run to their end.
+  A sequence that never writes a non-zero value to HOLDOFF bits 12:8 gives the same trace at every port as the frozen design, edge for edge, as long as it presents no word of code 4095, which release 1.1 drops (see Overflow code). Once NEIGHBOUR has been non-zero, hold-offs that were loaded before it returned to 0 still run to their end.
 
 Win counter
   Every accepted word increments its subpixel's ``HOT_COUNT_WIDTH``-bit win counter (8 bits), which saturates at 255. At each frame event every counter above its slice's HOT_THRESHOLD sets its subpixel's hot mask for the whole of the next frame, every other subpixel's hot mask is cleared, and all counters clear.

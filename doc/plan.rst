@@ -45,7 +45,7 @@ Win counters and hot masks
   One saturating ``HOT_COUNT_WIDTH``-bit counter per subpixel. At the slice's frame event every hot mask bit is set to (count > HOT_THRESHOLD) and every counter clears. The counters and timers of one macropixel share a clock gate, which opens for a win, a running timer or a frame event.
 
 Bin mapping
-  One mapper per macropixel: the code minus RANGE_OFFSET, shifted right by BIN_WIDTH, in one registered step. A borrow or a bin above 127 drops the word and counts it in DROP_COUNT.
+  One mapper per macropixel: the code minus RANGE_OFFSET, shifted right by BIN_WIDTH, in one registered step. A borrow or a bin above 127 drops the word and counts it in DROP_COUNT, and from release 1.1 so does the overflow code 4095.
 
 Bank queues
   Macropixels 0 to 3 of the slice feed bank 2p and macropixels 4 to 7 feed bank 2p+1. Each macropixel has a two-entry buffer, and each queue serves its four buffers round robin, one update per cycle, into a registered output. A macropixel presents at most one word every 4 cycles and is served at least once in every 4, so no buffer can overflow and an update waits at most 8 cycles.

@@ -146,3 +146,24 @@ Not checked
   could compare.
 - The run was stopped once, by the end of a working session, and continued by the same command (see above); it
   is not one uninterrupted invocation.
+
+Run C2, release 1.1
+===================
+
+C2 is ``make signoff NUM_CORES=7 ECO_CORES=8`` in the project's own checkout with an empty build folder, started at 19:33 on 2026-12-22, with the recipe that covers all eight configurations. The first invocation still had the release 1.0 recipe; it was stopped during the frozen slice's detailed routing, and the new one continued from the slice's stages, each of which printed ``inputs unchanged`` up to that point. The new one was in turn stopped once its slice branch and frozen half were running, because the release 1.1 configurations had no rows in ``runs/signoff.csv`` yet, so their first sign-off had to be made with ``--record``. Its line for the slice branch and the frozen half ran to the end; the rest was run by the recipe's own targets by hand.
+
+=====================================  ======  ===========================================================
+Step                                   Ended   Result
+=====================================  ======  ===========================================================
+Frozen slice routed and finished       19:50   17 minutes
+Frozen sign-offs and own checks        21:18   SIGNOFF PASS ``macropixel_slice`` (29), ``tdc_readout`` (31), record check passing
+Late change's slice routed (E6)        23:07   eco_route 58 min, repair rounds 27, 24, 41 and 21 min
+Late change's views                    23:10
+Spare slice routed                     23:30
+Metal-only slice routed                00:20   the antenna stage came after, by hand (00:37)
+Late change's sign-offs (by hand)      23:34   SIGNOFF PASS ``macropixel_slice_eco`` (30), ``tdc_readout_eco`` (32), record check passing; own checks pass
+=====================================  ======  ===========================================================
+
+Four faults were found on the way and fixed before the release 1.1 runs that the README quotes: ``top_eco.tcl`` took the wrong library on the late change's top (it swapped no slice), the spare stage left two antenna violations at the top, the slice's ``[frozen]`` exception named fill cells that the comparison leaves out, and the metal-only slice broke the antenna rule on 4 nets (``spare_base.rst``, ``metal_change.rst``). ``signoff run --release`` then passed on the frozen design, the late change and the spare base.
+
+A clean ``make signoff`` of the final recipe was not run. From C2's times its critical path is the frozen slice (17 min), the late change's slice chain (3 h 17 min), the spare slice (22 min), the metal-only change and its antenna stage (about 65 min), the slices' sign-offs (about 25 min), the tops' sign-offs (about 12 min) and their own checks (about 10 min), about six hours in all, at the limit of a working session.

@@ -397,3 +397,73 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0
      - 78.2%
      - ``clean_signoff.rst``; SIGNOFF PASS for all four configurations with the record check, every figure equal to S7, T22, E6 and TE3, final DEFs and netlists byte-equal; own checks pass; ``--record`` unchanged, ``--release`` PASS
+   * - C2
+     - both
+     - ``make signoff`` (eight configurations) from an empty build folder through the slice branch; the rest by its targets by hand
+     - as C1
+     - 0
+     - as C1
+     - 0
+     - 0
+     - as C1
+     - ``clean_signoff.rst``; SIGNOFF PASS for the four configurations of release 1.0 with the record check, own checks pass, ``--release`` PASS on the four; E6 routed 3 h 34 min after the start
+   * - F1
+     - slice, metal-only RTL
+     - bench, coverage and mutants only
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``mutants.rst``; bench 15 of 15, coverage 98.01% and 98.72%, mutants 28 of 30 and 19 of 20; F2 to F5 are mutant draws with seeds 11 to 14
+   * - SP1
+     - slice spare base
+     - GDS, whole sign-off run
+     - +0.553
+     - 0
+     - +0.116
+     - ``-``
+     - 0
+     - 66.9%
+     - ``spare_base.rst``; 400 spares and 40 ties in 20 groups put into E6; SIGNOFF PASS after the ``[frozen]`` exception was cut to ``spare_*``, recorded
+   * - TSP1
+     - top spare base
+     - GDS, whole sign-off run
+     - +0.504
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 78.3%
+     - ``spare_base.rst``; 384 spares and 96 ties in 96 groups put into TE3 on SP1's views, 5 antenna diodes; SIGNOFF PASS, recorded
+   * - M1
+     - slice metal-only
+     - GDS, whole sign-off run
+     - -1.221
+     - -2.786
+     - +0.120
+     - ``-``
+     - 0
+     - 66.9%
+     - ``metal_change.rst``; 64 spares, 226 nets routed again; FAIL on antenna (4 nets), slack, slew and capacitance
+   * - M2
+     - slice metal-only
+     - GDS, whole sign-off run
+     - -1.223
+     - -2.822
+     - +0.120
+     - ``-``
+     - 0
+     - 66.9%
+     - ``metal_change.rst``; M1 with 4 spare inputs added as antenna load; antenna clean, slack, slew and capacitance listed as open (SIGNOFF OPEN), recorded
+   * - TM1
+     - top metal-only
+     - GDS, whole sign-off run
+     - +0.49
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 78.3%
+     - ``metal_change.rst``; TSP1 on M2's views; only ``levels`` fails, on the slice's verdict, listed as open
