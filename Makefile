@@ -760,6 +760,13 @@ $(METAL_SLICE_RESULTS)/6_final.gds: $(METAL_SLICE_RESULTS)/5_route.odb $(METAL_S
 slice-metal-views: slice-metal
 	$(MAKE) --no-print-directory slice-views SLICE_BUILD=$(METAL_SLICE_BUILD) ABSTRACT_SOURCE=6_final
 
+# The metal-only slice's cells with the free and the used spares highlighted, reduced to 16 colours for runs/
+.PHONY: spare-picture
+spare-picture:
+	PICTURE_DB=$(METAL_SLICE_RESULTS)/6_final.odb PICTURE_OUT=$(METAL_SLICE_REPORTS)/spares.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/spare/picture.tcl
+	convert $(METAL_SLICE_REPORTS)/spares.png -colors 16 -strip PNG8:runs/spare_slice.png
+
 # Capture to mapper and mapper to queue, before (spare base) and after (metal-only change) at ss and ff
 define metal_paths
 PATHS_LABEL=$(1) PATHS_DB=$(2) PATHS_CORNER=$(3) PATHS_SPEF=$(METAL_SLICE_BUILD)/$(1)_$(3).spef \

@@ -8,6 +8,11 @@ The edit
 
 Each of the 8 macropixels takes 8 spares: three ``nand4_2`` and a ``nor3_2`` for the AND of the 12 code bits, an ``inv_2`` and a ``nor2_2`` in the mapped register's D path, and an ``a21oi_2`` and an ``inv_2`` in the drop register's D path (64 spares: 24 NAND4, 8 NOR3, 16 INV, 8 NOR2, 8 A21OI). The script takes the closest free spare of each type for each gate, over all macropixels, then swaps pairs while that shortens the sum of distances. 226 nets lost their wires and were routed again on met1 to met4 with the slice's edge margins blocked. The choices are in the stage's records (``metal_change.tsv``, ``metal_rerouted.txt`` under the metal-only slice's reports).
 
+.. image:: spare_slice.png
+   :width: 600
+
+The picture (``make spare-picture``) shows M2's slice with its cells in grey, free spares in green and the spares that the change uses in yellow: 37 in the top row of groups, 23 in the second and 4 in the third.
+
 The mapper registers of all 8 macropixels lie in one row along the north edge (y from 389 to 416 um). The groups of the top grid row hold 10 NAND4 and 5 A21OI, against 24 and 8 needed, so most gates come from the second and third rows. Measured from each macropixel's drop register, the median spare is 133 um away and the farthest 379 um (Manhattan), and every macropixel but one has a spare beyond 200 um.
 
 Antenna repair
