@@ -89,6 +89,21 @@ tdc_readout_eco,setup_slack_ns,0.509727
 tdc_readout_eco,synth_cells,13111
 tdc_readout_eco,timed_endpoints,17698
 tdc_readout_eco,wire_length_um,1.45382e+06
+tdc_readout_metal,bench_laser_period_cycles,48
+tdc_readout_metal,bench_lost_updates,0
+tdc_readout_metal,bench_updates_per_laser_period,32
+tdc_readout_metal,cell_area_um2,235601
+tdc_readout_metal,core_area_um2,4.98167e+06
+tdc_readout_metal,die_area_um2,5.016e+06
+tdc_readout_metal,excepted_endpoints,0
+tdc_readout_metal,exceptions,1
+tdc_readout_metal,hold_slack_ns,0.096657
+tdc_readout_metal,period_ns,13.333
+tdc_readout_metal,power_mw,126.233
+tdc_readout_metal,setup_slack_ns,0.493857
+tdc_readout_metal,synth_cells,13111
+tdc_readout_metal,timed_endpoints,17698
+tdc_readout_metal,wire_length_um,1.45735e+06
 tdc_readout_spare,bench_laser_period_cycles,48
 tdc_readout_spare,bench_lost_updates,0
 tdc_readout_spare,bench_updates_per_laser_period,32

@@ -25,14 +25,14 @@ From the sign-off reports of the late change (C2's run of each level) and of SP1
 Figure                      Slice, E6      Slice, SP1     Top, TE3       Top, TSP1
 ==========================  =============  =============  =============  =============
 Placed cells                28,385         28,825         21,968         22,453
-Cell area (um2)             210,667        215,121        230,964        235,600
+Cell area (um2)             210,667        215,121        230,964        235,601
 Utilization                 65.53%         66.88%         78.19%         78.29%
 Leakage (uW)                0.105          0.106          141.9          141.9
 Power (mW)                  7.130          7.134          126.11         126.13
 Worst static drop (mV)      0.133          0.132          13.035         13.039
 Setup slack at ss (ns)      +0.557         +0.553         +0.510         +0.504
 Hold slack at ff (ns)       +0.116         +0.116         +0.096         +0.097
-Wire length (um)            1,048,620      1,057,660      1,453,820      1,457,300
+Wire length (um)            1,048,619      1,057,662      1,453,818      1,457,346
 ==========================  =============  =============  =============  =============
 
 The spares are held still (flip-flops in reset or with the clock tied low), so their cost is leakage and area alone. The top's leakage is the SRAMs'. The slack moved by a few picoseconds where routing the tie nets moved neighbouring wires.
