@@ -13,6 +13,8 @@ help:
 	@echo "slice checks: slice-check slice-check-spoiled slice-picture (STAGE=2_floorplan)"
 	@echo "views: kit-views pin-order pin-order-check"
 	@echo "proofs: prove-queue prove-queue-pointer prove-queue-bug"
+	@echo "release 1.1: top-spare top-metal slice-metal-trial slice-metal-paths spare-picture own-checks-spare own-checks-metal"
+	@echo "sign-off: signoff (all eight configurations), handoff VARIANT=frozen|eco|spare|metal"
 	@echo "NUM_CORES=$(NUM_CORES) (override on the command line)"
 
 # RUN-TIME KIT VIEWS
@@ -743,6 +745,17 @@ $(METAL_SLICE_BUILD)/objects/5_7_change.odb: $(SPARE_SLICE_RESULTS)/5_route.odb 
 
 # The change's long new nets can break the antenna rule, and a diode would be a new cell, so each such net takes
 # the input of a free spare beside its failing pin as extra gate area
+# A trial of the spare choice, judged at global route: the chosen spares, the setup slack of the mapper's
+# registers and the pins over the slew and capacitance limits on global-route parasitics, with no database
+# written. The detailed routing that follows reads slower than this (M3 in runs/metal_change.rst).
+.PHONY: slice-metal-trial
+slice-metal-trial: $(SPARE_SLICE_RESULTS)/5_route.odb
+	mkdir -p $(METAL_SLICE_BUILD)/trial
+	METAL_DB_IN=$< METAL_DB_OUT=/dev/null $(METAL_ROUTING) METAL_REPORTS=$(METAL_SLICE_BUILD)/trial \
+		METAL_TRIAL=constraints/macropixel_slice_eco.func.sdc $(SLICE_OPENROAD) flow/spare/metal_change.tcl \
+		> $(METAL_SLICE_BUILD)/trial/trial.log 2>&1 || { tail -20 $(METAL_SLICE_BUILD)/trial/trial.log; exit 1; }
+	grep "^metal_change\|^trial:" $(METAL_SLICE_BUILD)/trial/trial.log
+
 $(METAL_SLICE_RESULTS)/5_route.odb: $(METAL_SLICE_BUILD)/objects/5_7_change.odb flow/spare/metal_antenna.tcl \
 		flow/slice/pre_global_route.tcl
 	mkdir -p $(@D)

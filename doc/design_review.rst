@@ -161,7 +161,7 @@ No database or netlist of the spare base or the metal-only slice exists under ``
    * - OC-2
      - The worst register-to-register path of the frozen slice at ss is ``u_registers/range_offset[0]`` to ``g_macropixel[1].u_mapper/mapped_drop``, 25 cells at +1.298 ns (the four worse paths start at ``scan_in``). The edit puts two spare cells into every path to the mapped and drop registers (``inv_2`` and ``nor2_2``, ``a21oi_2`` and ``inv_2``) and sends the old D nets, driven by a ``nor2_2`` and an ``a21oi_1``, out to the nearest free spares. On the plan's grid these lie up to about 92 um from a register, and farther once a group's cells are taken. The ``a21oi_1`` slows by about 23 ps per fF at ss, so we estimate that 0.5 to 1 ns of this slack will go. ``flow/spare/paths.tcl`` starts its mapper group at ``captured_code`` only, and its whole-slice line is led by ``scan_out[0]`` (+0.557 ns in E6), so a mapper path that falls to about +0.6 ns would not be seen.
      - Medium
-     - Add a group from ``range_offset``, ``bin_width`` and ``captured`` to the mapper registers, reported before and after the edit. Outcome (run M2): the whole-slice group reports this very path, at -1.222 ns after the edit (+0.552 ns on the spare base), and capture to mapper falls from +1.948 to -0.475 ns, a miss listed in the open items; the old D driver of macropixel 1 (``_266_``) reaches its spare at 2.50 ns slew.
+     - Add a group from ``range_offset``, ``bin_width`` and ``captured`` to the mapper registers, reported before and after the edit. Outcome (run M2): the whole-slice group reports this very path, at -1.222 ns after the edit (+0.552 ns on the spare base), and capture to mapper falls from +1.948 to -0.475 ns, a miss listed in the open items; the old D driver of macropixel 1 (``_266_``) reaches its spare at 2.50 ns slew. Outcome (run M5, the mapping that the script now makes): each old D reaches its register through two gates placed first, beside the drivers and registers; setup is -0.339 ns on the same path, 2 endpoints of macropixel 1, whose registers lie 60 to 80 um from every group, and capture to mapper +0.366 ns; still listed.
      - Register-to-mapper and capture-to-mapper path reports of the metal-only slice at ss and ff, and the sign-off's slack check
    * - OC-3
      - ``flow/spare/paths.tcl`` takes the queue registers with the pattern ``^u_queue/``. The queues are ``g_queue[0].u_queue`` and ``g_queue[1].u_queue``, and no instance of the frozen final netlist begins with ``u_queue``. The procedure then stops with "no register matches", which stops ``make slice-metal-paths`` and so ``make slice-metal``. Read only, because the script has no database to run on yet.
@@ -171,7 +171,7 @@ No database or netlist of the spare base or the metal-only slice exists under ``
    * - OC-4
      - The 96 ``captured_code`` flops are ``sdfxtp_1`` with 2 to 4 loads (the next flop's scan input and 1 to 3 mapper cells). Each gains a ``nand4_2`` input (4.3 fF) and the wire to it, and a metal-only change cannot resize them. At ss the flop's Q delay goes from 0.708 ns at 13 fF to 0.974 ns at 39 fF. For hold, the new paths from ``captured_code`` are 3 and 4 cells long into D pins that already have shorter paths (from ``captured`` and the reset), and the added load on the scan path only slows it.
      - Low
-     - None needed if the reports hold. Outcome (run M2): they do not. ``captured_code[7]`` of macropixel 3 drives 144 fF against its 102.5 fF limit, one of 14 outputs over the capacitance limit, listed in the open items.
+     - None needed if the reports hold. Outcome (run M2): they do not. ``captured_code[7]`` of macropixel 3 drives 144 fF against its 102.5 fF limit, one of 14 outputs over the capacitance limit, listed in the open items. Outcome (run M5): each code bit drives one input of a NAND term of 2 to 4 bits, 63 of the 96 bits in the top row of groups; no ``captured_code`` output breaks the capacitance limit, and 9 whose terms lie in the second row break the slew limit at ss, listed.
      - Capture-to-mapper path reports at ss (setup) and ff (hold), and the sign-off's electrical check on the ``captured_code`` nets
    * - OC-5
      - The RTL patch against the specification: for every code, RANGE_OFFSET and BIN_WIDTH, a captured word sets exactly one of mapped and drop, code 4095 always sets drop, and a bin is given only for a mapped word. A word that is both out of range and code 4095 is counted once, because the drop is one bit per word.
@@ -189,7 +189,7 @@ No database or netlist of the spare base or the metal-only slice exists under ``
      - None needed.
      - ``+test=overflow`` (a masked and a held-off 4095 word with ``pix_enable`` checked at every edge, a 4095 word at the same edge as mapped and dropped words of other macropixels, a 4095 word after DROP_COUNT saturates, a 4095 word in the first cycle after reset), ``+test=saturation`` as it stands, and the four-state netlist simulation of the metal-only slice
    * - OC-8
-     - The edit uses 8 spares per macropixel, not 4. Besides the 3 ``nand4_2`` and the ``nor3_2`` of the AND, the mapped register takes ``inv_2`` and ``nor2_2`` (old D and not overflow) and the drop register ``a21oi_2`` and ``inv_2`` (old D, or old mapped D and overflow). This equals the RTL only because both old D cones already contain the reset and ``captured``, which their cone leaves in the frozen final netlist confirm. A slice needs 24 ``nand4_2``, 8 ``nor3_2``, 16 ``inv_2``, 8 ``nor2_2`` and 8 ``a21oi_2``, and its 20 groups hold 40, 20, 40, 40 and 20.
+     - The edit uses 8 spares per macropixel, not 4. Besides the 3 ``nand4_2`` and the ``nor3_2`` of the AND, the mapped register takes ``inv_2`` and ``nor2_2`` (old D and not overflow) and the drop register ``a21oi_2`` and ``inv_2`` (old D, or old mapped D and overflow). This equals the RTL only because both old D cones already contain the reset and ``captured``, which their cone leaves in the frozen final netlist confirm. A slice needs 24 ``nand4_2``, 8 ``nor3_2``, 16 ``inv_2``, 8 ``nor2_2`` and 8 ``a21oi_2``, and its 20 groups hold 40, 20, 40, 40 and 20. From run M5 the edit takes 13 or 14 spares a macropixel (108 in all, ``runs/metal_change.rst``), with the reset and ``captured`` terms still taken from the old D nets, which the equivalence check of M5 confirms.
      - Low
      - None needed.
      - The sign-off's equivalence check, and the edit's own record of the spares that it used

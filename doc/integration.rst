@@ -172,8 +172,8 @@ From release 1.1 both levels carry spare cells in their fill space, in groups on
 A later fix on metal and via layers only is made in the same way as the overflow-code change (``flow/spare/metal_change.tcl``):
 
 1. Write the change into the specification and the model, and carry the RTL, model and bench changes as patches on top of the released ones.
-2. Map the change onto gates of the spare mix by hand, with the reset and enable terms taken from the existing D nets of the registers, so that no register is added.
-3. Script the edit on the spare base's routed database: find the registers and nets by name, take the nearest free spares of each type (a spare is free while its output has no net and every input is on a ``spare_tie_*`` net; the 4 spares that the overflow change uses as antenna load, listed in the metal-only slice's ``metal_antenna.tsv``, are not free), clear dont_touch for the edit, reconnect, set dont_touch again, destroy the wires of every net that gained or lost a pin and route them again by global route and detailed route. A diode is a new cell and jumpers can't be added to nets routed in detail, so a net that breaks the antenna rule takes the input of a free spare beside its failing pin as added gate area (``flow/spare/metal_antenna.tcl``).
+2. Map the change onto gates of the spare mix by hand, with the reset and enable terms taken from the existing D nets of the registers, so that no register is added. Keep each old D's path to its register as deep as it was, put the new logic's depth on the paths with time to spare, and end each register's D in a gate that pulls up through parallel transistors (an inverter or a NAND): in run M4 the NOR-type spares that drove mapped registers took 0.65 to 1.08 ns at ss.
+3. Script the edit on the spare base's routed database: find the registers and nets by name and choose the spares in phases, the gates that load a weak existing net (a drive-1 D driver, a code register) first and beside it, then the gates that drive the registers, then the rest. Give each function the spare types that can build it with their spare inputs tied to the group's tie nets (``flow/spare/metal_change.tcl`` lists them), since the nearest group seldom has enough of the natural type. A spare is free while its output has no net and every input is on a ``spare_tie_*`` net; the spares that the overflow change uses, listed in the metal-only slice's ``metal_change.tsv`` and ``metal_antenna.tsv``, are not free. Clear dont_touch for the edit, reconnect, set dont_touch again, take away a tie net that has lost every load, destroy the wires of every net that gained or lost a pin and route them again by global route and detailed route. Try the choice first with ``make slice-metal-trial``, which stops at global route; its figures rank mappings but read far too well, so judge the routed database with ``make slice-metal-paths``. A diode is a new cell and jumpers can't be added to nets routed in detail, so a net that breaks the antenna rule takes the input of the free combinational spare nearest its failing pin as added gate area (``flow/spare/metal_antenna.tcl``).
 4. Finish the database with ORFS, write the slice's views, and give the top the changed slice's abstract, views and GDS without touching its own database.
 5. Sign off both levels with a ``[frozen]`` table on the spare base that keeps ``base_layers``, and ``files.synth`` set to the synthesis of the changed RTL, so that equivalence holds the hand-made edit to the RTL.
 

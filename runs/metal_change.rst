@@ -1,58 +1,84 @@
 Metal-only change (release 1.1)
 ===============================
 
-Run M1 built the overflow-code change on SP1's routed slice with ``flow/spare/metal_change.tcl`` and M2 repaired its antenna violations with ``flow/spare/metal_antenna.tcl``. TM1 is the spare top (TSP1) on M2's views. Neither level signs off: the slice misses setup, slew and capacitance, and the top inherits the slice's verdict in its levels check. Equivalence with the synthesis of the changed RTL, LVS, antenna and ``[frozen]`` with ``base_layers`` pass, so the change is logically right and on metal and via layers only.
+The overflow-code change is built from the spare base's free spares by ``flow/spare/metal_change.tcl``, its antenna violations are mended by ``flow/spare/metal_antenna.tcl``, and ORFS finishes the slice. The top is the spare top (TSP1) on the changed slice's views and GDS. Four mappings were routed: M1 and M2 (the first, in release 1.1 as tagged), M3 and M4 (two trials), and M5, which the script now makes. None signs off: M5 misses setup by 0.339 ns and the slew and capacitance limits on 57 pins, against 1.223 ns and 200 pins for M2. Equivalence with the synthesis of the changed RTL, LVS, antenna and ``[frozen]`` with ``base_layers`` pass on both M2 and M5, so the change is logically right and on metal and via layers only.
 
-The edit
---------
+The edit (M5)
+-------------
 
-Each of the 8 macropixels takes 8 spares: three ``nand4_2`` and a ``nor3_2`` for the AND of the 12 code bits, an ``inv_2`` and a ``nor2_2`` in the mapped register's D path, and an ``a21oi_2`` and an ``inv_2`` in the drop register's D path (64 spares: 24 NAND4, 8 NOR3, 16 INV, 8 NOR2, 8 A21OI). The script takes the closest free spare of each type for each gate, over all macropixels, then swaps pairs while that shortens the sum of distances. 226 nets lost their wires and were routed again on met1 to met4 with the slice's edge margins blocked. The choices are in the stage's records (``metal_change.tsv``, ``metal_rerouted.txt`` under the metal-only slice's reports).
+For each of the 8 macropixels, with ``overflow`` the AND of the 12 ``captured_code`` bits:
+
+- 4 NAND terms of 2 to 4 code bits beside the code registers, whose outputs meet in two NORs, P and Q, and ``overflow_n = nand2(P, Q)``, ``overflow = not overflow_n``;
+- ``mapped_n = nand2(old mapped D, overflow_n)`` and the mapped register's new D ``= not mapped_n``;
+- ``carry_n = nand2(old mapped D, overflow)``, ``drop_n = not old drop D`` beside its driver, and the drop register's new D ``= nand2(drop_n, carry_n)``;
+- a spare buffer on ``carry_n`` or on the drop register's new D where that net spans more than 100 um and a free buffer lies within 40 um of its driver (4 in M5).
+
+Each old D reaches its register through two gates, as before the change, and the last of them pulls up through parallel transistors. The old D drivers (a ``nor2_2`` for the mapped register, an ``a21oi_1`` or a repair ``buf_2`` for the drop register) and the ``captured_code`` registers (``sdfxtp_1``) are weak, so each drives spare inputs beside it only, and only spare outputs drive the nets that may be long. The reset and ``captured`` are already in both old D terms.
+
+A function can be built from several spare types, its spare inputs tied to the group's own tie nets: an inverter from ``inv_2``, ``nand2_2`` or ``xor2_2`` with one input high, ``nor2_2`` with one input low or ``mux2_2`` selecting between the two ties; a NAND2 from ``nand2_2``, ``o21ai_2``, ``a21oi_2``, ``a22oi_2``, ``o22ai_2``, ``nand3_2`` or ``nand4_2``; a NOR2 from ``nor2_2``, ``o21ai_2``, ``o22ai_2``, ``nor3_2`` or ``nor4_2``; a buffer from ``buf_4``, ``mux2_2`` or ``xor2_2``. The natural type is preferred by 15 um a step. The choice runs in phases, in the order of how much a gate's place matters (the inverter on the old drop D, the NAND2s on the old mapped D, the gates that drive the registers' D, buffers, the terms, then the rest of the overflow logic); in each, the closest gate and free spare pair is taken first over all macropixels, then gates swap spares while that shortens the sum. The terms are taken by the macropixels in turn, each the free NAND-type spare that costs least for it.
+
+M5 uses 108 spares (18 ``nor2_2``, 17 ``nand2_2``, 16 ``nand4_2``, 10 ``inv_2``, 9 ``o21ai_2``, 7 ``nand3_2``, 7 ``o22ai_2``, 6 ``a22oi_2``, 5 ``a21oi_2``, 4 ``mux2_2``, 4 ``xor2_2``, 3 ``nor3_2`` and 2 ``buf_4``) and routes 260 nets again on met1 to met4 with the slice's edge margins blocked; 73 of the spares lie in the top row of groups and 35 in the second. 11 of the 32 terms, with 33 of the 96 code bits, lie in the second row, since the top row's NAND-type spares can't take 96 bits beside the D logic. The 42 gates of the D logic lie a median 46 um from their registers; the farthest, 244 um, is macropixel 7's ``drop_n``, which sits beside its driver, a repair buffer near the mapped register. The choices are in the stage's records (``metal_change.tsv``, ``metal_rerouted.txt`` under the metal-only slice's reports).
 
 .. image:: spare_slice.png
    :width: 600
 
-The picture (``make spare-picture``) shows M2's slice with its cells in grey, free spares in green and the spares that the change uses in yellow: 37 in the top row of groups, 23 in the second and 4 in the third.
+The picture (``make spare-picture``) shows M5's slice with its cells in grey, free spares in green and the spares that the change uses in yellow.
 
-The mapper registers of all 8 macropixels lie in one row along the north edge (y from 389 to 416 um). The groups of the top grid row hold 10 NAND4 and 5 A21OI, against 24 and 8 needed, so most gates come from the second and third rows. Measured from each macropixel's drop register, the median spare is 133 um away and the farthest 379 um (Manhattan), and every macropixel but one has a spare beyond 200 um.
+Judging a mapping
+-----------------
+
+``make slice-metal-trial`` runs the choice and the global route and reports the mapper registers' setup slack and the pins over the slew and capacitance limits on global-route parasitics, in about a minute, without detailed routing. It ranks mappings but reads far too well: M3's trial gave +0.494 ns and 21 pins, its routed database -1.119 ns and 46 pins; M5's trial gave +1.189 ns on the mapper registers and 26 pins. A mapping is therefore judged by ``make slice-metal-paths`` on the routed database, whose pin counts equal the sign-off's (186 and 14 on M2).
 
 Antenna repair
 --------------
 
-M1 left 4 nets over the side-area rule on met3 (ratios from 412 to 551 against 400): the new D nets of the mapped and drop registers of macropixel 0, the drop D net of macropixel 3, and ``metal_overflow_7_drop_n``. Jumpers can't be added once the nets are routed in detail (the repair found 9 violations and changed nothing), and a diode would be a new cell. M2 connects the A input of the nearest free ``inv_2``, ``nand2_2``, ``nor2_2`` or ``buf_4`` spare (6 to 62 um from the failing pin) to each net, as added gate area, and routes the 8 touched nets again: 0 antenna and 0 DRC violations. Those 4 spares keep their outputs open and are listed in ``metal_antenna.tsv``. They no longer count as free, since a free spare has every input on a tie net.
+A diode would be a new cell and jumpers can't be added once the nets are routed in detail, so a net over the antenna rule takes the input of the free combinational spare nearest its failing pin as added gate area, and is routed again. M5 had 2 nets over the rule (``metal_overflow_1_term1`` and macropixel 3's new drop D); spares 6.9 and 41.9 um away mended both (``metal_antenna.tsv``). M2 and M4 took only inverters, NAND2s, NOR2s and buffers, which in M4 lay 108 to 182 um away once the change had used the nearby ones, and a mapped register's D gate lost 0.6 ns to the wire; any combinational type is now taken.
 
-Timing
-------
+Timing and electrical limits
+----------------------------
 
-``make slice-metal-paths``, each database on its own extracted parasitics:
+``make slice-metal-paths``, each database on its own extracted parasitics (OpenRCX, the kit's rules), functional mode:
 
-=======================  ===========  ==========  ==========  ==========
-Path group               SP1, ss      M2, ss      SP1, ff     M2, ff
-=======================  ===========  ==========  ==========  ==========
-Capture to mapper        +1.948 ns    -0.475 ns   +0.207 ns   +0.252 ns
-Mapper to queue          +9.408 ns    +9.385 ns   +0.209 ns   +0.209 ns
-Whole slice              +0.552 ns    -1.222 ns   +0.117 ns   +0.120 ns
-=======================  ===========  ==========  ==========  ==========
+========================  ===========  ==========  ==========  ==========  ==========
+Figure                    SP1          M2          M3          M4          M5
+========================  ===========  ==========  ==========  ==========  ==========
+Capture to mapper, ss     +1.948 ns    -0.475 ns   -0.367 ns   +0.286 ns   +0.366 ns
+Mapper to queue, ss       +9.408 ns    +9.385 ns   +9.389 ns   +9.404 ns   +9.392 ns
+Whole slice, ss           +0.552 ns    -1.222 ns   -1.119 ns   -0.875 ns   -0.338 ns
+Capture to mapper, ff     +0.207 ns    +0.252 ns   +0.252 ns   +0.257 ns   +0.257 ns
+Mapper to queue, ff       +0.209 ns    +0.209 ns   +0.210 ns   +0.209 ns   +0.209 ns
+Whole slice, ff           +0.117 ns    +0.120 ns   +0.117 ns   +0.117 ns   +0.117 ns
+Pins over slew, ss        0            186         46          51          56
+Pins over capacitance     0            14          0           0           1
+========================  ===========  ==========  ==========  ==========  ==========
 
-Setup is slack at ss and hold at ff. The sign-off of M2 reads the same: setup -1.223 ns from ``u_registers/range_offset[0]`` to ``g_macropixel[1].u_mapper/mapped_drop``, 7 of 5,222 endpoints missing by 2.822 ns in all. The late change's D logic of the drop register (``g_macropixel[1].u_mapper/_266_``, a drive-1 cell) now drives a long wire to a spare A21OI, at 2.50 ns slew at ss (limit 1 ns). In all 186 pins break the slew limit at ss and 18 at tt, and 14 outputs the capacitance limit (worst ``captured_code[7]`` of macropixel 3, 144 fF against 102.5 fF), most on the code register outputs that now reach NAND4 spares far away.
+Setup is slack at ss and hold at ff. M2's and M5's columns are also their sign-offs' figures; M2's pin counts and M3's and M4's figures come from the same STA set-up run by hand on their saved databases, before ``paths.tcl`` counted pins. ff has no pin over either limit in any run.
 
-The change adds no cell: the placed cells stay at 28,825, wire length grows by 27,191 um to 1,084,854 um, and workload power at tt by 0.026 mW to 7.160 mW (``scripts/spare_cost.py`` on the sign-off reports). At the top, TM1's setup slack is +0.494 ns (TSP1 +0.504 ns) and the static drop 13.06 mV.
+The sign-off of M5 reads setup -0.339 ns from ``u_registers/range_offset[0]`` to ``g_macropixel[1].u_mapper/mapped_drop``, 2 of 5,222 endpoints missing by 0.426 ns in all, both in macropixel 1. Its mapped and drop registers lie 60 to 80 um from the nearest groups (x 53 to 86 um and 207 to 233 um), so the weak old drop D driver (``_266_``, an ``a21oi_1``) reaches its inverter at 1.34 ns slew before the change's two gates. The other macropixels meet setup. 56 pins break the slew limit at ss (worst 1.889 ns, ``spare_10_19_inv_2/A``, the antenna load on a term net that runs from the top row to a NOR in the second) 9 of them are ``captured_code`` outputs whose terms lie in the second row, and most of the rest are the other loads on those nets and on long spare nets; one output breaks the capacitance limit (``spare_16_3_nand4_2/Y``, 113.8 fF against 87.0 fF). At tt and ff every pin is within both limits.
 
-The metal-only change's own checks (``make own-checks-metal``) pass for four-state reset, scan shift through every chain, IR sum (0.74%) and the level checks. Flat timing fails on the slice's own setup miss (-1.223 ns at ss, func mode); it finds no slice port budget overrun and hold at +0.097 ns at ff.
+Cost: the change adds no cell (28,825 placed cells, utilization 66.88% as in SP1); wire length grows by 21,353 um to 1,079,015 um (met1 +2,395, met2 +4,582, met3 +5,849, met4 +8,527 um, met5 none) and vias by 1,842; workload power at tt by 0.021 mW to 7.155 mW; leakage and the static drop (0.132 mV) are unchanged (``scripts/spare_cost.py`` reads the same reports). The sign-off counts 973 nets whose wires differ from the spare base's, since the router moves the neighbours of the 264 nets that lost their wires.
 
 Sign-off
 --------
 
-=============  =====================================================================================
-Level          Verdict
-=============  =====================================================================================
+=============  =========================================================================================================
+Run            Verdict
+=============  =========================================================================================================
 Slice, M1      FAIL: antenna (4 nets), slack (-1.221 ns), electrical (185 slew and 14 capacitance pins)
-Slice, M2      OPEN: slack and electrical as above, listed; 28 pass, antenna, equivalence, LVS and frozen among them
-Top, TM1       OPEN: only levels, on the slice's verdict; 31 checks pass
-=============  =====================================================================================
+Slice, M2      OPEN: slack (-1.223 ns) and electrical (186 slew, 14 capacitance pins), listed; 28 pass, among them antenna, equivalence, LVS and frozen
+Slice, M5      OPEN: slack (-0.339 ns, 2 endpoints) and electrical (56 slew, 1 capacitance pin), listed; 27 pass, among them antenna, equivalence, LVS and ``[frozen]`` with ``base_layers``; recorded
+Top, TM1       OPEN: only levels, on M2's verdict; 31 checks pass
+Top, TM2       see the run table
+=============  =========================================================================================================
+
+Earlier mappings
+----------------
+
+M1 and M2 (release 1.1 as tagged) built the AND from three ``nand4_2`` and a ``nor3_2``, and the D logic from ``inv_2`` and ``nor2_2`` (mapped) and ``a21oi_2`` and ``inv_2`` (drop), 8 spares a macropixel, each gate type taken closest-first. The top row of groups holds 10 NAND4 and 5 A21OI against 24 and 8 needed, so most gates came from the second and third rows, a median 133 um and at most 379 um from the drop register, and the old drive-1 D drivers and the code registers drove those wires (2.50 ns slew at ss). M2 added 4 spare inputs as antenna load to M1.
+
+M3 put the D logic first in the choice, near the registers, and built P and Q as in M5, with the mapped D as ``a21oi(P, Q, mapped_n)`` and the drop D as ``o21ai(mapped_n, mapped D, drop_n)``: the pin counts fell to 46 and 0, but the drop path grew to four gates and setup stayed at -1.119 ns. M4 cut the depth to two gates (an inverter and a NOR2 for the mapped register): -0.292 ns before its antenna stage and -0.875 ns after it, whose far loads slowed a NOR-type gate on a mapped register's D. M5 ends both D paths in a NAND or an inverter and takes near antenna loads. M3's change stage wrote its database and then stopped on a line of the script that was being edited during the run; its database was finished and timed but not signed off. M3 and M4 ran at 8 threads, as M5.
 
 Miss and cause
 --------------
 
-The change is a miss at both levels. The spares within reach could build the logic but not drive it at the clock: the mix and spread were planned for small fixes anywhere, while this change needs 8 identical gate sets beside one row of registers. Spare buffers could split the long nets, but the slice holds 20 ``buf_4``, one a group, and buffering was not tried. The fix is therefore a base-layer change, a denser group row along the mapper registers with more NAND4, A21OI and buffers, and it was not made.
-
-Not tried: a second mapping that builds the AND from NAND2 and NOR2 spares, which are twice as many per group, and spare buffers on the long nets.
+The metal-only change is a listed miss at the slice (``signoff/pending``) and so at the top's level check. The spares within reach can build the logic; they can't place it close enough to two weak drivers. The spare plan asks for a group within about 100 um of every register and gets one within 92.3 um, but macropixel 1's drop D driver, an ``a21oi_1``, lies 60 to 80 um from every group and reaches its inverter at 1.34 ns slew, and the 96 code registers need 96 NAND inputs in the row of groups beside them, whose 45 NAND-type spares offer 115 inputs in all while the D and overflow logic, which must stand there too, took 24 of them (terms got 21 cells and 63 bits). A base-layer change that adds a row of groups along the mapper and code registers, or that sizes up the old D drivers, is what we expect to close it; it was not made.

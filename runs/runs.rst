@@ -467,3 +467,33 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0
      - 78.3%
      - ``metal_change.rst``; TSP1 on M2's views; only ``levels`` fails, on the slice's verdict, listed as open
+   * - M3
+     - slice metal-only
+     - GDS, path reports
+     - -1.119
+     - ``-``
+     - +0.117
+     - ``-``
+     - 0
+     - 66.9%
+     - ``metal_change.rst``; D logic chosen first, P and Q with ``a21oi`` and ``o21ai`` D gates, 86 spares, 232 nets routed again; 46 slew and 0 capacitance pins over at ss; not signed off
+   * - M4
+     - slice metal-only
+     - GDS, path reports
+     - -0.875
+     - ``-``
+     - +0.117
+     - ``-``
+     - 0
+     - 66.9%
+     - ``metal_change.rst``; two-gate D paths ending in NOR and NAND, 108 spares, 260 nets; -0.292 ns before the antenna stage, whose loads lay 108 to 182 um away; 51 slew pins over; not signed off
+   * - M5
+     - slice metal-only
+     - GDS, whole sign-off run
+     - -0.339
+     - -0.426
+     - +0.116
+     - ``-``
+     - 0
+     - 66.9%
+     - ``metal_change.rst``; D paths ending in NAND2 or inverter, 108 spares, 260 nets, 2 near antenna loads; antenna, equivalence, LVS and ``[frozen]`` pass; slack (2 endpoints of macropixel 1) and electrical (56 slew, 1 capacitance pin) listed as open (SIGNOFF OPEN), recorded

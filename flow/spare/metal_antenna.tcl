@@ -39,13 +39,22 @@ proc is_free {inst} {
   return 1
 }
 
-# Inverters and two-input gates first, since their inputs carry the most gate area of the mix
-set load_cells {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__buf_4}
+# Any free combinational spare serves: the nearest one to the failing pin, since the wire to a far spare slows
+# the net that it mends (in M4 the nearest inverter, NAND2, NOR2 or buffer lay 108 to 182 um away, and a
+# mapped register's D gate lost 0.6 ns to it). Its A input, or the first data input, takes the net.
 set candidates {}
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]] || [string match spare_tie_* [$inst getName]]} continue
-  if {[lsearch $load_cells [[$inst getMaster] getName]] < 0 || ![is_free $inst]} continue
+  if {[[$inst getMaster] isSequential] || ![is_free $inst]} continue
   lappend candidates $inst
+}
+proc load_pin {inst} {
+  if {[$inst findITerm A] ne "NULL"} { return A }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} { return [$mterm getName] }
+  }
+  error "metal_antenna: [$inst getName] has no input"
 }
 
 proc centre {inst} {
@@ -76,7 +85,8 @@ foreach violation $violations {
 
   set net [$block findNet $net_name]
   if {$net eq "NULL"} { error "metal_antenna: no net $net_name" }
-  set input [$best findITerm A]
+  set pin_name [load_pin $best]
+  set input [$best findITerm $pin_name]
   set tie [$input getNet]
   $best setDoNotTouch 0
   $input disconnect
@@ -84,8 +94,8 @@ foreach violation $violations {
   $best setDoNotTouch 1
   dict set touched $net_name 1
   if {$tie ne "NULL"} { dict set touched [$tie getName] 1 }
-  puts $record [format "%s\t%s/%s\t%s\t%s\tA\t%.1f" $net_name $sink $pin [$best getName] \
-    [[$best getMaster] getName] [expr {double($nearest) / $dbu}]]
+  puts $record [format "%s\t%s/%s\t%s\t%s\t%s\t%.1f" $net_name $sink $pin [$best getName] \
+    [[$best getMaster] getName] $pin_name [expr {double($nearest) / $dbu}]]
 }
 close $record
 

@@ -46,3 +46,9 @@ puts [format "paths: %-6s %-13s %-6s capture to mapper %8s" $label $corner $chec
 report_checks -path_delay $delay -from $mapper -to $queue -format full_clock_expanded -fields {slew cap fanout} -digits 3
 puts [format "paths: %-6s %-13s %-6s mapper to queue %9s" $label $corner $check [worst $delay $mapper $queue]]
 puts [format "paths: %-6s %-13s %-6s whole slice %13.3f" $label $corner $check [sta::worst_slack -$delay]]
+
+# ELECTRICAL
+# Pins over the kit's and the SDC's slew and capacitance limits, counted as the sign-off's electrical check
+# counts them in this mode and corner
+puts [format "paths: %-6s %-13s pins over slew %d, over capacitance %d" $label $corner \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
