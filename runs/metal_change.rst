@@ -61,6 +61,8 @@ Cost: the change adds no cell (28,825 placed cells, utilization 66.88% as in SP1
 Sign-off
 --------
 
+The own checks of M5 with TM2 (``make own-checks-metal``) pass for four-state reset on RTL, netlist and layout, scan shift through every chain of both levels, the IR sum (0.74%) and the level checks; flat timing fails on the slice's setup miss (-0.339 ns at ss, func mode), with no slice port budget overrun and +0.097 ns hold at ff. ``make top-metal`` rebuilt the spare top on the way (the spare stage again removed 817 fill cells and inserted 5 diodes, as in TSP1); TSP1's sign-off was not run again on it.
+
 =============  =========================================================================================================
 Run            Verdict
 =============  =========================================================================================================
@@ -68,7 +70,7 @@ Slice, M1      FAIL: antenna (4 nets), slack (-1.221 ns), electrical (185 slew a
 Slice, M2      OPEN: slack (-1.223 ns) and electrical (186 slew, 14 capacitance pins), listed; 28 pass, among them antenna, equivalence, LVS and frozen
 Slice, M5      OPEN: slack (-0.339 ns, 2 endpoints) and electrical (56 slew, 1 capacitance pin), listed; 27 pass, among them antenna, equivalence, LVS and ``[frozen]`` with ``base_layers``; recorded
 Top, TM1       OPEN: only levels, on M2's verdict; 31 checks pass
-Top, TM2       see the run table
+Top, TM2       OPEN: only levels, on M5's verdict; 30 checks pass, among them ``[frozen]`` with ``base_layers``, netlist, placement and clock tree; setup +0.500 ns, hold +0.097 ns, static drop 13.06 mV; recorded
 =============  =========================================================================================================
 
 Earlier mappings

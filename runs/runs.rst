@@ -497,3 +497,13 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0
      - 66.9%
      - ``metal_change.rst``; D paths ending in NAND2 or inverter, 108 spares, 260 nets, 2 near antenna loads; antenna, equivalence, LVS and ``[frozen]`` pass; slack (2 endpoints of macropixel 1) and electrical (56 slew, 1 capacitance pin) listed as open (SIGNOFF OPEN), recorded
+   * - TM2
+     - top metal-only
+     - GDS, whole sign-off run
+     - +0.500
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 78.3%
+     - ``metal_change.rst``; the spare top, rebuilt by ``make top-metal`` with the figures of TSP1 (817 fill cells removed, 5 diodes), on M5's views; ``[frozen]`` with netlist, placement and clock tree passes; only ``levels`` fails, on the slice's verdict, listed as open; recorded
