@@ -61,7 +61,7 @@ Cost: the change adds no cell (28,825 placed cells, utilization 66.88% as in SP1
 Sign-off
 --------
 
-The own checks of M5 with TM2 (``make own-checks-metal``) pass for four-state reset on RTL, netlist and layout, scan shift through every chain of both levels, the IR sum (0.74%) and the level checks; flat timing fails on the slice's setup miss (-0.339 ns at ss, func mode), with no slice port budget overrun and +0.097 ns hold at ff. ``make top-metal`` rebuilt the spare top on the way (the spare stage again removed 817 fill cells and inserted 5 diodes, as in TSP1); TSP1's sign-off was not run again on it.
+The own checks of M5 with TM2 (``make own-checks-metal``) pass for four-state reset on RTL, netlist and layout, scan shift through every chain of both levels, the IR sum (0.74%) and the level checks; flat timing fails on the slice's setup miss (-0.339 ns at ss, func mode), with no slice port budget overrun and +0.097 ns hold at ff. ``make top-metal`` rebuilt the spare top on the way (the spare stage again removed 817 fill cells and inserted 5 diodes, as in TSP1); its sign-off, run again without ``--record`` (TSP2), gave SIGNOFF PASS with 32 checks, the record check against TSP1 included, and the same setup slack, +0.504 ns.
 
 =============  =========================================================================================================
 Run            Verdict

@@ -497,6 +497,16 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0
      - 66.9%
      - ``metal_change.rst``; D paths ending in NAND2 or inverter, 108 spares, 260 nets, 2 near antenna loads; antenna, equivalence, LVS and ``[frozen]`` pass; slack (2 endpoints of macropixel 1) and electrical (56 slew, 1 capacitance pin) listed as open (SIGNOFF OPEN), recorded
+   * - TSP2
+     - top spare base
+     - GDS, whole sign-off run
+     - +0.504
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 78.3%
+     - ``metal_change.rst``; the spare top as ``make top-metal`` rebuilt it for TM2, signed off without ``--record``: SIGNOFF PASS, 32 checks, the record check against TSP1 included
    * - TM2
      - top metal-only
      - GDS, whole sign-off run
