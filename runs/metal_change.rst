@@ -27,7 +27,7 @@ The picture (``make spare-picture``) shows M5's slice with its cells in grey, fr
 Judging a mapping
 -----------------
 
-``make slice-metal-trial`` runs the choice and the global route and reports the mapper registers' setup slack and the pins over the slew and capacitance limits on global-route parasitics, in about a minute, without detailed routing. It ranks mappings but reads far too well: M3's trial gave +0.494 ns and 21 pins, its routed database -1.119 ns and 46 pins; M5's trial gave +1.189 ns on the mapper registers and 26 pins. A mapping is therefore judged by ``make slice-metal-paths`` on the routed database, whose pin counts equal the sign-off's (186 and 14 on M2).
+``make slice-metal-trial`` runs the choice and the global route and reports the mapper registers' setup slack and the pins over the slew and capacitance limits on global-route parasitics, in about a minute, without detailed routing. It put M3 below M4 and M5, and M4 a little above M5, as their routed databases came out (M3 -1.119 ns after its antenna stage, M4 -0.292 and M5 -0.325 ns before theirs), but it reads far too well: M3's trial gave +0.494 ns and 21 pins, its routed database -1.119 ns and 46 pins; M5's trial gave +1.153 ns on the mapper registers and 26 pins, its routed database -0.338 ns and 57. A mapping is therefore judged by ``make slice-metal-paths`` on the routed database, whose pin counts equal the sign-off's (186 and 14 on M2).
 
 Antenna repair
 --------------
@@ -71,6 +71,7 @@ Slice, M2      OPEN: slack (-1.223 ns) and electrical (186 slew, 14 capacitance 
 Slice, M5      OPEN: slack (-0.339 ns, 2 endpoints) and electrical (56 slew, 1 capacitance pin), listed; 27 pass, among them antenna, equivalence, LVS and ``[frozen]`` with ``base_layers``; recorded
 Top, TM1       OPEN: only levels, on M2's verdict; 31 checks pass
 Top, TM2       OPEN: only levels, on M5's verdict; 30 checks pass, among them ``[frozen]`` with ``base_layers``, netlist, placement and clock tree; setup +0.500 ns, hold +0.097 ns, static drop 13.06 mV; recorded
+Release runs   ``--release`` on M5 and TM2: SIGNOFF FAIL, since release allows no open item; 28 and 31 checks pass, the record check included; slack and electrical (slice) and levels (top) fail
 =============  =========================================================================================================
 
 Earlier mappings
