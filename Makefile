@@ -327,6 +327,42 @@ prove-queue-pointer:
 	grep -q "^PASS" $(FORMAL)/queue_pointer/status
 	grep "successful proof by k-induction" $(FORMAL)/queue_pointer.log
 
+# Hand mutants of the overflow flag: the clean copy must pass and every mutant must fail or hang a run
+OVERFLOW_MUTANTS ?= $(sort $(wildcard tests/mutants/overflow_*.patch))
+OVERFLOW_SCRATCH = build/metal/mutants
+OVERFLOW_RUNS = +test=overflow +test=workload
+OVERFLOW_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+.PHONY: mutants-overflow
+mutants-overflow: metal-sources
+	rm -rf $(OVERFLOW_SCRATCH)
+	mkdir -p $(OVERFLOW_SCRATCH)
+	set -e; cd $(OVERFLOW_SCRATCH); survivors=0; \
+	for mutant in clean $(abspath $(OVERFLOW_MUTANTS)); do \
+		name=$$(basename $$mutant .patch); \
+		rm -rf src obj; \
+		cp -r $(CURDIR)/$(METAL_SRC) src; \
+		[ $$mutant = clean ] || patch -p1 --forward --fuzz=0 --batch -s -d src < $$mutant; \
+		verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+			-Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+			--output-groups 3 --output-split-cfuncs 1000 --Mdir obj --top-module tdc_readout_tb --prefix Vbench \
+			-o bench src/rtl/tdc_pkg.sv $$(ls src/rtl/*.sv | grep -v tdc_pkg) src/tb/tdc_readout_tb.sv \
+			src/tb/sky130_sram_2kbyte_1rw1r_32x512_8.v -v $(OVERFLOW_CELLS)/primitives.v \
+			-v $(OVERFLOW_CELLS)/sky130_fd_sc_hd.v > $$name.build.log 2>&1; \
+		$(MAKE) -s -C obj -f Vbench.mk -j $(NUM_CORES) OPT_FAST=-O0 OPT_GLOBAL=-O0 >> $$name.build.log 2>&1; \
+		caught=""; \
+		for run in $(OVERFLOW_RUNS); do \
+			log=$$name.$${run#+test=}.log; \
+			timeout 300 obj/bench +verilator+seed+1 $$run +cases=src/tests/cases +period_ns=13.333 > $$log 2>&1 \
+				&& grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $$log \
+				|| { caught=$$run; break; }; \
+		done; \
+		if [ $$mutant = clean ]; then \
+			[ -z "$$caught" ] || { echo "clean copy fails $$caught, see $(OVERFLOW_SCRATCH)"; exit 1; }; \
+		elif [ -n "$$caught" ]; then echo "$$name: caught by $$caught"; \
+		else echo "$$name: SURVIVED"; survivors=$$((survivors + 1)); fi; \
+	done; \
+	[ $$survivors -eq 0 ]
+
 check-bugs: four-state-bug scan-shift-bug flat-timing-bug ir-sum-bug level-checks-bug budgets-bug pin-timing-bug \
 	prove-queue-bug
 

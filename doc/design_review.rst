@@ -203,3 +203,100 @@ No database or netlist of the spare base or the metal-only slice exists under ``
      - Low
      - None in a slice-only metal change, because ID is top logic. The specification should say that the release is known from the part and not from ID.
      - ``+test=commands`` (ID read-back)
+
+Registered overflow flag
+------------------------
+
+Release 1.2 moves the overflow term out of the D logic of ``mapped`` and ``mapped_drop``. Each mapper registers ``overflow_flag`` (all twelve bits of ``captured_code`` set) at the edge at which those two registers load, with no reset, and gates them after the registers: the push into the bank queue is ``mapped`` and not the flag, and the strobe into DROP_COUNT is ``mapped_drop`` or (``mapped`` and the flag). In the metal-only slice the flag is a spare flip-flop with a spare MUX2 in front of its D, selected by ``scan_en``, placed in a slice scan chain and clocked from the leaf net of its macropixel's mapper registers. The slice and top ports are meant to behave as in release 1.1, edge for edge. We reviewed the RTL patch in ``eco/overflow`` as ``make metal-sources`` applies it, against the interface specification (sections "Overflow code", "Bin mapping", "Registers", "Reset" and "Where requests meet"), without having taken part in the change. Rows with severity None are cases that we worked through and that hold.
+
+The edges below are those of the specification. A word sampled at edge c is captured at c, so ``captured`` and ``captured_code`` hold it after c, and ``mapped``, ``mapped_drop`` and the flag take it at c+1. Its push enters the buffer and its strobe enters the drop total at c+2, and DROP_COUNT includes it after c+3. A reset sampled on ``rst_n`` at edge r reaches the slice's flops at r+3.
+
+The bench change in ``eco/overflow/tb.patch`` adds three steps to ``+test=overflow``: neighbouring macropixels and the frame edge after the shots, and a reset after the saturation step. It adds no run, so the twelve runs of the sign-off configurations stay as they are.
+
+We ran the following:
+
+* ``make metal-sources``, which applies the three patches with no offset or fuzz. The copy that it builds in ``build/metal/src`` is byte-equal to the one we tested.
+* The testbench through the sign-off command, ``signoff run signoff/macropixel_slice_metal.toml --only design,bench,coverage,mutants -j 3``, before and after the bench change. The results are in the table below.
+* ``make mutants-overflow`` with the 13 hand mutants in ``tests/mutants/overflow_*.patch``. The copy without a mutant passes ``+test=overflow`` and ``+test=workload``, and all 13 mutants fail ``+test=overflow``. The target took 17 minutes at 3 threads, most of it in 14 Verilator builds. Run once more with a mutant that changes only a comment, it fails as it must. With ``OVERFLOW_RUNS=+test=overflow_steps``, which leaves out the bins case, the early, late and flag-alone mutants are still caught, in the first mapping round.
+* Two checks from scratch scripts that are not kept. A SymbiYosys proof (k-induction, yices) that the release 1.1 and release 1.2 mappers give the same three outputs at every edge after the first, for every input. It fails when the push loses its flag term. A Yosys equivalence (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct -seq 2``) of the whole release 1.1 and release 1.2 slices, with the kit's clock gate modelled as a gated clock: all 6,507 matched signals, every output port among them, are proven equal. The mapper's own ``mapped``, ``mapped_drop`` and ``out_of_range`` nets were left out of the matching, because they differ by design. With the strobe's flag term narrowed, the same run leaves 20 signals unproven.
+
+============================  ===========  ==========  =============  ==================
+Bench                         Bench items  Lines       Branches       Mutants caught
+============================  ===========  ==========  =============  ==================
+Before the bench change       15 of 15     98.03%      98.72%         28 of 30, 19 of 20
+After the bench change        15 of 15     98.03%      98.72%         28 of 30, 19 of 20
+============================  ===========  ==========  =============  ==================
+
+The runs of the bench took 13.2 s and 8.9 s of simulation in all, against the 40 s allowed. The sign-off's draw put no mutant on the new lines in either run, which is why the hand mutants are kept.
+
+We ran no netlist simulation, scan shift simulation, timing or layout check of the change. The scan and timing rows are reasoned from the netlist structure above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-1
+     - Ports against release 1.1. The flag loads at c+1 from the same ``captured_code`` as ``mapped`` and ``mapped_drop``, so ``mapped`` and not the flag equals the release 1.1 ``mapped``, and ``mapped_drop`` or (``mapped`` and the flag) equals the release 1.1 ``mapped_drop``, at every edge after the first, whatever the registers held before it. ``mapped_bin`` and the frame tag are unchanged. The slice ports therefore give the release 1.1 trace edge for edge, from any state.
+     - None
+     - None needed.
+     - The two scratch proofs above, ``+test=overflow``, and the sign-off's equivalence of the metal-only layout to the synthesis of the changed RTL
+   * - RF-2
+     - A reset that rises between capture and map. With ``rst_n`` sampled low at r, a 4095 word sampled at r+2 is captured, because the slice's reset register still reads 0 at that edge, and reaches the mapping edge r+3 with reset at 1. ``mapped`` and ``mapped_drop`` clear there, so push and strobe stay low although the flag is 1. Words sampled at r−2 to r+1 enter a buffer or the drop total by r+3 at the latest, and the reset at r+3 clears both, as in release 1.1. DROP_COUNT and every count read 0 after the reset.
+     - None
+     - None needed.
+     - ``+test=overflow``, reset step: words of code 4095 and 4094 in every slice at each edge from r−2 to r+3, then DROP_COUNT and the drained frame checked by hand
+   * - RF-3
+     - A reset that falls between capture and map, and the clear behind it. With ``rst_n`` sampled high at f, a word sampled at f+2 meets the reset at its capture edge and is not captured, and no word is captured until the slice is live, at least 512 edges later. The flag follows the pins throughout (4095 in the test), but it acts only through ``mapped``, which stays 0, so ignored words of code 4095 count nowhere. The flag has no reset and starts unknown in a four-state run, but ``mapped`` and ``mapped_drop`` are 0 in reset and gate it, so the push and the strobe are known.
+     - None
+     - None needed.
+     - ``+test=overflow``, reset step: code 4095 on every macropixel's pins through reset and clear, with a word of code 4095 every 4 edges in every macropixel up to 8 edges before the clear ends. The four-state simulation of the metal-only slice (``make four-state-metal``)
+   * - RF-4
+     - The first words after reset, sampled 8 edges after ``cmd_ready`` rises with code 4095 on the pins before them, at the reset mapping (RANGE_OFFSET 0, BIN_WIDTH 0). Code 5 goes to bin 5, 4095 and 4094 are dropped once each, and 127 goes to bin 127 four edges later. The flag at each mapping edge is that word's own.
+     - None
+     - None needed.
+     - ``+test=overflow``, reset step: DROP_COUNT reads 3 in every slice and the drained bins match
+   * - RF-5
+     - Words of neighbouring macropixels on adjacent edges. Each mapper has its own flag, and the queue sees only pushes. We worked through 4095 next to 4094, in both orders: macropixels 0 to 3 and 4 to 7 on successive edges (one bank queue), 3 and 4 on one edge (neighbouring queues), and 7 of one slice with 0 of the next on one edge. A dropped word never pushes, so the round robin serves the remaining words as for any other mix, and no count moves between macropixels.
+     - None
+     - None needed.
+     - ``+test=overflow``, neighbour step: at RANGE_OFFSET 0 and BIN_WIDTH 5, where 4094 and 4095 would both take bin 127, bin 127 and DROP_COUNT checked by hand
+   * - RF-6
+     - Words of one macropixel 4 edges apart, the fastest the array may present. ``captured_code`` and the flag load at every edge, so the flag at a word's mapping edge depends on that word alone and not on the pins between words. A flag taken one edge early (unregistered) or one edge late (a second register) would take the code on the pins before or after the word.
+     - None
+     - None needed.
+     - ``+test=overflow``, neighbour step: 4094 and 4095 alternate in every macropixel with 4095 and then 4094 on the pins between words, so that the case no longer rests on the noise between words. The mutants ``overflow_flag_early`` and ``overflow_flag_late`` (``make mutants-overflow``)
+   * - RF-7
+     - A FRAME event at the mapping edge. The array's arm-to-word bound keeps the last word of a shot ahead of the slice's frame event (see "Where requests meet"). With the last words at the latest edge that the bound allows and the FRAME directly behind the LASER_FIRE, every word goes to the ended frame and every drop is in DROP_COUNT read directly behind the FRAME. If the array broke the bound and a word were mapped at the edge at which the slice samples its frame event, the word would still carry the ended frame's tag, which it took at capture, and its win would be cleared with the counters. The flag has the timing of the release 1.1 drop register, so it changes neither.
+     - None
+     - None needed.
+     - ``+test=overflow``, frame-edge step: two shots with every word, and then about 30%, at code 4095 at the latest edge, DROP_COUNT read behind the FRAME checked exactly
+   * - RF-8
+     - A word that is both out of range and 4095 (RANGE_OFFSET 0 with BIN_WIDTH 4, 2048 with 3, 1000 with 2). ``mapped_drop`` is 1 and ``mapped`` is 0, so the strobe is one bit for the word and the push is 0. The word is counted once.
+     - None
+     - None needed.
+     - ``+test=overflow``, mapping rounds with DROP_COUNT checked by hand. The mutant ``overflow_strobe_and_or``
+   * - RF-9
+     - The flag after a scan shift. The flag holds the bit shifted into it, because it has no reset, and in the first functional edge after ``scan_en`` falls the push and the strobe follow the shifted ``mapped``, ``mapped_drop`` and flag. This can push one update or count one drop before a reset reaches the slice, which the shifted ``mapped`` and ``mapped_drop`` can do in release 1.1 as well. At that edge the flag loads from the shifted ``captured_code``, consistent with ``mapped``, and from the next edge on it follows the pins. A chip team must reset the readout after any scan shift and before traffic, as for every other register, and needs no step of its own for the flag. They must also expect each chain that takes a flag to be one flop longer, a scan cell made of a plain flip-flop and a MUX2 that the test description must list as such, and a new short shift path from the previous flop through the MUX2, which needs the shift mode's hold check at ff.
+     - Low
+     - None in the RTL. The test description handed to the chip team must list each flag and its MUX2 as one scan cell, at its place in its chain.
+     - The scan shift simulation of the metal-only slice (make scan-shift-slice-metal), extended: chain lengths from the metal record with the flags, a 1 and a 0 shifted through each flag to its place at ``scan_out``, and one capture edge with ``scan_en`` low after loading one macropixel's ``captured_code`` with all ones and another's with one bit clear, after which the flags shift out as 1 and 0. This last step exercises the AND of twelve bits and the MUX2's functional input, which a shift alone does not. The shift-mode hold check of the sign-off
+   * - RF-10
+     - Timing moves rather than disappears. The AND of twelve bits now ends at the flag's D, beside the subtractor, and the push and strobe gates follow the mapper registers, so the new gates lie in the cycle from the mapper to the queue buffers and to the drop total. The flag's spare flop can be as far from its mapper as the free spares are (up to about 92 um on the spare grid, OC-2), and both gates drive the buffer and drop-total logic of the release 1.1 slice. Not measured.
+     - Medium
+     - Report the paths from ``mapped``, ``mapped_drop`` and the flags to the queue buffers and to the drop total at ss and ff, before and after the edit, as OC-2 did for the mapper.
+     - Mapper-to-queue and mapper-to-drop-count path reports of the metal-only slice, and the sign-off's slack check
+   * - RF-11
+     - The bench's saturation step of ``+test=overflow`` presented its words of code 4094 in the edge after its last words of code 4095, so when the loop ended on macropixel 7's turn the bench broke the array's 4-edge rule and failed itself. It passed only because of where the step happened to start. It failed once steps were added ahead of it, with another Verilator seed.
+     - Low
+     - Closed. The step waits 4 edges first.
+     - ``+test=overflow``
+   * - RF-12
+     - OC-7 names a word of code 4095 in the first cycle after reset as covered by ``+test=overflow``. The bench wrote registers after the reset before its first word, so no word came near the live point.
+     - Low
+     - Closed by the reset step (RF-3, RF-4).
+     - ``+test=overflow``

@@ -1,6 +1,6 @@
 diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
---- a/tb/tdc_readout_tb.sv	2026-12-22 20:00:03.475448966 +0000
-+++ b/tb/tdc_readout_tb.sv	2026-12-22 20:23:15.668330204 +0000
+--- a/tb/tdc_readout_tb.sv	2026-12-23 08:02:04.490949064 +0000
++++ b/tb/tdc_readout_tb.sv	2026-12-23 08:02:07.468072312 +0000
 @@ -22,6 +22,7 @@
    localparam int RESET_DEPTH = 3;
    localparam int GRID_SIDE = 4;
@@ -17,16 +17,17 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
    int          slot_ended [SLOTS];
    logic [9:0]  slot_threshold [SLOTS][SLICES];
    int          hist [SLOTS][MACROPIXELS*BINS];
-@@ -264,6 +266,8 @@
+@@ -264,6 +266,9 @@
    int          win_percent = 100;
    int          drop_percent = 0;
    int          skipped_words = 0;
 +  int          overflow_percent = 0;
 +  int          overflow_scheduled [SLICES] = '{default: 0};
++  int          idle_code [MACROPIXELS] = '{default: -1};   // code between words, -1 for noise
    bit          noisy_inputs = 1;
    int          driven_macropixels = MACROPIXELS;   // a variable loop bound keeps Verilator from unrolling inject calls
    int          grid_subpixels = SUBPIXELS;
-@@ -335,6 +339,10 @@
+@@ -335,6 +340,10 @@
    int          case_hist_next;
    int          case_resp_next;
  
@@ -37,7 +38,7 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
    // REPORTING
    function automatic void finish_bench();
      if (errors == 0) $display("BENCH PASS");
-@@ -391,6 +399,7 @@
+@@ -391,6 +400,7 @@
      slot_done[s] = -1;
      slot_shots[s] = 0;
      slot_words[s] = 0;
@@ -45,7 +46,7 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
      for (int i = 0; i < MACROPIXELS*BINS; i++) begin
        hist[s][i] = 0;
        unsure[s][i] = 0;
-@@ -825,6 +834,7 @@
+@@ -825,6 +835,7 @@
          end else if ((m_axis_tdata[15:0] & r.mask) != (value & r.mask))
            fail($sformatf("read of address %h returned %h, expected %h (mask %h)", r.address, m_axis_tdata[15:0], value, r.mask));
        end
@@ -53,7 +54,7 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
        response_time[responses_seen % 64] = t;
        responses_seen++;
        if (case_active) begin
-@@ -859,6 +869,7 @@
+@@ -859,6 +870,7 @@
          count_low = hist[s][m*BINS + low_bin + half];
          count_high = saturate(count_low + unsure[s][m*BINS + low_bin + half], COUNT_MAX);
          seen_low = half == 0 ? int'(m_axis_tdata[15:0]) : int'(m_axis_tdata[31:16]);
@@ -61,7 +62,7 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
          if (seen_low < count_low || seen_low > count_high) begin
            if (count_low == count_high)
              fail($sformatf("frame %0d macropixel %0d bin %0d: count %0d, expected %0d",
-@@ -879,8 +890,9 @@
+@@ -879,8 +891,9 @@
      end
      drain_word++;
      if (drain_word == DRAIN_WORDS) begin
@@ -73,7 +74,7 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
        slot_done[s] = t;
        longest_drain = max2(longest_drain, t - slot_ended[s]);
        void'(drain_q.pop_front());
-@@ -921,7 +933,9 @@
+@@ -921,7 +934,9 @@
        w.frame = lf.frame;
        span = min2(BINS << w.width, 4096 - int'(w.offset));
        if ($urandom_range(99) < drop_percent) w.code = 12'($urandom_range(4095));
@@ -83,7 +84,7 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
        word_q[m].push_back(w);
        last_scheduled[m] = w.at;
        last_any_scheduled = max2(last_any_scheduled, w.at);
-@@ -987,7 +1001,7 @@
+@@ -987,7 +1002,7 @@
      end
      if (slot_done[s] >= 0 || (drain_q.size() != 0 && drain_q[0] == w.frame && drain_word != 0))
        fail($sformatf("word of macropixel %0d for frame %0d came after the frame's drain began", w.macropixel, w.frame));
@@ -92,7 +93,7 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
      bin = (int'(w.code) - int'(w.offset)) >>> w.width;
      if (bin > BINS - 1) dropped = 1;
      if (!sure) begin
-@@ -1004,6 +1018,7 @@
+@@ -1004,6 +1019,7 @@
      if (dropped) begin
        drop_count[p] = saturate(drop_count[p] + 1, COUNT_MAX);
        drop_time[p].push_back(t);
@@ -100,7 +101,16 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
      end else begin
        hist[s][w.macropixel*BINS + bin] = saturate(hist[s][w.macropixel*BINS + bin] + 1, COUNT_MAX);
        slot_words[s]++;
-@@ -2313,6 +2328,68 @@
+@@ -1315,7 +1331,7 @@
+         driven[m] = w;
+       end else if (noisy_inputs) begin
+         pix_win_subpixel[4*m +: 4] = 4'($urandom);
+-        pix_win_code[12*m +: 12] = 12'($urandom);
++        pix_win_code[12*m +: 12] = idle_code[m] < 0 ? 12'($urandom) : 12'(idle_code[m]);
+       end
+     end
+     pix_win_valid = valid;
+@@ -2313,6 +2329,68 @@
      finish_neighbour_test();
    endtask
  
@@ -169,7 +179,7 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
    // A subpixel held off by a neighbour wins, and takes its recharge count
    task automatic test_neighbour_winner();
      int recharges [3] = '{3, 25, 0};
-@@ -2666,6 +2743,7 @@
+@@ -2666,6 +2744,7 @@
      case (name)
        "neighbour_grid": test_neighbour_grid();
        "neighbour_larger": test_neighbour_larger();
@@ -177,7 +187,7 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
        "neighbour_winner": test_neighbour_winner();
        "neighbour_zero": test_neighbour_zero();
        "neighbour_write": test_neighbour_write();
-@@ -2681,8 +2759,9 @@
+@@ -2681,8 +2760,9 @@
  
    // Every neighbour test in turn, with a reset between
    task automatic test_neighbours();
@@ -189,7 +199,7 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
      foreach (names[k]) begin
        if (k > 0) reset_dut(4);
        test_neighbour(names[k]);
-@@ -2690,6 +2769,356 @@
+@@ -2690,6 +2770,489 @@
      test_name = "neighbour";
    endtask
  
@@ -520,6 +530,7 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
 +      end
 +      if (k == 0) continue;
 +      if (k == 3) begin
++        ticks(4);
 +        for (int p = 0; p < SLICES; p++) overflow_word(SLICE_MACROPIXELS*p + 7, p, 4094, 127);
 +        ticks(4);
 +      end
@@ -527,10 +538,139 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
 +    end
 +  endtask
 +
++  // Each macropixel at its fastest rate, its neighbours on adjacent edges, in both orders and
++  // across queues and slices. Codes 4094 and 4095 alternate, with 4095 and then 4094 on the
++  // bus between words. Both codes fall in bin 127 at row 0, so a flag taken from the edge
++  // before or after the word moves a count between bin 127 and DROP_COUNT.
++  localparam int RATE_WORDS = 8;
++
++  task automatic overflow_neighbours();
++    int start [SLICE_MACROPIXELS] = '{0, 1, 2, 3, 3, 2, 1, 0};
++    int m;
++    int w;
++    int code;
++    for (int p = 0; p < SLICES; p++) write_mapping(p, 0);
++    holdoff_all(0, 0);
++    for (int k = 0; k < 4*RATE_WORDS; k++) begin
++      foreach (idle_code[i]) idle_code[i] = k < 2*RATE_WORDS ? OVERFLOW_CODE : 4094;
++      for (int p = 0; p < SLICES; p++)
++        for (int j = 0; j < SLICE_MACROPIXELS; j++) begin
++          if (k < start[j] || (k - start[j]) % 4 != 0) continue;
++          w = (k - start[j]) / 4;
++          m = SLICE_MACROPIXELS*p + j;
++          code = (j + w + p) % 2 == 1 ? OVERFLOW_CODE : 4094;
++          overflow_word(m, (3*j + 5*w + p) % SUBPIXELS, code, code == OVERFLOW_CODE ? -1 : 127);
++        end
++      tick();
++    end
++    ticks(4);
++    foreach (idle_code[i]) idle_code[i] = -1;
++    finish_overflow_frame("neighbouring macropixels");
++  endtask
++
++  // Shot words as late as the guard allows, a FRAME right behind the LASER_FIRE and the
++  // DROP_COUNT reads right behind the FRAME. Every drop of the ended frame must be in them.
++  task automatic overflow_frame_edge();
++    int percents [2] = '{100, 30};
++    int scheduled [SLICES];
++    int address;
++    int words;
++    for (int p = 0; p < SLICES; p++) write_mapping(p, 0);
++    holdoff_all(0, 0);
++    foreach (percents[round]) begin
++      for (int p = 0; p < SLICES; p++) scheduled[p] = overflow_scheduled[p];
++      wait_for_arm(previous_laser, 48);
++      while (cycle < next_laser_push) tick();
++      wait_link();
++      overflow_percent = percents[round];
++      array_mode = ARRAY_LATEST;
++      send(LASER_FIRE);
++      send(FRAME);
++      for (int p = 0; p < SLICES; p++) begin
++        read_value.delete(int'(slice_address(p, 5)));
++        read_reg(slice_address(p, 5));
++      end
++      previous_laser = laser_count;
++      while (laser_count == previous_laser || laser_arm[previous_laser % 4096] < 0) tick();
++      ticks(2);
++      array_mode = ARRAY_OFF;
++      overflow_percent = 0;
++      quiet();
++      next_laser_push = cycle;
++
++      words = 0;
++      for (int p = 0; p < SLICES; p++) begin
++        words += overflow_scheduled[p] - scheduled[p];
++        drops_expected[p] += overflow_scheduled[p] - scheduled[p];
++        address = int'(slice_address(p, 5));
++        if (!read_value.exists(address)) fail($sformatf("frame edge %0d: no DROP_COUNT response from slice %0d", round, p));
++        else if (int'(read_value[address]) != saturate(drops_expected[p], COUNT_MAX))
++          fail($sformatf("frame edge %0d: DROP_COUNT of slice %0d behind the FRAME reads %0d, expected %0d", round, p,
++                         read_value[address], saturate(drops_expected[p], COUNT_MAX)));
++      end
++      $display("frame edge %0d: %0d words of code 4095 at the latest edge of the shot", round, words);
++    end
++  endtask
++
++  // Words from two edges before the reset reaches rst_n to three edges after, so that one is
++  // captured just before the slices' reset rises and mapped just after. Code 4095 stays on
++  // the bus through reset and clear, with ignored words of code 4095, and the first words
++  // that must be accepted come 8 edges after cmd_ready rises.
++  task automatic overflow_reset();
++    int release_at;
++    int start;
++    for (int p = 0; p < SLICES; p++) write_mapping(p, 0);
++    holdoff_all(0, 0);
++    foreach (idle_code[i]) idle_code[i] = OVERFLOW_CODE;
++    for (int k = -2; k <= 3; k++) begin
++      if (k == 0) begin
++        rst_n = 1'b0;
++        link_q.delete();
++      end
++      for (int p = 0; p < SLICES; p++) inject(SLICE_MACROPIXELS*p + k + 2, p, p % 2 == 1 ? 4094 : OVERFLOW_CODE, 1'b0);
++      tick();
++    end
++    ticks(4);
++    rst_n = 1'b1;
++    release_at = next_edge();
++    foreach (drops_expected[p]) drops_expected[p] = 0;
++    foreach (wins_expected[i]) wins_expected[i] = 0;
++    foreach (bin_expected[i]) bin_expected[i] = 0;
++
++    // ignored words in the clear
++    while (next_edge() < release_at + CLEAR_CYCLES - 8) begin
++      for (int m = 0; m < MACROPIXELS; m++)
++        if ((next_edge() - release_at) % 4 == m % 4) inject(m, m % SUBPIXELS, OVERFLOW_CODE, 1'b0);
++      tick();
++    end
++
++    start = cycle;
++    while (rise_edge < 0 || next_edge() < rise_edge + LIVE_MARGIN) begin
++      tick();
++      if (cycle - start > READY_BOUND) begin
++        fail("readout did not become live after reset");
++        return;
++      end
++    end
++    for (int p = 0; p < SLICES; p++) begin
++      overflow_word(SLICE_MACROPIXELS*p, 1, 5, 5);
++      overflow_word(SLICE_MACROPIXELS*p + 1, 2, OVERFLOW_CODE, -1);
++      overflow_word(SLICE_MACROPIXELS*p + 2, 3, 4094, -1);
++    end
++    ticks(4);
++    for (int p = 0; p < SLICES; p++) begin
++      overflow_word(SLICE_MACROPIXELS*p, 1, OVERFLOW_CODE, -1);
++      overflow_word(SLICE_MACROPIXELS*p + 1, 2, 127, 127);
++    end
++    ticks(4);
++    foreach (idle_code[i]) idle_code[i] = -1;
++    finish_overflow_frame("first words after reset");
++  endtask
++
 +  task automatic test_overflow();
 +    reset_dut(4);
 +    test_name = "overflow";
-+    cycle_limit = cycle + 90000;
++    cycle_limit = cycle + 120000;
 +    foreach (drops_expected[p]) drops_expected[p] = 0;
 +    foreach (wins_expected[i]) wins_expected[i] = 0;
 +    foreach (bin_expected[i]) bin_expected[i] = 0;
@@ -540,13 +680,16 @@ diff -ruN a/tb/tdc_readout_tb.sv b/tb/tdc_readout_tb.sv
 +    overflow_masked();
 +    overflow_hot();
 +    overflow_shots();
++    overflow_neighbours();
++    overflow_frame_edge();
 +    overflow_saturation();
++    overflow_reset();
 +  endtask
 +
    // MAIN
    initial begin : main
      string test;
-@@ -2729,6 +3158,11 @@
+@@ -2729,6 +3292,11 @@
        "enables": test_enables();
        "reset": test_reset();
        "bins": run_case("bins");
