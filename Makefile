@@ -771,7 +771,9 @@ $(METAL_SLICE_NETLIST): $(METAL_SLICE_HASH)
 
 METAL_ROUTING = METAL_REPORTS=$(METAL_SLICE_REPORTS) METAL_SIGNAL_LAYERS=met1-met4 METAL_CLOCK_LAYERS=met3-met4 \
 	METAL_EDGE_CLEARANCE=$(SLICE_ECO_EDGE_CLEARANCE) METAL_PRE_GLOBAL_ROUTE=flow/slice/pre_global_route.tcl \
-	SLICE_FLOW_DIR=$(CURDIR)/flow/slice
+	SLICE_FLOW_DIR=$(CURDIR)/flow/slice \
+	METAL_CHAIN_REPORT=build/macropixel_slice/reports/sky130hd/macropixel_slice/base/3_scan_chains.txt \
+	METAL_CHAIN_RECORD=$(SLICE_ECO_REPORTS)/eco_record.txt
 
 $(METAL_SLICE_BUILD)/objects/5_7_change.odb: $(SPARE_SLICE_RESULTS)/5_route.odb flow/spare/metal_change.tcl \
 		flow/slice/pre_global_route.tcl
@@ -792,7 +794,13 @@ slice-metal-trial: $(SPARE_SLICE_RESULTS)/5_route.odb
 		> $(METAL_SLICE_BUILD)/trial/trial.log 2>&1 || { tail -20 $(METAL_SLICE_BUILD)/trial/trial.log; exit 1; }
 	grep "^metal_change\|^trial:" $(METAL_SLICE_BUILD)/trial/trial.log
 
-$(METAL_SLICE_RESULTS)/5_route.odb: $(METAL_SLICE_BUILD)/objects/5_7_change.odb flow/spare/metal_antenna.tcl \
+# Logic that the choice had to put in a lower row of groups moves onto free top-row spares near its bits
+$(METAL_SLICE_BUILD)/objects/5_7_slew.odb: $(METAL_SLICE_BUILD)/objects/5_7_change.odb flow/spare/metal_slew.tcl \
+		flow/slice/pre_global_route.tcl
+	METAL_DB_IN=$< METAL_DB_OUT=$@ $(METAL_ROUTING) $(SLICE_OPENROAD) flow/spare/metal_slew.tcl \
+		> $(METAL_SLICE_LOGS)/5_7_metal_slew.log 2>&1 || { tail -20 $(METAL_SLICE_LOGS)/5_7_metal_slew.log; exit 1; }
+
+$(METAL_SLICE_RESULTS)/5_route.odb: $(METAL_SLICE_BUILD)/objects/5_7_slew.odb flow/spare/metal_antenna.tcl \
 		flow/slice/pre_global_route.tcl
 	mkdir -p $(@D)
 	METAL_DB_IN=$< METAL_DB_OUT=$@ $(METAL_ROUTING) $(SLICE_OPENROAD) flow/spare/metal_antenna.tcl \

@@ -45,7 +45,7 @@ Win counters and hot masks
   One saturating ``HOT_COUNT_WIDTH``-bit counter per subpixel. At the slice's frame event every hot mask bit is set to (count > HOT_THRESHOLD) and every counter clears. The counters and timers of one macropixel share a clock gate, which opens for a win, a running timer or a frame event.
 
 Bin mapping
-  One mapper per macropixel: the code minus RANGE_OFFSET, shifted right by BIN_WIDTH, in one registered step. A borrow or a bin above 127 drops the word and counts it in DROP_COUNT, and from release 1.1 so does the overflow code 4095.
+  One mapper per macropixel: the code minus RANGE_OFFSET, shifted right by BIN_WIDTH, in one registered step. A borrow or a bin above 127 drops the word and counts it in DROP_COUNT, and from release 1.1 so does the overflow code 4095. From release 1.2 the overflow code has a flag register of its own, loaded on the same edge as the mapped word, and the flag gates the word in the next cycle: the queue's push is ``mapped`` and not the flag, and the strobe into DROP_COUNT is ``mapped_drop``, or ``mapped`` and the flag. The flag is registered because the capture-to-mapper cycle is the subtractor's (+1.948 ns at ss in the spare base, run SP1), while the cycle after it, from the mapper to the queue, has +9.4 ns. In the metal-only change (run M8) these are +1.546 ns and +8.190 ns, and the flag's own paths, from the code registers and to the queue, have +7.99 ns and +8.49 ns.
 
 Bank queues
   Macropixels 0 to 3 of the slice feed bank 2p and macropixels 4 to 7 feed bank 2p+1. Each macropixel has a two-entry buffer, and each queue serves its four buffers round robin, one update per cycle, into a registered output. A macropixel presents at most one word every 4 cycles and is served at least once in every 4, so no buffer can overflow and an update waits at most 8 cycles.
@@ -143,7 +143,10 @@ Count
   In SP1 the 400 spares are 1.41% of the slice's 28,385 placed cells, and in TSP1 the 384 spares are 1.75% of the top's 21,968, inside the 1 to 2% that is usual for a block of this size. The tie cells come on top.
 
 Ties
-  Every input is tied through the group's own ``conb_1`` cells, at most 14 loads on an output. A ``conb_1`` keeps one free site on each side, because it breaks the npc.2 spacing rule beside some cells. A spare flip-flop has D and CLK tied low and a ``dfrtp_2`` also RESET_B low, so that it is held and never toggles. The clock pins are tied rather than joined to the clock tree. Joined, they would be sinks that the tree was not built for, and a dont_touch flop on a clock net stops the tree builder (ODB-0370). A fix that uses a spare flip-flop connects its CLK to the nearest leaf net of the tree in the same edit.
+  Every input is tied through the group's own ``conb_1`` cells, at most 14 loads on an output. A ``conb_1`` keeps one free site on each side, because it breaks the npc.2 spacing rule beside some cells. A spare flip-flop has D and CLK tied low and a ``dfrtp_2`` also RESET_B low, so that it is held and never toggles. The clock pins are tied rather than joined to the clock tree. Joined, they would be sinks that the tree was not built for, and a dont_touch flop on a clock net stops the tree builder (ODB-0370). A fix that uses a spare flip-flop connects its CLK to the nearest leaf net of the tree in the same edit. Release 1.2's overflow flags join the leaf net of their mapped register, and lie within 0.061 ns of it at ss (run M8).
+
+Scan
+  The mix has no scan flip-flop. A spare flip-flop that a fix uses is put on a chain behind a spare MUX2 selected by ``scan_en``, which takes the place of one chain link, so that the chain grows by one. Release 1.2 does this for all 8 flags of a slice, which leaves the slice's 20 MUX2s 12.
 
 Names
   Spares are named ``spare_<group>_<index>_<cell>`` and their tie cells ``spare_tie_<group>_<index>``, with nets ``spare_tie_*_lo`` and ``spare_tie_*_hi``. All of them are dont_touch. A spare is free while its output has no net, which is how the metal-only change script finds them.

@@ -142,7 +142,7 @@ it add run records and notes, and one Makefile line that declares ``budgets-eco`
 Not checked
 -----------
 
-- C1 ran in a worktree under ``/var/cache``, with the lock folder linked beside it by hand so that the lock check
+- C1 ran in a worktree with its build folder outside the checkout, with the lock folder linked beside it by hand so that the lock check
   could compare.
 - The run was stopped once, by the end of a working session, and continued by the same command (see above); it
   is not one uninterrupted invocation.

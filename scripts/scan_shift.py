@@ -18,9 +18,11 @@ SLICE_RESULTS = {"frozen": ROOT / "build/macropixel_slice/results/sky130hd/macro
                  "metal": ROOT / "build/macropixel_slice_metal/results/sky130hd/macropixel_slice/base"}
 SLICE_REPORT = ROOT / "build/macropixel_slice/reports/sky130hd/macropixel_slice/base/3_scan_chains.txt"
 ECO_RECORD = ROOT / "build/macropixel_slice_eco/reports/sky130hd/macropixel_slice/base/eco_record.txt"
-# Spare cells are placed without stitching and the metal-only change stitches nothing, so both keep the late
-# change's chains
+METAL_RECORD = ROOT / "build/macropixel_slice_metal/reports/sky130hd/macropixel_slice/base/metal_chains.txt"
+# Spare cells are placed without stitching, so the spare base keeps the late change's chains. The metal-only
+# change puts one flag register into a chain for each macropixel and records the lengths after.
 CHAIN_RECORD = {"frozen": None, "eco": ECO_RECORD, "spare": ECO_RECORD, "metal": ECO_RECORD}
+LATER_RECORD = {"frozen": None, "eco": None, "spare": None, "metal": METAL_RECORD}
 TOP_RESULTS = {"frozen": ROOT / "build/tdc_readout/results", "eco": ROOT / "build/tdc_readout_eco/results",
                "spare": ROOT / "build/tdc_readout_spare/results", "metal": ROOT / "build/tdc_readout_metal/results"}
 TOP_REPORT = ROOT / "build/tdc_readout/reports/3_scan_chains.txt"
@@ -35,6 +37,14 @@ CHAIN_LIMIT = 800
 SLICE_CHAINS = 4
 TOP_CHAINS = 24
 TOP_OWN_CHAINS = range(16, 24)
+MACROPIXELS = 8
+CODE_BITS = 12
+CODE_FLOP = "g_macropixel[{}].u_macropixel/captured_code[{}]$_DFF_P_"
+FLAG_NET = re.compile(r"metal_overflow_(\d+)_flag")
+BUFFER_CELL = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+")
+INVERTER_CELL = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+")
+MUX_CELL = re.compile(r"sky130_fd_sc_hd__mux2i?_\d+")
+OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "HI", "LO", "SUM", "COUT"}
 
 
 def absolute(text):
@@ -110,12 +120,34 @@ def eco_lengths(frozen, record):
     return lengths
 
 
+def metal_lengths(before, record):
+    if not record.exists():
+        fail(f"no record of the metal-only change {record}")
+    lengths = {}
+    for number, line in enumerate(record.read_text().splitlines(), 1):
+        if re.fullmatch(r"metal: flag \S+ follows \S+ in chain \d+", line):
+            continue
+        match = re.fullmatch(r"metal: chain (\d+) has (\d+) flops, (\d+) before", line)
+        if not match:
+            fail(f"{record}:{number}: unparsed line '{line}'")
+        chain, after, previous = map(int, match.groups())
+        if before.get(chain) != previous:
+            fail(f"{record}: chain {chain} had {previous} flops before the change, "
+                 f"the late change recorded {before.get(chain)}")
+        lengths[chain] = after
+    if sorted(lengths) != sorted(before):
+        fail(f"{record} records chains {sorted(lengths)}, expected 0 to {SLICE_CHAINS - 1}")
+    return lengths
+
+
 def expected_lengths(level, variant):
     slice_lengths = chain_lengths(SLICE_REPORT)
     if sorted(slice_lengths) != list(range(SLICE_CHAINS)):
         fail(f"slice stitching reports chains {sorted(slice_lengths)}, expected 0 to {SLICE_CHAINS - 1}")
     if CHAIN_RECORD[variant]:
         slice_lengths = eco_lengths(slice_lengths, CHAIN_RECORD[variant])
+    if LATER_RECORD[variant]:
+        slice_lengths = metal_lengths(slice_lengths, LATER_RECORD[variant])
     if level == "slice":
         return slice_lengths
 
@@ -130,7 +162,7 @@ def expected_lengths(level, variant):
     return expected
 
 
-# Instances of each module in the netlists, as (cell, instance, nets)
+# Instances of each module in the netlists, as (cell, instance, {pin: net})
 def netlist_modules(netlists):
     modules = {}
     for netlist in netlists:
@@ -140,8 +172,9 @@ def netlist_modules(netlists):
             for statement in body.split(";"):
                 match = re.fullmatch(r"\s*(\S+)\s+(\\\S+|\w+)\s*\((.*)\)\s*", statement, re.S)
                 if match and match.group(1) not in ("input", "output", "inout", "wire", "assign"):
-                    nets = re.findall(r"\.\w+\(\s*([^()]*?)\s*\)", match.group(3))
-                    instances.append((match.group(1), match.group(2).lstrip("\\"), nets))
+                    pins = re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", match.group(3))
+                    instances.append((match.group(1), match.group(2).lstrip("\\"),
+                                      {pin: net.lstrip("\\") for pin, net in pins}))
             modules[name] = instances
     return modules
 
@@ -151,7 +184,7 @@ def netlist_modules(netlists):
 # functional and must be in a chain like any other.
 def flop_count(modules, name):
     flops, idle, unscanned = 0, 0, []
-    for cell, instance, nets in modules[name]:
+    for cell, instance, pins in modules[name]:
         if cell in modules:
             inner = flop_count(modules, cell)
             flops += inner[0]
@@ -159,7 +192,7 @@ def flop_count(modules, name):
             unscanned += [f"{instance}/{path}" for path in inner[2]]
         elif FLOP_CELL.fullmatch(cell):
             flops += 1
-            if SPARE_INSTANCE.fullmatch(instance) and all(SPARE_TIE_NET.fullmatch(net) for net in nets):
+            if SPARE_INSTANCE.fullmatch(instance) and all(SPARE_TIE_NET.fullmatch(net) for net in pins.values()):
                 idle += 1
             elif not cell.startswith("sky130_fd_sc_hd__s"):
                 unscanned.append(instance)
@@ -174,6 +207,188 @@ def measured_length(driven, seen, chain):
     return None
 
 
+# Flags of the metal-only change as (flag, flop before it, chain)
+def metal_flags(record):
+    if not record.exists():
+        fail(f"no record of the metal-only change {record}")
+    flags = []
+    for line in record.read_text().splitlines():
+        match = re.fullmatch(r"metal: flag (\S+) follows (\S+) in chain (\d+)", line)
+        if match:
+            flags.append((match.group(1), match.group(2), int(match.group(3))))
+    return flags
+
+
+# The cell that drives a net past any buffers and inverters, as (driver, the net that it drives, inverted)
+def source(driver, net):
+    inverted = False
+    for _ in range(64):
+        if net not in driver:
+            return None, net, inverted
+        cell, instance, pin, pins = driver[net]
+        if not BUFFER_CELL.fullmatch(cell) and not INVERTER_CELL.fullmatch(cell):
+            return driver[net], net, inverted
+        inverted ^= bool(INVERTER_CELL.fullmatch(cell))
+        net = pins.get("A")
+    fail(f"more than 64 buffers in a row in front of {net}")
+
+
+# Each chain from scan_in to scan_out, as [(flop, inverted from scan_in, inverted to scan_out)]. A flop without a
+# scan input is a flag register, whose scan input is the A1 pin of the MUX2 at its D.
+def trace_chains(instances, expected):
+    driver = {}
+    for cell, instance, pins in instances:
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                driver[net] = (cell, instance, pin, pins)
+
+    traced = {}
+    for chain, length in sorted(expected.items()):
+        flops, links = [], []
+        net, last, carried = f"scan_out[{chain}]", f"scan_out[{chain}]", False
+        while True:
+            found, net, inverted = source(driver, net)
+            inverted ^= carried
+            if found is None and net == f"scan_in[{chain}]":
+                links.append(inverted)
+                break
+            if found is None or not FLOP_CELL.fullmatch(found[0]):
+                held = f"{found[1]} ({found[0]})" if found else "no cell"
+                fail(f"chain {chain}: the trace from scan_out stops after {len(flops)} flops at net {net}, "
+                     f"driven by {held} in front of {last}")
+            cell, instance, pin, pins = found
+            if instance in flops or len(flops) > CHAIN_LIMIT:
+                fail(f"chain {chain}: the trace from scan_out loops at {instance}")
+            flops.append(instance)
+            links.append(inverted ^ (pin == "Q_N"))
+            last = instance
+            if "SCD" in pins:
+                net, carried = pins["SCD"], False
+                continue
+            mux, _, carried = source(driver, pins.get("D"))
+            if mux is None or not MUX_CELL.fullmatch(mux[0]):
+                fail(f"chain {chain}: {instance} ({cell}) has neither a scan input nor a scan MUX2 at D")
+            net = mux[3].get("A1")
+            carried ^= mux[0].startswith("sky130_fd_sc_hd__mux2i")
+        if len(flops) != length:
+            fail(f"chain {chain}: the trace from scan_out to scan_in passes {len(flops)} flops, expected {length}")
+
+        # From scan_in on, link p leads into flop p and the last link to scan_out
+        flops.reverse()
+        links.reverse()
+        into = [links[0]]
+        for link in links[1:-1]:
+            into.append(into[-1] ^ link)
+        out = [links[-1]]
+        for link in reversed(links[1:-1]):
+            out.append(out[-1] ^ link)
+        out.reverse()
+        traced[chain] = list(zip(flops, into, out))
+    return traced
+
+
+# In capture r, macropixel k has code bit (r + k) mod 13 low, and all bits high when that comes to 12. Over 13
+# captures each macropixel sees every bit low once and all bits high once.
+def capture_check(netlists, expected, record, scratch):
+    modules = netlist_modules(netlists)
+    if "macropixel_slice" not in modules:
+        fail(f"no module macropixel_slice in {' '.join(map(str, netlists))}")
+    instances = modules["macropixel_slice"]
+    traced = trace_chains(instances, expected)
+    place = {flop: (chain, position, into, out)
+             for chain, flops in traced.items() for position, (flop, into, out) in enumerate(flops)}
+    for chain, flops in traced.items():
+        print(f"scan_shift: chain {chain} traces from scan_out to scan_in through {len(flops)} flops")
+
+    # FLAGS AND CODE REGISTERS
+    flags = {}
+    for cell, instance, pins in instances:
+        match = FLAG_NET.fullmatch(pins.get("Q", ""))
+        if FLOP_CELL.fullmatch(cell) and match:
+            flags[int(match.group(1))] = instance
+    if sorted(flags) != list(range(MACROPIXELS)):
+        fail(f"flag registers found for macropixels {sorted(flags)}, expected 0 to {MACROPIXELS - 1}")
+    recorded = metal_flags(record)
+    if sorted(flag for flag, _, _ in recorded) != sorted(flags.values()):
+        fail(f"{record} names flags {sorted(flag for flag, _, _ in recorded)}, "
+             f"the netlist has {sorted(flags.values())}")
+    for flag, before, chain in recorded:
+        if flag not in place:
+            fail(f"flag {flag} is in no chain, the record puts it after {before} in chain {chain}")
+        at, position = place[flag][:2]
+        previous = traced[at][position - 1][0] if position else f"scan_in[{at}]"
+        if (at, previous) != (chain, before):
+            fail(f"flag {flag} follows {previous} in chain {at}, "
+                 f"the record puts it after {before} in chain {chain}")
+    codes = {(macropixel, bit): CODE_FLOP.format(macropixel, bit)
+             for macropixel in range(MACROPIXELS) for bit in range(CODE_BITS)}
+    missing = [name for name in codes.values() if name not in place]
+    if missing:
+        fail(f"{len(missing)} code registers are in no chain, {missing[0]} first")
+
+    # PATTERN
+    # Each flag is loaded with the opposite of what it should capture, and the flops outside the test with random
+    # bits, so that a flag stuck at its load or fed by other state will not pass.
+    captures = CODE_BITS + 1
+    longest = max(expected.values())
+    cycles = captures * (longest + 1) + longest
+    generator = random.Random(2)
+    entries = [[1] + [generator.randint(0, 1) for _ in range(SLICE_CHAINS)] for _ in range(cycles)]
+    wanted = {}
+    for capture in range(captures):
+        edge = longest + capture * (longest + 1)
+        entries[edge][0] = 0
+        values = {}
+        for macropixel in range(MACROPIXELS):
+            low = (capture + macropixel) % captures
+            for bit in range(CODE_BITS):
+                values[codes[macropixel, bit]] = int(bit != low)
+            wanted[macropixel, capture] = int(low == CODE_BITS)
+            values[flags[macropixel]] = 1 - wanted[macropixel, capture]
+        for flop, value in values.items():
+            chain, position, into, _ = place[flop]
+            entries[edge - 1 - position][1 + chain] = value ^ into
+    pattern = scratch / "capture.hex"
+    words = [enable << SLICE_CHAINS | sum(bit << chain for chain, bit in enumerate(bits))
+             for enable, *bits in entries]
+    pattern.write_text("".join(f"{word:x}\n" for word in words))
+
+    # SIMULATION
+    image = scratch / "capture.vvp"
+    image.unlink(missing_ok=True)
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-DDUT=macropixel_slice",
+               f"-DCHAINS={SLICE_CHAINS}", f"-DCYCLES={cycles}", f'-DPATTERN="{pattern}"', "-s", "scan_capture_tb",
+               "-o", str(image), str(BENCH), *map(str, netlists), str(SRAM_MODEL), str(KIT / "primitives.v"),
+               str(KIT / "sky130_fd_sc_hd.v")]
+    result = run(command, scratch / "capture_iverilog.log", 900)
+    if result.returncode or not image.exists():
+        fail(f"Icarus cannot read the capture bench, see {scratch}/capture_iverilog.log")
+    result = run(["vvp", "-n", str(image)], scratch / "capture_vvp.log", 3600)
+    samples = re.findall(r"^CAPTURE (\d+) ([01xz]+)$", result.stdout, re.M)
+    if result.returncode or "CAPTURE DONE" not in result.stdout or len(samples) != cycles:
+        fail(f"the capture run ended early, see {scratch}/capture_vvp.log")
+    seen = [bits for _, bits in samples]
+
+    # CAPTURED FLAGS
+    # The flop at position p leaves the chain length - p cycles after the capture edge
+    faults = 0
+    for macropixel, flag in sorted(flags.items()):
+        chain, position, _, out = place[flag]
+        read, due = "", ""
+        for capture in range(captures):
+            edge = longest + capture * (longest + 1)
+            bit = seen[edge + expected[chain] - position][SLICE_CHAINS - 1 - chain]
+            read += bit if bit in "xz" else str(int(bit) ^ out)
+            due += str(wanted[macropixel, capture])
+        verdict = "as expected" if read == due else f"expected {due}"
+        faults += read != due
+        print(f"scan_shift: flag {macropixel} {flag} (chain {chain}, position {position}) "
+              f"captured {read}, {verdict}")
+    if faults:
+        fail(f"{faults} of {MACROPIXELS} flags do not capture the AND of their code bits")
+    print(f"scan_shift: capture PASS ({MACROPIXELS} flags, {captures} captures, {cycles} cycles at 40 ns)")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of one level.")
     parser.add_argument("level", choices=["slice", "top"])
@@ -182,9 +397,13 @@ def main():
                              "or its metal-only change")
     parser.add_argument("--netlist", type=absolute, help="the level's netlist, in place of its database's")
     parser.add_argument("--slice-netlist", type=absolute, help="the slice netlist that the top links")
+    parser.add_argument("--metal-record", type=absolute,
+                        help="the metal-only change's chain record, in place of the build's metal_chains.txt")
     parser.add_argument("--scratch", type=absolute)
     arguments = parser.parse_args()
     variant = arguments.variant
+    if arguments.metal_record:
+        LATER_RECORD["metal"] = arguments.metal_record
 
     scratch = (arguments.scratch or SCRATCH[variant]) / arguments.level
     scratch.mkdir(parents=True, exist_ok=True)
@@ -267,6 +486,9 @@ def main():
     if faults:
         fail(f"{faults} of {chains} chains do not shift as stitched")
     print(f"scan_shift: PASS ({design}, {chains} chains, {cycles} cycles at 40 ns)")
+
+    if variant == "metal" and arguments.level == "slice":
+        capture_check(netlists, expected, LATER_RECORD[variant], scratch)
 
 
 if __name__ == "__main__":

@@ -1,5 +1,8 @@
-# Antenna repair of the metal-only change without new cells: each net that breaks the rule gets the input of a
-# free spare beside its failing pin, which adds gate area to the net, and is routed again.
+# Antenna repair of the metal-only change without new cells. A net that breaks the rule is first routed again,
+# up to twice, since another route of the same net often passes; one that still breaks it gets the input of a
+# free spare within 60 um of its failing pin as added gate area, and is routed again. A farther spare would
+# put a long branch on a weak driver (run M8's first antenna stage took loads 100 to 190 um away and broke the
+# slew limit on 22 pins), so a net without one near is left to the sign-off's antenna check.
 set reports $::env(METAL_REPORTS)
 read_db $::env(METAL_DB_IN)
 set block [ord::get_db_block]
@@ -11,19 +14,57 @@ foreach inst [$block getInsts] {
 }
 
 # VIOLATIONS
-check_antennas -report_file $reports/metal_antennas_before.log
-set violations {}
-set net ""
-set report [open $reports/metal_antennas_before.log]
-while {[gets $report line] >= 0} {
-  if {[regexp {^Net: (\S+)} $line -> net]} continue
-  if {[regexp {^\s+Pin:\s+(\S+)/(\w+) } $line -> name pin] && $net ne ""} {
-    lappend violations [list $net [string map {\\ {}} $name] $pin]
-    set net ""
+proc violations {file} {
+  check_antennas -report_file $file
+  set found {}
+  set net ""
+  set report [open $file]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)/(\w+) } $line -> name pin] && $net ne ""} {
+      lappend found [list $net [string map {\\ {}} $name] $pin]
+      set net ""
+    }
+  }
+  close $report
+  return $found
+}
+
+# ROUTING
+# As in the change itself, with the slice's edge margins blocked
+set_routing_layers -signal $::env(METAL_SIGNAL_LAYERS) -clock $::env(METAL_CLOCK_LAYERS)
+source $::env(METAL_PRE_GLOBAL_ROUTE)
+set blockages {}
+if {[info exists ::env(METAL_EDGE_CLEARANCE)]} {
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set margin [expr {round($::env(METAL_EDGE_CLEARANCE) * $dbu)}]
+  foreach name {met1 met2 met3 met4} {
+    set layer [$tech findLayer $name]
+    lappend blockages [odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] \
+      [expr {[$die xMin] + $margin}] [$die yMax]]
+    lappend blockages [odb::dbObstruction_create $block $layer [expr {[$die xMax] - $margin}] [$die yMin] \
+      [$die xMax] [$die yMax]]
   }
 }
-close $report
+proc route_again {names} {
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -congestion_iterations 5 -allow_congestion
+  detailed_route -output_drc $::reports/metal_antenna_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# ROUTES AGAIN
+set violations [violations $reports/metal_antennas_before.log]
 puts "metal_antenna: [llength $violations] nets break the antenna rule"
+for {set round 1} {$round <= 2 && [llength $violations]} {incr round} {
+  set names [lsort -unique [lmap violation $violations {lindex $violation 0}]]
+  route_again $names
+  set violations [violations $reports/metal_antennas_round$round.log]
+  puts "metal_antenna: [llength $violations] nets break the antenna rule after routing [llength $names] again"
+}
 
 # FREE SPARES
 # Free means the output is open and every input is still on a tie net. A spare that serves as antenna load keeps
@@ -63,6 +104,7 @@ proc centre {inst} {
 }
 
 # LOADS
+set load_reach [expr {60 * $dbu}]
 set touched [dict create]
 set record [open $reports/metal_antenna.tsv w]
 puts $record "net\tfailing_pin\tspare\tcell\tpin\tdistance_um"
@@ -80,7 +122,10 @@ foreach violation $violations {
       set nearest $distance
     }
   }
-  if {$best eq ""} { error "metal_antenna: no free spare left for $net_name" }
+  if {$best eq "" || $nearest > $load_reach} {
+    puts "metal_antenna: $net_name left over, no free spare within 60 um of $sink/$pin"
+    continue
+  }
   set candidates [lsearch -all -inline -not -exact $candidates $best]
 
   set net [$block findNet $net_name]
@@ -99,31 +144,24 @@ foreach violation $violations {
 }
 close $record
 
+# A tie net whose last load became antenna gate area keeps only its tie output: such a net is taken away, since a
+# net with one pin gets no route guide (DRT-0222)
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
+  if {![string match spare_tie_* $name] || [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} continue
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "metal_antenna: [dict size $touched] nets routed again"
-
-# ROUTING
-# As in the change itself, with the slice's edge margins blocked
-set_routing_layers -signal $::env(METAL_SIGNAL_LAYERS) -clock $::env(METAL_CLOCK_LAYERS)
-source $::env(METAL_PRE_GLOBAL_ROUTE)
-set blockages {}
-if {[info exists ::env(METAL_EDGE_CLEARANCE)]} {
-  set tech [ord::get_db_tech]
-  set die [$block getDieArea]
-  set margin [expr {round($::env(METAL_EDGE_CLEARANCE) * $dbu)}]
-  foreach name {met1 met2 met3 met4} {
-    set layer [$tech findLayer $name]
-    lappend blockages [odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] \
-      [expr {[$die xMin] + $margin}] [$die yMax]]
-    lappend blockages [odb::dbObstruction_create $block $layer [expr {[$die xMax] - $margin}] [$die yMin] \
-      [$die xMax] [$die yMax]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $inst setDoNotTouch 1
   }
+  odb::dbNet_destroy $net
+  dict unset touched $name
+  puts "metal_antenna: tie net $name left without loads and taken away"
 }
-global_route -congestion_iterations 5 -allow_congestion
-detailed_route -output_drc $reports/metal_antenna_drc.rpt -droute_end_iter 64 -verbose 1
+if {[dict size $touched]} { route_again [dict keys $touched] }
+puts "metal_antenna: [dict size $touched] nets routed again with loads"
 check_antennas -report_file $reports/metal_antennas.log
 foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 write_db $::env(METAL_DB_OUT)

@@ -31,6 +31,7 @@ proc registers {pattern} {
 set capture [registers {u_macropixel/captured_code}]
 set mapper [registers {u_mapper/mapped}]
 set queue [registers {u_queue/}]
+set drop_total [registers {u_registers/drop_total}]
 
 proc worst {delay from to} {
   set paths [find_timing_paths -path_delay $delay -from $from -to $to -group_path_count 1 -endpoint_path_count 1]
@@ -45,7 +46,45 @@ report_checks -path_delay $delay -from $capture -to $mapper -format full_clock_e
 puts [format "paths: %-6s %-13s %-6s capture to mapper %8s" $label $corner $check [worst $delay $capture $mapper]]
 report_checks -path_delay $delay -from $mapper -to $queue -format full_clock_expanded -fields {slew cap fanout} -digits 3
 puts [format "paths: %-6s %-13s %-6s mapper to queue %9s" $label $corner $check [worst $delay $mapper $queue]]
+puts [format "paths: %-6s %-13s %-6s mapper to drop total %3s" $label $corner $check [worst $delay $mapper $drop_total]]
 puts [format "paths: %-6s %-13s %-6s whole slice %13.3f" $label $corner $check [sta::worst_slack -$delay]]
+
+# FLAG REGISTERS
+# A spare flip-flop that the metal-only change has taken, known by its output net, which names its macropixel.
+# Skew is the flag's clock arrival minus its macropixel's mapper registers'.
+set flags {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^spare_\d+_\d+_df} [$inst getName]]} continue
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} continue
+  if {![regexp {^metal_overflow_(\d+)_flag$} [$net getName] -> macropixel]} { error "paths: [$inst getName] drives [$net getName]" }
+  dict set flags $macropixel [$inst getName]
+}
+proc arrival {name} {
+  set pin [sta::find_pin $name]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} { error "paths: no clock arrival at $name" }
+  return [expr {[$path arrival] * 1e9}]
+}
+if {[dict size $flags]} {
+  set flag_registers [lmap name [dict values $flags] {sta::find_instance $name}]
+  report_checks -path_delay $delay -from $capture -to $flag_registers -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3
+  puts [format "paths: %-6s %-13s %-6s code to flag %11s" $label $corner $check [worst $delay $capture $flag_registers]]
+  report_checks -path_delay $delay -from $flag_registers -to $queue -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3
+  puts [format "paths: %-6s %-13s %-6s flag to queue %10s" $label $corner $check [worst $delay $flag_registers $queue]]
+  puts [format "paths: %-6s %-13s %-6s flag to drop total %5s" $label $corner $check \
+    [worst $delay $flag_registers $drop_total]]
+  foreach macropixel [lsort -integer [dict keys $flags]] {
+    set flag [dict get $flags $macropixel]
+    set prefix "g_macropixel\\\[$macropixel\\\].u_mapper"
+    set mapped [arrival "$prefix/mapped\$_SDFF_PP0_/CLK"]
+    set drop [arrival "$prefix/mapped_drop\$_SDFF_PP0_/CLK"]
+    puts [format "paths: %-6s %-13s flag %d %-20s skew to mapped %+.3f, to mapped_drop %+.3f ns" $label $corner \
+      $macropixel $flag [expr {[arrival $flag/CLK] - $mapped}] [expr {[arrival $flag/CLK] - $drop}]]
+  }
+}
 
 # ELECTRICAL
 # Pins over the kit's and the SDC's slew and capacitance limits, counted as the sign-off's electrical check
