@@ -284,11 +284,11 @@ We ran no netlist simulation, scan shift simulation, timing or layout check of t
      - The flag after a scan shift. The flag holds the bit shifted into it, because it has no reset, and in the first functional edge after ``scan_en`` falls the push and the strobe follow the shifted ``mapped``, ``mapped_drop`` and flag. This can push one update or count one drop before a reset reaches the slice, which the shifted ``mapped`` and ``mapped_drop`` can do in release 1.1 as well. At that edge the flag loads from the shifted ``captured_code``, consistent with ``mapped``, and from the next edge on it follows the pins. A chip team must reset the readout after any scan shift and before traffic, as for every other register, and needs no step of its own for the flag. They must also expect each chain that takes a flag to be one flop longer, a scan cell made of a plain flip-flop and a MUX2 that the test description must list as such, and a new short shift path from the previous flop through the MUX2, which needs the shift mode's hold check at ff.
      - Low
      - None in the RTL. The test description handed to the chip team must list each flag and its MUX2 as one scan cell, at its place in its chain.
-     - The scan shift simulation of the metal-only slice (make scan-shift-slice-metal), extended: chain lengths from the metal record with the flags, a 1 and a 0 shifted through each flag to its place at ``scan_out``, and one capture edge with ``scan_en`` low after loading one macropixel's ``captured_code`` with all ones and another's with one bit clear, after which the flags shift out as 1 and 0. This last step exercises the AND of twelve bits and the MUX2's functional input, which a shift alone does not. The shift-mode hold check of the sign-off
+     - The scan shift simulation of the metal-only slice (make scan-shift-slice-metal), extended: chain lengths from the metal record with the flags, a 1 and a 0 shifted through each flag to its place at ``scan_out``, and one capture edge with ``scan_en`` low after loading one macropixel's ``captured_code`` with all ones and another's with one bit clear, after which the flags shift out as 1 and 0. This last step exercises the AND of twelve bits and the MUX2's functional input, which a shift alone does not. The shift-mode hold check of the sign-off. Outcome: the scan shift simulation now traces every chain and runs 13 load, capture and unload rounds, in which each macropixel's code has each bit as the only 0 once and all ones once; on M8 every flag captures as expected (``scan_shift: capture PASS``), and a netlist with one AND input moved to a tie fails it. On M7 the trace found every chain cut behind the push gate, which M8 fixes.
    * - RF-10
      - Timing moves rather than disappears. The AND of twelve bits now ends at the flag's D, beside the subtractor, and the push and strobe gates follow the mapper registers, so the new gates lie in the cycle from the mapper to the queue buffers and to the drop total. The flag's spare flop can be as far from its mapper as the free spares are (up to about 92 um on the spare grid, OC-2), and both gates drive the buffer and drop-total logic of the release 1.1 slice. Not measured.
      - Medium
-     - Report the paths from ``mapped``, ``mapped_drop`` and the flags to the queue buffers and to the drop total at ss and ff, before and after the edit, as OC-2 did for the mapper.
+     - Report the paths from ``mapped``, ``mapped_drop`` and the flags to the queue buffers and to the drop total at ss and ff, before and after the edit, as OC-2 did for the mapper. Outcome (run M8, ``make slice-metal-paths``): mapper to queue +7.921 ns (SP1 +9.408), mapper to drop total +3.464 ns (+4.805), flag to queue +8.556 ns and flag to drop total +4.201 ns at ss; at ff +0.216, +0.559, +0.231 and +0.613 ns.
      - Mapper-to-queue and mapper-to-drop-count path reports of the metal-only slice, and the sign-off's slack check
    * - RF-11
      - The bench's saturation step of ``+test=overflow`` presented its words of code 4094 in the edge after its last words of code 4095, so when the loop ended on macropixel 7's turn the bench broke the array's 4-edge rule and failed itself. It passed only because of where the step happened to start. It failed once steps were added ahead of it, with another Verilator seed.

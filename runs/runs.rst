@@ -517,3 +517,33 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0
      - 78.3%
      - ``metal_change.rst``; the spare top, rebuilt by ``make top-metal`` with the figures of TSP1 (817 fill cells removed, 5 diodes), on M5's views; ``[frozen]`` with netlist, placement and clock tree passes; only ``levels`` fails, on the slice's verdict, listed as open; recorded
+   * - M6
+     - slice metal-only
+     - GDS, path reports
+     - +0.549
+     - ``-``
+     - +0.118
+     - ``-``
+     - 0
+     - 66.9%
+     - ``metal_change.rst``; first registered-flag mapping, 112 spares; 30 slew pins over at ss, from weak inverters on long nets; its chains were cut behind the push gate (found on M7), not signed off
+   * - M7
+     - slice metal-only
+     - GDS, path reports, scan shift
+     - +0.553
+     - ``-``
+     - +0.116
+     - ``-``
+     - 0
+     - 66.9%
+     - ``metal_change.rst``; bits taken one by one to the nearest term, strong inverters first, 111 spares; 10 slew pins over; the scan shift simulation failed on all 4 chains (repair buffer's scan load behind the push gate), not signed off
+   * - M8
+     - slice metal-only
+     - GDS, whole sign-off run
+     - +0.554
+     - 0
+     - +0.116
+     - ``-``
+     - 0
+     - 66.9%
+     - ``metal_change.rst``; M7's choice with the chain back on the registers, the slew stage (2 rebuilds from free top-row spares) and an antenna stage that routes 3 nets again and adds no load; 114 spares; only electrical fails (12 slew pins on 3 nets at ss, worst 1.148 ns), listed (SIGNOFF OPEN); recorded

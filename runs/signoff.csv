@@ -37,13 +37,13 @@ macropixel_slice_metal,core_area_um2,329826
 macropixel_slice_metal,die_area_um2,342028
 macropixel_slice_metal,excepted_endpoints,0
 macropixel_slice_metal,exceptions,1
-macropixel_slice_metal,hold_slack_ns,0.116205
+macropixel_slice_metal,hold_slack_ns,0.116014
 macropixel_slice_metal,period_ns,13.333
-macropixel_slice_metal,power_mw,7.15542
-macropixel_slice_metal,setup_slack_ns,-0.338692
-macropixel_slice_metal,synth_cells,23485
-macropixel_slice_metal,timed_endpoints,10802
-macropixel_slice_metal,wire_length_um,1.07902e+06
+macropixel_slice_metal,power_mw,7.19287
+macropixel_slice_metal,setup_slack_ns,0.554088
+macropixel_slice_metal,synth_cells,23526
+macropixel_slice_metal,timed_endpoints,10818
+macropixel_slice_metal,wire_length_um,1.07844e+06
 macropixel_slice_spare,bench_laser_period_cycles,48
 macropixel_slice_spare,bench_lost_updates,0
 macropixel_slice_spare,bench_updates_per_laser_period,32
