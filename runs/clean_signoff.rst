@@ -167,3 +167,36 @@ Late change's sign-offs (by hand)      23:34   SIGNOFF PASS ``macropixel_slice_e
 Four faults were found on the way and fixed before the release 1.1 runs that the README quotes: ``top_eco.tcl`` took the wrong library on the late change's top (it swapped no slice), the spare stage left two antenna violations at the top, the slice's ``[frozen]`` exception named fill cells that the comparison leaves out, and the metal-only slice broke the antenna rule on 4 nets (``spare_base.rst``, ``metal_change.rst``). ``signoff run --release`` then passed on the frozen design, the late change and the spare base.
 
 A clean ``make signoff`` of the final recipe was not run. From C2's times its critical path is the frozen slice (17 min), the late change's slice chain (3 h 17 min), the spare slice (22 min), the metal-only change and its antenna stage (about 65 min), the slices' sign-offs (about 25 min), the tops' sign-offs (about 12 min) and their own checks (about 10 min), about six hours in all, at the limit of a working session.
+
+Run C3, all eight configurations
+================================
+
+C3 is ``make signoff NUM_CORES=7 ECO_CORES=8`` in a fresh clone of commit b80f1d8 (release 1.1.1 and its run notes), with an empty build folder outside the checkout and the lock folder linked beside the clone. It started at 06:50 and ended at 11:55 on 2026-12-23, 5 hours 4 minutes in one invocation, with no stop and no edit in the clone. It built and signed off all eight configurations. Its exit status was 2, because the metal-only change's own flat timing fails on M5's setup miss, which is listed:
+
+::
+
+    flat_timing: func  ss_100C_1v60 setup all              -0.339 ns VIOLATED
+    make[4]: *** [Makefile:870: flat-timing-metal] Error 1
+
+=========================  ===============================  =========================  ==================
+Configuration              Verdict in C3                    Setup, hold                Recorded
+=========================  ===============================  =========================  ==================
+``macropixel_slice``       PASS, 29 checks                  +0.257 ns, +0.056 ns       S7
+``tdc_readout``            PASS, 31 checks                  +1.109 ns, +0.096 ns       T22
+``macropixel_slice_eco``   PASS, 30 checks                  +0.557 ns, +0.116 ns       E6
+``tdc_readout_eco``        PASS, 32 checks                  +0.510 ns, +0.096 ns       TE3
+``macropixel_slice_spare`` PASS, 30 checks                  +0.553 ns, +0.116 ns       SP1
+``tdc_readout_spare``      PASS, 32 checks                  +0.504 ns, +0.097 ns       TSP1
+``macropixel_slice_metal`` OPEN (slack, electrical), 28     -0.339 ns, +0.116 ns       M5
+``tdc_readout_metal``      OPEN (levels), 31                +0.500 ns, +0.097 ns       TM2
+=========================  ===============================  =========================  ==================
+
+Every configuration's record check passed against ``runs/signoff.csv`` at that commit, and every setup, hold, wire length and power figure equals the one in the README and the recorded run: release 1.0's (S7, T22, E6, TE3) and the spare base's (SP1, TSP1) came out unchanged, and so did release 1.1.1's M5 and TM2. The own checks passed for the frozen design, the late change and the spare base (four-state reset on RTL, netlist and layout, scan shift through 4 slice and 24 top chains, flat timing, IR sum and level checks), and for the metal-only change all but flat timing.
+
+The critical path was the late change's slice chain (routing and four repair rounds), which ran beside the frozen half, then the spare slice and the metal-only slice, and the release 1.1 sign-offs and own checks. Stage times were not logged one by one in C3; the whole run took 5 hours 4 minutes against the estimate of about six.
+
+Not checked
+-----------
+
+- C3 ran on commit b80f1d8, before release 1.2's mapping. The release 1.2 metal-only configurations (M8 and TM3) were built by ``make slice-metal`` and ``make top-metal`` in the project's own checkout and signed off there, not in C3.
+- The lock folder was linked beside the clone by hand, so that the lock check could compare.
