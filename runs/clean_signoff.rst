@@ -193,7 +193,23 @@ Configuration              Verdict in C3                    Setup, hold         
 
 Every configuration's record check passed against ``runs/signoff.csv`` at that commit, and every setup, hold, wire length and power figure equals the one in the README and the recorded run: release 1.0's (S7, T22, E6, TE3) and the spare base's (SP1, TSP1) came out unchanged, and so did release 1.1.1's M5 and TM2. The own checks passed for the frozen design, the late change and the spare base (four-state reset on RTL, netlist and layout, scan shift through 4 slice and 24 top chains, flat timing, IR sum and level checks), and for the metal-only change all but flat timing.
 
-The critical path was the late change's slice chain (routing and four repair rounds), which ran beside the frozen half, then the spare slice and the metal-only slice, and the release 1.1 sign-offs and own checks. Stage times were not logged one by one in C3; the whole run took 5 hours 4 minutes against the estimate of about six.
+The critical path was the late change's slice chain (routing and four repair rounds), which ran beside the frozen half, then the spare slice and the metal-only slice, and the release 1.1 sign-offs and own checks. The end times below are those of each stage's last output file in the build folder:
+
+=======================================================  =====
+Stage                                                    Ended
+=======================================================  =====
+Frozen slice routed to GDS                               07:07
+Frozen slice signed off                                  07:12
+Frozen top to GDS, signed off                            07:58, 08:09
+Late change's slice routed (before its repair rounds)    08:09
+Late change's slice to GDS                               10:22
+Spare slice to GDS                                       10:44
+Metal-only slice (M5) to GDS                             11:24
+Late change's top, metal-only top to GDS                 11:26, 11:32
+Slice sign-offs of the late change and release 1.1       11:31 to 11:37
+Top sign-offs of the late change and release 1.1         11:40 to 11:48
+Own checks, end of run                                   11:55
+=======================================================  =====
 
 Not checked
 -----------
