@@ -547,3 +547,13 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0
      - 66.9%
      - ``metal_change.rst``; M7's choice with the chain back on the registers, the slew stage (2 rebuilds from free top-row spares) and an antenna stage that routes 3 nets again and adds no load; 114 spares; only electrical fails (12 slew pins on 3 nets at ss, worst 1.148 ns), listed (SIGNOFF OPEN); recorded
+   * - TM3
+     - top metal-only
+     - GDS, whole sign-off run
+     - +0.501
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 78.3%
+     - ``metal_change.rst``; the spare top on M8's views and GDS (``make top-metal`` with the spare top taken as made); only ``levels`` fails, on the slice's verdict, listed as open; recorded

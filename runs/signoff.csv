@@ -99,8 +99,8 @@ tdc_readout_metal,excepted_endpoints,0
 tdc_readout_metal,exceptions,1
 tdc_readout_metal,hold_slack_ns,0.096657
 tdc_readout_metal,period_ns,13.333
-tdc_readout_metal,power_mw,126.213
-tdc_readout_metal,setup_slack_ns,0.500456
+tdc_readout_metal,power_mw,126.363
+tdc_readout_metal,setup_slack_ns,0.501157
 tdc_readout_metal,synth_cells,13111
 tdc_readout_metal,timed_endpoints,17698
 tdc_readout_metal,wire_length_um,1.45735e+06
