@@ -857,6 +857,94 @@ top-metal: top-spare slice-metal-views
 		SLICE_FAST_LIB=$(CURDIR)/$(METAL_SLICE_VIEWS)/macropixel_slice_ff_n40C_1v95.lib do-gds
 	test -s $(METAL_TOP_RESULTS)/6_final.gds
 
+# ==============================================================================
+# BASE-LAYER CHANGE (release 1.3)
+# The metal-only slice's routed database, with a buffer beside the driver of each net that breaks the slew limit
+# at ss, placed in fill. The nets are found on the start database's own extraction, and only they are routed
+# again. The netlist for the sign-off's equivalence is the metal-only change's synthesis of the changed RTL.
+RESPIN_SLICE_BUILD = build/macropixel_slice_respin
+RESPIN_SLICE_RESULTS = $(RESPIN_SLICE_BUILD)/results/sky130hd/macropixel_slice/base
+RESPIN_SLICE_REPORTS = $(RESPIN_SLICE_BUILD)/reports/sky130hd/macropixel_slice/base
+RESPIN_SLICE_LOGS = $(RESPIN_SLICE_BUILD)/logs/sky130hd/macropixel_slice/base
+RESPIN_SLICE_VIEWS = $(RESPIN_SLICE_BUILD)/views
+RESPIN_SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(RESPIN_SLICE_BUILD) NUM_CORES=$(NUM_CORES)
+RESPIN_REACH = 90
+RESPIN_BUFFER = sky130_fd_sc_hd__buf_2
+RESPIN_SETTINGS = RESPIN_REPORTS=$(RESPIN_SLICE_REPORTS) RESPIN_SDC=constraints/macropixel_slice_eco.func.sdc \
+	RESPIN_REACH=$(RESPIN_REACH) RESPIN_BUFFER=$(RESPIN_BUFFER) RESPIN_EDGE_CLEARANCE=$(SLICE_ECO_EDGE_CLEARANCE) \
+	RESPIN_PRE_GLOBAL_ROUTE=flow/slice/pre_global_route.tcl SLICE_FLOW_DIR=$(CURDIR)/flow/slice
+.PHONY: slice-respin slice-respin-views top-respin slice-respin-paths
+
+slice-respin: $(RESPIN_SLICE_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory slice-respin-paths
+
+$(RESPIN_SLICE_REPORTS)/respin_nets.tsv: $(METAL_SLICE_RESULTS)/5_route.odb flow/respin/slew_nets.tcl \
+		constraints/macropixel_slice_eco.func.sdc
+	mkdir -p $(@D) $(RESPIN_SLICE_LOGS)
+	RESPIN_DB_IN=$< RESPIN_NETS=$@ RESPIN_SPEF=$(RESPIN_SLICE_BUILD)/metal_5_route_ss_100C_1v60.spef \
+		$(RESPIN_SETTINGS) $(SLICE_OPENROAD) flow/respin/slew_nets.tcl \
+		> $(RESPIN_SLICE_LOGS)/5_9_slew_nets.log 2>&1 || { tail -20 $(RESPIN_SLICE_LOGS)/5_9_slew_nets.log; exit 1; }
+	grep "^respin:" $(RESPIN_SLICE_LOGS)/5_9_slew_nets.log
+
+$(RESPIN_SLICE_RESULTS)/5_route.odb: $(RESPIN_SLICE_REPORTS)/respin_nets.tsv flow/respin/slew_buffers.tcl \
+		flow/slice/pre_global_route.tcl
+	mkdir -p $(@D)
+	RESPIN_DB_IN=$(METAL_SLICE_RESULTS)/5_route.odb RESPIN_NETS=$< RESPIN_DB_OUT=$@ $(RESPIN_SETTINGS) \
+		$(SLICE_OPENROAD) flow/respin/slew_buffers.tcl \
+		> $(RESPIN_SLICE_LOGS)/5_9_slew_buffers.log 2>&1 || { tail -20 $(RESPIN_SLICE_LOGS)/5_9_slew_buffers.log; exit 1; }
+	cp $(METAL_SLICE_RESULTS)/5_route.sdc $(@D)/5_route.sdc
+	grep "^respin:" $(RESPIN_SLICE_LOGS)/5_9_slew_buffers.log
+
+$(RESPIN_SLICE_RESULTS)/6_final.gds: $(RESPIN_SLICE_RESULTS)/5_route.odb $(METAL_SLICE_NETLIST) $(SLICE_LYT) $(SLICE_FILL)
+	mkdir -p $(RESPIN_SLICE_BUILD)/kit
+	cp $(SLICE_LYT) $(SLICE_FILL) $(RESPIN_SLICE_BUILD)/kit/
+	cp $(METAL_SLICE_NETLIST) $(RESPIN_SLICE_RESULTS)/1_2_yosys.v
+	$(RESPIN_SLICE_ORFS) do-finish do-gds KLAYOUT_TECH_FILE=$(abspath $(RESPIN_SLICE_BUILD)/kit/sky130hd.lyt) \
+		FILL_CONFIG=$(abspath $(RESPIN_SLICE_BUILD)/kit/fill.json)
+
+slice-respin-views: slice-respin
+	$(MAKE) --no-print-directory slice-views SLICE_BUILD=$(RESPIN_SLICE_BUILD) ABSTRACT_SOURCE=6_final
+
+# The slew of the changed nets on the final database, and the overflow paths before (metal-only change) and
+# after, at ss and ff
+define respin_paths
+PATHS_LABEL=$(1) PATHS_DB=$(2) PATHS_CORNER=$(3) PATHS_SPEF=$(RESPIN_SLICE_BUILD)/$(1)_$(3).spef \
+	$(SLICE_OPENROAD) flow/spare/paths.tcl > $(RESPIN_SLICE_REPORTS)/paths_$(1)_$(3).txt 2>&1 \
+	|| { tail -20 $(RESPIN_SLICE_REPORTS)/paths_$(1)_$(3).txt; exit 1; }
+endef
+
+slice-respin-paths:
+	RESPIN_DB_IN=$(RESPIN_SLICE_RESULTS)/6_final.odb RESPIN_NETS=$(RESPIN_SLICE_REPORTS)/respin_nets_after.tsv \
+		RESPIN_SPEF=$(RESPIN_SLICE_BUILD)/respin_ss_100C_1v60.spef $(RESPIN_SETTINGS) \
+		$(SLICE_OPENROAD) flow/respin/slew_nets.tcl > $(RESPIN_SLICE_LOGS)/slew_after.log 2>&1 \
+		|| { tail -20 $(RESPIN_SLICE_LOGS)/slew_after.log; exit 1; }
+	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(call respin_paths,metal,$(METAL_SLICE_RESULTS)/6_final.odb,$(corner)); \
+		$(call respin_paths,respin,$(RESPIN_SLICE_RESULTS)/6_final.odb,$(corner));)
+	grep -h "^respin:" $(RESPIN_SLICE_LOGS)/slew_after.log
+	grep -h "^paths:" $(RESPIN_SLICE_REPORTS)/paths_*.txt
+
+# The top keeps the spare top's netlist, placement, tree and wiring, and takes the changed slice's views and GDS
+RESPIN_TOP_BUILD = build/tdc_readout_respin
+RESPIN_TOP_RESULTS = $(RESPIN_TOP_BUILD)/results
+
+top-respin: top-spare slice-respin-views
+	rm -rf $(RESPIN_TOP_BUILD)
+	mkdir -p $(RESPIN_TOP_RESULTS) $(RESPIN_TOP_BUILD)/logs $(RESPIN_TOP_BUILD)/reports $(RESPIN_TOP_BUILD)/objects
+	cp $(SPARE_TOP_RESULTS)/1_synth.v $(SPARE_TOP_RESULTS)/6_final.def $(SPARE_TOP_RESULTS)/6_final.sdc \
+		$(SPARE_TOP_RESULTS)/6_final.v $(RESPIN_TOP_RESULTS)/
+	ECO_FROZEN_DB=$(SPARE_TOP_RESULTS)/6_final.odb ECO_SLICE_LEF=$(RESPIN_SLICE_VIEWS)/macropixel_slice.lef \
+		ECO_DB=$(RESPIN_TOP_RESULTS)/6_final.odb ECO_ABSTRACT=$(RESPIN_TOP_BUILD)/objects/macropixel_slice_respin.lef \
+		$(TOP_OPENROAD) flow/eco/top_eco.tcl \
+		> $(RESPIN_TOP_BUILD)/logs/6_eco.log 2>&1 || { tail -20 $(RESPIN_TOP_BUILD)/logs/6_eco.log; exit 1; }
+	$(TOP_ORFS) WORK_HOME=$(CURDIR)/$(RESPIN_TOP_BUILD) RESULTS_DIR=$(CURDIR)/$(RESPIN_TOP_RESULTS) \
+		LOG_DIR=$(CURDIR)/$(RESPIN_TOP_BUILD)/logs REPORTS_DIR=$(CURDIR)/$(RESPIN_TOP_BUILD)/reports \
+		OBJECTS_DIR=$(CURDIR)/$(RESPIN_TOP_BUILD)/objects SLICE_GDS=$(CURDIR)/$(RESPIN_SLICE_RESULTS)/6_final.gds \
+		SLICE_LEF=$(CURDIR)/$(RESPIN_SLICE_VIEWS)/macropixel_slice.lef \
+		SLICE_SLOW_LIB=$(CURDIR)/$(RESPIN_SLICE_VIEWS)/macropixel_slice_ss_100C_1v60.lib \
+		SLICE_FAST_LIB=$(CURDIR)/$(RESPIN_SLICE_VIEWS)/macropixel_slice_ff_n40C_1v95.lib do-gds
+	test -s $(RESPIN_TOP_RESULTS)/6_final.gds
+
 # RELEASE 1.1 CHECKS
 # The same checks on the spare base (spare) and on the metal-only change built on it (metal), from their own
 # databases, views and sign-off runs. Both are timed on the late change's slice budgets. Their scratch folders end
@@ -923,6 +1011,36 @@ own-checks-metal:
 	$(MAKE) --no-print-directory -k four-state-metal four-state-layout-metal scan-shift-slice-metal \
 		scan-shift-top-metal flat-timing-metal ir-sum-metal level-checks-metal
 
+# RELEASE 1.3 CHECKS
+# The base-layer change has the metal-only change's RTL and chains
+.PHONY: four-state-respin four-state-layout-respin scan-shift-slice-respin scan-shift-top-respin \
+	flat-timing-respin ir-sum-respin level-checks-respin own-checks-respin
+
+four-state-respin: four-state-rtl-metal
+	$(PYTHON) scripts/four_state_reset.py netlist --variant respin
+
+four-state-layout-respin:
+	$(PYTHON) scripts/four_state_reset.py layout --variant respin
+
+scan-shift-slice-respin:
+	$(PYTHON) scripts/scan_shift.py slice --variant respin
+
+scan-shift-top-respin:
+	$(PYTHON) scripts/scan_shift.py top --variant respin
+
+flat-timing-respin:
+	$(PYTHON) scripts/flat_timing.py --variant respin
+
+ir-sum-respin:
+	$(PYTHON) scripts/ir_sum.py --variant respin
+
+level-checks-respin:
+	$(PYTHON) scripts/level_checks.py --variant respin
+
+own-checks-respin:
+	$(MAKE) --no-print-directory -k four-state-respin four-state-layout-respin scan-shift-slice-respin \
+		scan-shift-top-respin flat-timing-respin ir-sum-respin level-checks-respin
+
 # RELEASE 1.1 SIGN-OFF
 # SIGNOFF_RECORD=--record writes the figures of these runs to runs/signoff.csv, which the record check of every
 # later run compares with
@@ -939,6 +1057,13 @@ signoff-slice-metal: metal-sources slice-metal-views
 
 signoff-top-metal: metal-sources top-metal
 	signoff run signoff/tdc_readout_metal.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tdc_readout_metal
+
+.PHONY: signoff-slice-respin signoff-top-respin
+signoff-slice-respin: metal-sources slice-respin-views
+	signoff run signoff/macropixel_slice_respin.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/macropixel_slice_respin
+
+signoff-top-respin: metal-sources top-respin
+	signoff run signoff/tdc_readout_respin.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tdc_readout_respin
 
 # ==============================================================================
 # CONTINUOUS INTEGRATION
@@ -981,20 +1106,20 @@ ci-top: ci-slice
 
 # ==============================================================================
 # SIGN-OFF AND HAND-OFF
-# All eight configurations from a clean checkout: the frozen design, the late change, the spare base and the
-# metal-only change, each at both levels, with the project's own checks of each. In each pair the slice signs off
+# All ten configurations from a clean checkout: the frozen design, the late change, the spare base, the
+# metal-only change and its base-layer change, each at both levels, with the project's own checks of each. In each pair the slice signs off
 # first, because the top's levels check reads its verdict. The critical path is the late change's slice chain
 # (routing and four repair rounds), which needs only the routed frozen slice, so the slice branch starts beside
 # the frozen top at ECO_CORES threads (log in build/signoff_eco_branch.log). Once the late change's slice is
-# routed, that branch finishes it and builds the spare base and the metal-only change of the slice side by side.
-# After both halves, the late change's top is built, and three jobs run together, each at NUM_CORES: the late
-# change's sign-off and checks, the slice sign-offs of release 1.1, and release 1.1's two tops with their
-# sign-offs and checks (logs in build/signoff_*.log). Each run keeps the thread count that its records were made
+# routed, that branch finishes it beside the spare base, the metal-only change and the base-layer change of the
+# slice. After both halves, the late change's top is built, and three jobs run together, each at NUM_CORES: the
+# late change's sign-off and checks, the slice sign-offs of releases 1.1 and 1.3, and the three tops of those
+# releases with their sign-offs and checks (logs in build/signoff_*.log). Each run keeps the thread count that its records were made
 # at; release 1.0's are those of run C1 (NUM_CORES=7, ECO_CORES=8).
 SIGNOFF_OUT = build/signoff
 ECO_CORES ?= $(NUM_CORES)
 .PHONY: signoff signoff-frozen signoff-slice signoff-top own-checks signoff-slice-eco signoff-top-eco own-checks-eco \
-	signoff-slice-branch signoff-late signoff-late-eco signoff-slice-1.1 signoff-top-1.1 handoff
+	signoff-slice-branch signoff-late signoff-late-eco signoff-slice-later signoff-top-later handoff
 signoff:
 	$(MAKE) --no-print-directory slice-finish
 	$(MAKE) --no-print-directory signoff-slice-branch NUM_CORES=$(ECO_CORES) > build/signoff_eco_branch.log 2>&1 & \
@@ -1011,43 +1136,46 @@ signoff:
 signoff-slice-branch:
 	$(MAKE) --no-print-directory $(SLICE_ECO_RESULTS)/5_route.odb metal-sources $(METAL_SLICE_NETLIST)
 	$(MAKE) --no-print-directory slice-eco-views > build/signoff_eco_views.log 2>&1 & views_job=$$!; \
-	$(MAKE) --no-print-directory -o eco-force slice-spare-views slice-metal-views; spare_status=$$?; \
+	$(MAKE) --no-print-directory -o eco-force slice-spare-views slice-metal-views slice-respin-views; spare_status=$$?; \
 	wait $$views_job; views_status=$$?; \
-	echo "signoff-slice-branch: late change's views exit $$views_status, spare base and metal-only slice exit $$spare_status"; \
+	echo "signoff-slice-branch: late change's views exit $$views_status, spare base and later slices exit $$spare_status"; \
 	[ $$views_status -eq 0 ] || tail -20 build/signoff_eco_views.log; \
 	[ $$views_status -eq 0 ] && [ $$spare_status -eq 0 ]
 
 signoff-late:
 	$(MAKE) --no-print-directory -o slice-eco-views top-eco
-	rm -f build/signoff_slice_1.1.status
+	rm -f build/signoff_slice_later.status
 	$(MAKE) --no-print-directory signoff-late-eco > build/signoff_late_eco.log 2>&1 & eco_job=$$!; \
-	$(MAKE) --no-print-directory signoff-slice-1.1 > build/signoff_slice_1.1.log 2>&1 & slice_job=$$!; \
-	$(MAKE) --no-print-directory signoff-top-1.1; top_status=$$?; \
+	$(MAKE) --no-print-directory signoff-slice-later > build/signoff_slice_later.log 2>&1 & slice_job=$$!; \
+	$(MAKE) --no-print-directory signoff-top-later; top_status=$$?; \
 	wait $$eco_job; eco_status=$$?; wait $$slice_job; slice_status=$$?; \
-	echo "signoff: late change exit $$eco_status, release 1.1 slices exit $$slice_status, tops exit $$top_status"; \
+	echo "signoff: late change exit $$eco_status, later slices exit $$slice_status, tops exit $$top_status"; \
 	[ $$eco_status -eq 0 ] || tail -20 build/signoff_late_eco.log; \
-	[ $$slice_status -eq 0 ] || tail -20 build/signoff_slice_1.1.log; \
+	[ $$slice_status -eq 0 ] || tail -20 build/signoff_slice_later.log; \
 	[ $$eco_status -eq 0 ] && [ $$slice_status -eq 0 ] && [ $$top_status -eq 0 ]
 
-SIGNOFF_LATE_MADE = -o eco-force -o slice-eco-views -o top-eco -o slice-spare-views -o slice-metal-views
+SIGNOFF_LATE_MADE = -o eco-force -o slice-eco-views -o top-eco -o slice-spare-views -o slice-metal-views \
+	-o slice-respin-views
 signoff-late-eco:
 	$(MAKE) --no-print-directory $(SIGNOFF_LATE_MADE) signoff-slice-eco signoff-top-eco own-checks-eco
 
 # The tops' sign-offs read the slices' verdicts, so they wait for this job's exit status
-signoff-slice-1.1:
-	$(MAKE) --no-print-directory $(SIGNOFF_LATE_MADE) signoff-slice-spare signoff-slice-metal; status=$$?; \
-	echo $$status > build/signoff_slice_1.1.status; exit $$status
+signoff-slice-later:
+	$(MAKE) --no-print-directory $(SIGNOFF_LATE_MADE) signoff-slice-spare signoff-slice-metal signoff-slice-respin; \
+	status=$$?; echo $$status > build/signoff_slice_later.status; exit $$status
 
-signoff-top-1.1:
+signoff-top-later:
 	$(MAKE) --no-print-directory $(SIGNOFF_LATE_MADE) top-metal
-	while [ ! -e build/signoff_slice_1.1.status ]; do sleep 30; done
-	test "$$(cat build/signoff_slice_1.1.status)" = 0
+	$(MAKE) --no-print-directory $(SIGNOFF_LATE_MADE) -o top-spare top-respin
+	while [ ! -e build/signoff_slice_later.status ]; do sleep 30; done
+	test "$$(cat build/signoff_slice_later.status)" = 0
 	$(MAKE) --no-print-directory $(SIGNOFF_LATE_MADE) -o top-spare signoff-top-spare > build/signoff_top_spare.log 2>&1 & \
 	spare_job=$$!; \
-	$(MAKE) --no-print-directory $(SIGNOFF_LATE_MADE) -o top-spare -o top-metal signoff-top-metal; metal_status=$$?; \
+	$(MAKE) --no-print-directory $(SIGNOFF_LATE_MADE) -o top-spare -o top-metal -o top-respin signoff-top-metal \
+		signoff-top-respin; later_status=$$?; \
 	wait $$spare_job; spare_status=$$?; cat build/signoff_top_spare.log; \
-	[ $$spare_status -eq 0 ] && [ $$metal_status -eq 0 ]
-	$(MAKE) --no-print-directory -k own-checks-spare own-checks-metal
+	[ $$spare_status -eq 0 ] && [ $$later_status -eq 0 ]
+	$(MAKE) --no-print-directory -k own-checks-spare own-checks-metal own-checks-respin
 
 signoff-frozen: signoff-slice signoff-top own-checks
 
@@ -1074,7 +1202,8 @@ own-checks-eco:
 # HAND-OFF
 # VARIANT=eco writes the views of the late change from the databases under ECO_SLICE_RESULTS and ECO_TOP_RESULTS,
 # which make slice-eco and make top-eco build; VARIANT=spare those of the spare base (make slice-spare, top-spare)
-# and VARIANT=metal those of the metal-only change (make slice-metal, top-metal).
+# VARIANT=metal those of the metal-only change (make slice-metal, top-metal) and VARIANT=respin those of its
+# base-layer change (make slice-respin, top-respin).
 VARIANT ?= frozen
 ECO_SLICE_RESULTS ?= build/macropixel_slice_eco/results/sky130hd/macropixel_slice/base
 ECO_TOP_RESULTS ?= build/tdc_readout_eco/results
@@ -1086,10 +1215,12 @@ HANDOFF_SLICE_RESULTS_frozen = $(SLICE_RESULTS)
 HANDOFF_SLICE_RESULTS_eco = $(ECO_SLICE_RESULTS)
 HANDOFF_SLICE_RESULTS_spare = $(SPARE_SLICE_RESULTS)
 HANDOFF_SLICE_RESULTS_metal = $(METAL_SLICE_RESULTS)
+HANDOFF_SLICE_RESULTS_respin = $(RESPIN_SLICE_RESULTS)
 HANDOFF_TOP_RESULTS_frozen = $(TOP_RESULTS)
 HANDOFF_TOP_RESULTS_eco = $(ECO_TOP_RESULTS)
 HANDOFF_TOP_RESULTS_spare = $(SPARE_TOP_RESULTS)
 HANDOFF_TOP_RESULTS_metal = $(METAL_TOP_RESULTS)
+HANDOFF_TOP_RESULTS_respin = $(RESPIN_TOP_RESULTS)
 HANDOFF_SLICE_RESULTS = $(HANDOFF_SLICE_RESULTS_$(VARIANT))
 HANDOFF_TOP_RESULTS = $(HANDOFF_TOP_RESULTS_$(VARIANT))
 HANDOFF_SOURCES = $(foreach results,$(HANDOFF_SLICE_RESULTS) $(HANDOFF_TOP_RESULTS),\
@@ -1105,7 +1236,7 @@ HANDOFF_VIEWS = $(foreach design,macropixel_slice tdc_readout,$(design).gds $(de
 # late change's slice, and the spare base's and metal-only change's built on it, are timed against the late
 # change's port budgets.
 HANDOFF_SDC_STEM_tdc_readout = tdc_readout
-HANDOFF_SDC_STEM_macropixel_slice = macropixel_slice$(if $(filter eco spare metal,$(VARIANT)),_eco)
+HANDOFF_SDC_STEM_macropixel_slice = macropixel_slice$(if $(filter eco spare metal respin,$(VARIANT)),_eco)
 handoff-timing:
 	$(foreach design,macropixel_slice tdc_readout,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
 		cd $(HANDOFF) && VIEW_DESIGN=$(design) VIEW_CORNER=$(corner) VIEW_SDC=constraints/$(HANDOFF_SDC_STEM_$(design)).func.sdc \
@@ -1127,8 +1258,8 @@ handoff: $(if $(filter frozen,$(VARIANT)),top-finish)
 
 # Extraction and one openroad session a corner, the slice first, since the top's Liberty reads the slice's
 handoff-views:
-	@case "$(VARIANT)" in frozen|eco|spare|metal) ;; \
-		*) echo "handoff: VARIANT must be frozen, eco, spare or metal, not $(VARIANT)"; exit 1;; esac
+	@case "$(VARIANT)" in frozen|eco|spare|metal|respin) ;; \
+		*) echo "handoff: VARIANT must be frozen, eco, spare, metal or respin, not $(VARIANT)"; exit 1;; esac
 	@for source in $(HANDOFF_SOURCES); do \
 		test -s $$source || { echo "handoff: $$source is missing or empty ($(VARIANT) databases)"; exit 1; }; done
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)

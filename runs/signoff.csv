@@ -44,6 +44,21 @@ macropixel_slice_metal,setup_slack_ns,0.554088
 macropixel_slice_metal,synth_cells,23526
 macropixel_slice_metal,timed_endpoints,10818
 macropixel_slice_metal,wire_length_um,1.07844e+06
+macropixel_slice_respin,bench_laser_period_cycles,48
+macropixel_slice_respin,bench_lost_updates,0
+macropixel_slice_respin,bench_updates_per_laser_period,32
+macropixel_slice_respin,cell_area_um2,215136
+macropixel_slice_respin,core_area_um2,329826
+macropixel_slice_respin,die_area_um2,342028
+macropixel_slice_respin,excepted_endpoints,0
+macropixel_slice_respin,exceptions,1
+macropixel_slice_respin,hold_slack_ns,0.11604
+macropixel_slice_respin,period_ns,13.333
+macropixel_slice_respin,power_mw,7.19261
+macropixel_slice_respin,setup_slack_ns,0.552082
+macropixel_slice_respin,synth_cells,23526
+macropixel_slice_respin,timed_endpoints,10818
+macropixel_slice_respin,wire_length_um,1.07808e+06
 macropixel_slice_spare,bench_laser_period_cycles,48
 macropixel_slice_spare,bench_lost_updates,0
 macropixel_slice_spare,bench_updates_per_laser_period,32

@@ -16,7 +16,9 @@ REPORTS = {"frozen": {"top": ROOT / "build/signoff/tdc_readout/report.json",
            "spare": {"top": ROOT / "build/signoff/tdc_readout_spare/report.json",
                      "slice": ROOT / "build/signoff/macropixel_slice_spare/report.json"},
            "metal": {"top": ROOT / "build/signoff/tdc_readout_metal/report.json",
-                     "slice": ROOT / "build/signoff/macropixel_slice_metal/report.json"}}
+                     "slice": ROOT / "build/signoff/macropixel_slice_metal/report.json"},
+           "respin": {"top": ROOT / "build/signoff/tdc_readout_respin/report.json",
+                      "slice": ROOT / "build/signoff/macropixel_slice_respin/report.json"}}
 
 
 def absolute(text):
@@ -73,8 +75,8 @@ def drops(path):
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop of the top and a slice added per rail.")
     parser.add_argument("--variant", choices=REPORTS, default="frozen",
-                        help="the frozen design, the late change, the spare-cell base of release 1.1 "
-                             "or its metal-only change")
+                        help="the frozen design, the late change, the spare-cell base of release 1.1, "
+                             "its metal-only change, or the base-layer change of that")
     parser.add_argument("--top", type=absolute, help="the top's sign-off report, in place of the variant's")
     parser.add_argument("--slice", type=absolute, help="the slice's sign-off report, in place of the variant's")
     arguments = parser.parse_args()
