@@ -151,6 +151,11 @@ Scan
 Names
   Spares are named ``spare_<group>_<index>_<cell>`` and their tie cells ``spare_tie_<group>_<index>``, with nets ``spare_tie_*_lo`` and ``spare_tie_*_hi``. All of them are dont_touch. A spare is free while its output has no net, which is how the metal-only change script finds them.
 
+Use in release 1.2
+  The overflow change (run M8) took 114 of a slice's 400 spares, 94 of them from the 100 in the top row of groups (15 to 19), which lies along the capture and mapper registers at the north edge. Every inverter, buffer, NAND, AOI, OAI, XOR, MUX2 and ``dfxtp_2`` of that row was taken, 20 cells came from the row below, and the two southern rows were not touched. The three nets that then broke the slew limit had no free buffer or inverter within 100 um of their drivers, so their repair became the base-layer change of release 1.3 (run R1).
+
+  A later spare base should follow where changes land. Here that is the north edge, where one more row of groups, or a top row with twice the inverters, buffers and two-input NANDs, would have left room for the change's own repair. The southern rows can keep the present mix.
+
 Derived sizes and margins
 -------------------------
 

@@ -557,3 +557,23 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0
      - 78.3%
      - ``metal_change.rst``; the spare top on M8's views and GDS (``make top-metal`` with the spare top taken as made); only ``levels`` fails, on the slice's verdict, listed as open; recorded
+   * - R1
+     - slice base-layer
+     - GDS, whole sign-off run
+     - +0.552
+     - 0
+     - +0.116
+     - ``-``
+     - 0
+     - 66.9%
+     - ``respin.rst``; M8's routed database with a ``buf_2`` beside the driver of each of the 3 nets over the slew limit, in place of fill, and only the changed nets routed again (63 taken by the router); 0 slew pins at ss (worst 0.950 ns); ``[frozen]`` against M8 with logic and placement kept passes (3 cells added, 0 moved); SIGNOFF PASS, 29 checks; recorded
+   * - TR1
+     - top base-layer
+     - GDS, whole sign-off run
+     - +0.501
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 78.3%
+     - ``respin.rst``; the spare top on R1's views and GDS (``make top-respin``); ``[frozen]`` against the spare top with ``base_layers`` kept passes (0 cells added or moved, 0 nets rerouted); the levels check reads R1's PASS; SIGNOFF PASS, 31 checks; recorded

@@ -119,6 +119,21 @@ tdc_readout_metal,setup_slack_ns,0.501157
 tdc_readout_metal,synth_cells,13111
 tdc_readout_metal,timed_endpoints,17698
 tdc_readout_metal,wire_length_um,1.45735e+06
+tdc_readout_respin,bench_laser_period_cycles,48
+tdc_readout_respin,bench_lost_updates,0
+tdc_readout_respin,bench_updates_per_laser_period,32
+tdc_readout_respin,cell_area_um2,235601
+tdc_readout_respin,core_area_um2,4.98167e+06
+tdc_readout_respin,die_area_um2,5.016e+06
+tdc_readout_respin,excepted_endpoints,0
+tdc_readout_respin,exceptions,1
+tdc_readout_respin,hold_slack_ns,0.096657
+tdc_readout_respin,period_ns,13.333
+tdc_readout_respin,power_mw,126.362
+tdc_readout_respin,setup_slack_ns,0.501157
+tdc_readout_respin,synth_cells,13111
+tdc_readout_respin,timed_endpoints,17698
+tdc_readout_respin,wire_length_um,1.45735e+06
 tdc_readout_spare,bench_laser_period_cycles,48
 tdc_readout_spare,bench_lost_updates,0
 tdc_readout_spare,bench_updates_per_laser_period,32
