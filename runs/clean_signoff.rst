@@ -136,8 +136,7 @@ frozen views predate the second ECO budget derivation.
 Release 1.0
 -----------
 
-Release 1.0 is commit 321a435, the commit that C1 checked out; git tag ``release-1.0`` names it. The commits after
-it add run records and notes, and one Makefile line that declares ``budgets-eco`` phony.
+Release 1.0 is commit 321a435, the commit that C1 checked out. The commits after it add run records and notes, and one Makefile line that declares ``budgets-eco`` phony.
 
 Not checked
 -----------

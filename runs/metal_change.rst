@@ -123,7 +123,7 @@ Release runs   ``--release`` on M5 and TM2: SIGNOFF FAIL, since release allows n
 Earlier mappings
 ~~~~~~~~~~~~~~~~
 
-M1 and M2 (release 1.1 as tagged) built the AND from three ``nand4_2`` and a ``nor3_2``, and the D logic from ``inv_2`` and ``nor2_2`` (mapped) and ``a21oi_2`` and ``inv_2`` (drop), 8 spares a macropixel, each gate type taken closest-first. The top row of groups holds 10 NAND4 and 5 A21OI against 24 and 8 needed, so most gates came from the second and third rows, a median 133 um and at most 379 um from the drop register, and the old drive-1 D drivers and the code registers drove those wires (2.50 ns slew at ss). M2 added 4 spare inputs as antenna load to M1.
+M1 and M2 (release 1.1, commit 43b40ef) built the AND from three ``nand4_2`` and a ``nor3_2``, and the D logic from ``inv_2`` and ``nor2_2`` (mapped) and ``a21oi_2`` and ``inv_2`` (drop), 8 spares a macropixel, each gate type taken closest-first. The top row of groups holds 10 NAND4 and 5 A21OI against 24 and 8 needed, so most gates came from the second and third rows, a median 133 um and at most 379 um from the drop register, and the old drive-1 D drivers and the code registers drove those wires (2.50 ns slew at ss). M2 added 4 spare inputs as antenna load to M1.
 
 M3 put the D logic first in the choice, near the registers, and built P and Q as in M5, with the mapped D as ``a21oi(P, Q, mapped_n)`` and the drop D as ``o21ai(mapped_n, mapped D, drop_n)``: the pin counts fell to 46 and 0, but the drop path grew to four gates and setup stayed at -1.119 ns. M4 cut the depth to two gates (an inverter and a NOR2 for the mapped register): -0.292 ns before its antenna stage and -0.875 ns after it, whose far loads slowed a NOR-type gate on a mapped register's D. M5 ends both D paths in a NAND or an inverter and takes near antenna loads. M3's change stage wrote its database and then stopped on a line of the script that was being edited during the run; its database was finished and timed but not signed off. M3 and M4 ran at 8 threads, as M5.
 
