@@ -924,6 +924,14 @@ slice-respin-paths:
 	grep -h "^respin:" $(RESPIN_SLICE_LOGS)/slew_after.log
 	grep -h "^paths:" $(RESPIN_SLICE_REPORTS)/paths_*.txt
 
+# The base-layer slice with the spares in use, the changed nets and the new buffers highlighted, reduced to 16
+# colours for runs/
+.PHONY: respin-picture
+respin-picture:
+	PICTURE_DB=$(RESPIN_SLICE_RESULTS)/6_final.odb PICTURE_OUT=$(RESPIN_SLICE_REPORTS)/respin.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/respin/picture.tcl
+	convert $(RESPIN_SLICE_REPORTS)/respin.png -colors 16 -strip PNG8:runs/respin_slice.png
+
 # The top keeps the spare top's netlist, placement, tree and wiring, and takes the changed slice's views and GDS
 RESPIN_TOP_BUILD = build/tdc_readout_respin
 RESPIN_TOP_RESULTS = $(RESPIN_TOP_BUILD)/results

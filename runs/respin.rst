@@ -70,6 +70,11 @@ Cell               Master  Place (um)       Orient  Driver                      
 ``respin_slew_2``  buf_2   143.06, 416.16   MX      macropixel 1 ``mapped_drop``            macropixel 3 ``mapped``/SCD
 =================  ======  ===============  ======  ======================================  ===========================
 
+.. image:: respin_slice.png
+   :width: 600
+
+The slice of R1 (``make respin-picture``), north up. The spares that the overflow change uses are yellow, in the two upper rows of groups, and the six nets of the base-layer change cyan: macropixel 1's drop register with its scan link to macropixel 3 on the left, and the two code registers of macropixels 6 and 7 with their far terms on the right.
+
 Top
 ---
 
