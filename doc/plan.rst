@@ -143,7 +143,7 @@ Count
   In SP1 the 400 spares are 1.41% of the slice's 28,385 placed cells, and in TSP1 the 384 spares are 1.75% of the top's 21,968, inside the 1 to 2% that is usual for a block of this size. The tie cells come on top.
 
 Ties
-  Every input is tied through the group's own ``conb_1`` cells, at most 14 loads on an output. A ``conb_1`` keeps one free site on each side, because it breaks the npc.2 spacing rule beside some cells. A spare flip-flop has D and CLK tied low and a ``dfrtp_2`` also RESET_B low, so that it is held and never toggles. The clock pins are tied rather than joined to the clock tree. Joined, they would be sinks that the tree was not built for, and a dont_touch flop on a clock net stops the tree builder (ODB-0370). A fix that uses a spare flip-flop connects its CLK to the nearest leaf net of the tree in the same edit. Release 1.2's overflow flags join the leaf net of their mapped register, and lie within 0.061 ns of it at ss (run M8).
+  Every input is tied through the group's own ``conb_1`` cells, at most 14 loads on an output. A ``conb_1`` keeps one free site on each side, because it breaks the npc.2 spacing rule beside some cells. A spare flip-flop has D and CLK tied low and a ``dfrtp_2`` also RESET_B low, so that it is held and never toggles. The clock pins are tied rather than joined to the clock tree. Joined, they would be sinks that the tree was not built for, and a dont_touch flop on a clock net stops the tree builder (ODB-0370). A fix that uses a spare flip-flop connects its CLK to the nearest leaf net of the tree in the same edit. Release 1.2's overflow flags join the leaf net of their mapped register, and their clock arrives within 0.003 ns of that register's and 0.060 ns of the drop register's at ss (run M8).
 
 Scan
   The mix has no scan flip-flop. A spare flip-flop that a fix uses is put on a chain behind a spare MUX2 selected by ``scan_en``, which takes the place of one chain link, so that the chain grows by one. Release 1.2 does this for all 8 flags of a slice, which leaves the slice's 20 MUX2s 12.

@@ -1,7 +1,7 @@
 First mutant run
 ================
 
-The first run of the mutant check on the top (``--only lock,design,bench,coverage,mutants``, 10-bit counters) caught 25 of the 30 mutants of the all-modules draw, below the 85% bar, with coverage at 99.4% of lines and 99.6% of branches. The survivors showed behaviour that the bench exercised in too few places:
+The first run of the mutant check on the top (run F0, ``--only lock,design,bench,coverage,mutants``, 10-bit counters) caught 25 of the 30 mutants of the all-modules draw, below the 85% bar, with coverage at 99.4% of lines and 99.6% of branches. The survivors showed behaviour that the bench exercised in too few places:
 
 - a malformed LASER_FIRE or FRAME header with only bit 9 set was never sent;
 - write-history ageing was tested in bank 0 only (the survivor sat in bank 5);

@@ -137,7 +137,7 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0 (router)
      - 21,313 cells, 78.1%
      - ``top_closure.rst``, ``tdc_readout_signoff.txt``, ``signoff.csv``
-   * - F1
+   * - F0
      - top RTL
      - mutants
      - ``-``
