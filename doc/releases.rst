@@ -40,12 +40,13 @@ Closed so far:
 
 - The overflow change is signed off at both levels, as R1 and TR1.
 - The own checks of R1 with TR1 pass (four-state reset, scan shift with the flag capture, flat timing, IR of both levels and the level checks), and the hand-off views read back +0.552 ns (slice) and +0.499 ns (top) at ss.
+- ``signoff run --release`` on R1 and TR1 in the project's checkout gives SIGNOFF PASS (30 and 32 checks).
 - The README is cut to the design, its targets, the configurations and the status, and the release history moved here, with every release named by its commit.
 
 Open:
 
 - The metal-only change itself (M8, TM3) still misses, so its two rows stay in ``signoff/pending``.
-- The clean run C4 of all ten configurations and ``signoff run --release`` on the eight without an open item are not yet recorded.
+- The clean run C4 of all ten configurations, and ``signoff run --release`` on the eight without an open item from its databases, are not yet recorded.
 
 Release 1.2, commit e87574e
 ---------------------------

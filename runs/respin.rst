@@ -106,6 +106,11 @@ On R1 with TR1 (``make own-checks-respin``):
 
 Both ``signoff run --record`` runs wrote their rows to ``runs/signoff.csv`` (R1 at 7 threads, TR1 at 7).
 
+``signoff run --release`` on the same databases, in the project's checkout at 2 threads each and beside another run, gave::
+
+    SIGNOFF PASS macropixel_slice_respin: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS tdc_readout_respin: 32 passed; not applicable: rebuilt, faults
+
 Not checked
 -----------
 
