@@ -14,7 +14,8 @@ help:
 	@echo "views: kit-views pin-order pin-order-check"
 	@echo "proofs: prove-queue prove-queue-pointer prove-queue-bug"
 	@echo "release 1.1: top-spare top-metal slice-metal-trial slice-metal-paths spare-picture own-checks-spare own-checks-metal"
-	@echo "sign-off: signoff (all eight configurations), handoff VARIANT=frozen|eco|spare|metal"
+	@echo "release 1.3: slice-respin top-respin slice-respin-paths respin-picture own-checks-respin"
+	@echo "sign-off: signoff (all ten configurations), handoff VARIANT=frozen|eco|spare|metal|respin"
 	@echo "NUM_CORES=$(NUM_CORES) (override on the command line)"
 
 # RUN-TIME KIT VIEWS
