@@ -177,18 +177,18 @@ C3 is ``make signoff NUM_CORES=7 ECO_CORES=8`` in a fresh clone of commit b80f1d
     flat_timing: func  ss_100C_1v60 setup all              -0.339 ns VIOLATED
     make[4]: *** [Makefile:870: flat-timing-metal] Error 1
 
-=========================  ===============================  =========================  ==================
-Configuration              Verdict in C3                    Setup, hold                Recorded
-=========================  ===============================  =========================  ==================
-``macropixel_slice``       PASS, 29 checks                  +0.257 ns, +0.056 ns       S7
-``tdc_readout``            PASS, 31 checks                  +1.109 ns, +0.096 ns       T22
-``macropixel_slice_eco``   PASS, 30 checks                  +0.557 ns, +0.116 ns       E6
-``tdc_readout_eco``        PASS, 32 checks                  +0.510 ns, +0.096 ns       TE3
-``macropixel_slice_spare`` PASS, 30 checks                  +0.553 ns, +0.116 ns       SP1
-``tdc_readout_spare``      PASS, 32 checks                  +0.504 ns, +0.097 ns       TSP1
-``macropixel_slice_metal`` OPEN (slack, electrical), 28     -0.339 ns, +0.116 ns       M5
-``tdc_readout_metal``      OPEN (levels), 31                +0.500 ns, +0.097 ns       TM2
-=========================  ===============================  =========================  ==================
+==========================  ============================  ====================  ========
+Configuration               Verdict in C3                 Setup, hold           Recorded
+==========================  ============================  ====================  ========
+``macropixel_slice``        PASS, 29 checks               +0.257 ns, +0.056 ns  S7
+``tdc_readout``             PASS, 31 checks               +1.109 ns, +0.096 ns  T22
+``macropixel_slice_eco``    PASS, 30 checks               +0.557 ns, +0.116 ns  E6
+``tdc_readout_eco``         PASS, 32 checks               +0.510 ns, +0.096 ns  TE3
+``macropixel_slice_spare``  PASS, 30 checks               +0.553 ns, +0.116 ns  SP1
+``tdc_readout_spare``       PASS, 32 checks               +0.504 ns, +0.097 ns  TSP1
+``macropixel_slice_metal``  OPEN (slack, electrical), 28  -0.339 ns, +0.116 ns  M5
+``tdc_readout_metal``       OPEN (levels), 31             +0.500 ns, +0.097 ns  TM2
+==========================  ============================  ====================  ========
 
 Every configuration's record check passed against ``runs/signoff.csv`` at that commit, and every setup, hold, wire length and power figure equals the one in the README and the recorded run: release 1.0's (S7, T22, E6, TE3) and the spare base's (SP1, TSP1) came out unchanged, and so did release 1.1.1's M5 and TM2. The own checks passed for the frozen design, the late change and the spare base (four-state reset on RTL, netlist and layout, scan shift through 4 slice and 24 top chains, flat timing, IR sum and level checks), and for the metal-only change all but flat timing.
 
@@ -215,3 +215,30 @@ Not checked
 
 - C3 ran on commit b80f1d8, before release 1.2's mapping. The release 1.2 metal-only configurations (M8 and TM3) were built by ``make slice-metal`` and ``make top-metal`` in the project's own checkout and signed off there, not in C3.
 - The lock folder was linked beside the clone by hand, so that the lock check could compare.
+
+Run C4, all ten configurations (in progress)
+============================================
+
+C4 is ``make signoff NUM_CORES=7 ECO_CORES=8`` in a fresh clone of commit f18ca28, with an empty build folder outside the checkout, an empty HOME and the lock folder linked beside the clone. It started at 13:48 on 2026-12-23. The commits after f18ca28 change documents, the help text and a picture target only. For its first hour two ``signoff run --release`` runs of R1 and TR1 ran beside it at 2 threads each, so its early stage times are not those of an idle machine.
+
+At 18:37 the slice branch was in the metal-only change's antenna stage, and the working session ended before the run could finish. The run is to be continued by the same command in the same clone, and this record completed then. The stages that had ended, with the end time of each stage's last output file:
+
+=======================================================  =====
+Stage                                                    Ended
+=======================================================  =====
+Frozen slice routed to GDS                               14:02
+Frozen slice signed off                                  14:06
+Frozen top to GDS, signed off                            14:48, 14:57
+Late change's slice routed (before its repair rounds)    14:56
+Frozen design's own checks                               15:00
+Late change's slice to GDS, views                        17:22, 17:23
+Spare slice to GDS                                       17:47
+Metal-only slice's change and slew stages                18:23, 18:28
+=======================================================  =====
+
+The frozen half's figures equal the recorded ones, and both levels passed the record check::
+
+    SIGNOFF PASS macropixel_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS tdc_readout: 31 passed; not applicable: frozen, rebuilt, faults
+
+The frozen slice has +0.257 ns setup at ss and +0.056 ns hold at ff (S7), and the top +1.109 ns and +0.096 ns, 1,453,818 um of wire and 125.2 mW (T22). The frozen design's own checks passed: four-state reset on RTL, netlist and layout, scan shift through 4 slice and 24 top chains, flat timing (+1.165 ns setup at ss, +0.096 ns hold at ff), IR of both levels added (13.02 mV, 0.72%) and the level checks.
