@@ -6,7 +6,7 @@ A release is a commit of this repository whose configurations were signed off by
 =======  =======  ============================================  ==========================
 Release  Commit   Signed off at both levels                     Open
 =======  =======  ============================================  ==========================
-1.3      ``-``    frozen design, late change, spare base,       metal-only change (M8, TM3)
+1.3      f18ca28  frozen design, late change, spare base,       metal-only change (M8, TM3)
                   base-layer change (R1, TR1)
 1.2      e87574e  frozen design, late change, spare base        metal-only change (M8, TM3)
 1.1.1    f398fce  frozen design, late change, spare base        metal-only change (M5, TM2)
@@ -14,10 +14,10 @@ Release  Commit   Signed off at both levels                     Open
 1.0      321a435  frozen design, late change                    nothing
 =======  =======  ============================================  ==========================
 
-Release 1.3, in preparation
+Release 1.3, commit f18ca28
 ---------------------------
 
-Release 1.3 signs off the overflow change as a base-layer change on M8's routed layout. A ``buf_2`` beside the driver of each of the three nets over the slew limit at ss takes the loads beyond 90 um, in place of fill, and only the changed nets are routed again. The runs are described in ``runs/respin.rst``, and the plan's "Spare cells" section says what M8 showed about the spare mix. The flow is that of commit f7a0f49. The release gets its commit hash here once the clean run of all ten configurations (C4) has checked it out and is recorded.
+Release 1.3 signs off the overflow change as a base-layer change on M8's routed layout. A ``buf_2`` beside the driver of each of the three nets over the slew limit at ss takes the loads beyond 90 um, in place of fill, and only the changed nets are routed again. The runs are described in ``runs/respin.rst``, and the plan's "Spare cells" section says what M8 showed about the spare mix. The flow is that of commit f7a0f49, and the release is commit f18ca28, which the clean run C4 checked out.
 
 .. list-table::
    :header-rows: 1
@@ -36,17 +36,22 @@ Release 1.3 signs off the overflow change as a base-layer change on M8's routed 
      - the spare top with R1's views and GDS, setup +0.501 ns, hold +0.097 ns, power 126.36 mW, static drop 0.727%
      - TR1
 
-Closed so far:
+Closed:
 
 - The overflow change is signed off at both levels, as R1 and TR1.
 - The own checks of R1 with TR1 pass (four-state reset, scan shift with the flag capture, flat timing, IR of both levels and the level checks), and the hand-off views read back +0.552 ns (slice) and +0.499 ns (top) at ss.
-- ``signoff run --release`` on R1 and TR1 in the project's checkout gives SIGNOFF PASS (30 and 32 checks).
+- Run C4, ``make signoff`` of all ten configurations from a fresh clone of f18ca28 with an empty build folder and an empty HOME, gave SIGNOFF PASS for the eight configurations of the frozen design, the late change, the spare base and the base-layer change, and OPEN for M8 and TM3 on their two listed rows, each with the record check passing. All 150 sign-off figures equal those in ``runs/signoff.csv``, the final DEFs and netlists are byte-equal to the recorded runs', and the own checks pass on all five variants. It was stopped once by the end of a working session and continued by the same command in the same clone, 4 h 49 min and 1 h 31 min, exit status 0 (``runs/clean_signoff.rst``).
+- ``signoff run --release`` on C4's databases gives SIGNOFF PASS on the eight configurations without an open item (29 to 32 checks).
 - The README is cut to the design, its targets, the configurations and the status, and the release history moved here, with every release named by its commit.
+- ``.ci/run`` passed from a fresh clone of commit ad19640 (the CI targets as at f18ca28) with an empty HOME on an idle machine in 7 minutes 27 seconds at its default threads.
 
 Open:
 
-- The metal-only change itself (M8, TM3) still misses, so its two rows stay in ``signoff/pending``.
-- The clean run C4 of all ten configurations, and ``signoff run --release`` on the eight without an open item from its databases, are not yet recorded.
+- The metal-only change itself (M8, TM3) still misses the slew limit at ss, so its two rows stay in ``signoff/pending``.
+- C4 is not one uninterrupted invocation, and ``--release`` runs ran beside it, so its stage times are not those of an idle machine.
+- The hand-off views were read back from R1 and TR1 in the project's checkout, not from C4's databases, which are byte-equal to them in DEF and netlist.
+
+The figures come from runs R1 and TR1, recorded at commits f7a0f49 and 1fba39b, and from C4, recorded at the commit that adds its record to ``runs/clean_signoff.rst``. The commits after f18ca28 add the layout picture of R1 and its make target, the ``--release`` record of R1 and TR1, the help text and run notes; none changes a target that ``make signoff`` runs.
 
 Release 1.2, commit e87574e
 ---------------------------

@@ -216,16 +216,18 @@ Not checked
 - C3 ran on commit b80f1d8, before release 1.2's mapping. The release 1.2 metal-only configurations (M8 and TM3) were built by ``make slice-metal`` and ``make top-metal`` in the project's own checkout and signed off there, not in C3.
 - The lock folder was linked beside the clone by hand, so that the lock check could compare.
 
-Run C4, all ten configurations (in progress)
-============================================
+Run C4, all ten configurations
+==============================
 
-C4 is ``make signoff NUM_CORES=7 ECO_CORES=8`` in a fresh clone of commit f18ca28, with an empty build folder outside the checkout, an empty HOME and the lock folder linked beside the clone. It started at 13:48 on 2026-12-23. The commits after f18ca28 change documents, the help text and a picture target only. For its first hour two ``signoff run --release`` runs of R1 and TR1 ran beside it at 2 threads each, so its early stage times are not those of an idle machine.
+C4 is ``make signoff NUM_CORES=7 ECO_CORES=8`` in a fresh clone of commit f18ca28 (release 1.3), with an empty build folder outside the checkout, an empty HOME and the lock folder linked beside the clone. It built and signed off all ten configurations and ran the project's own checks on the five variants. Nothing in the clone was edited.
 
-At 18:37 the slice branch was in the metal-only change's antenna stage, and the working session ended before the run could finish. The run is to be continued by the same command in the same clone, and this record completed then. The stages that had ended, with the end time of each stage's last output file:
+The first invocation started at 13:48 on 2026-12-23 and was stopped by the end of a working session at about 18:37, in the metal-only slice's antenna stage, whose output had not been written. The same command was run again in the same clone at 18:44 and ended at 20:15 with exit status 0. In the second invocation every stage of the frozen slice and top printed ``inputs unchanged``, the late change's and the spare slice's chains found their outputs made, and the metal-only slice went on from its antenna stage, which ran again from its start. The frozen slice's views were written again, and the frozen sign-offs and own checks ran again and passed with the same figures. So each stage ran to completion once from an empty folder, but C4 is not one uninterrupted invocation.
 
-=======================================================  =====
+For C4's first hour two ``signoff run --release`` runs of R1 and TR1 ran beside it at 2 threads each, and from 18:50 the ``--release`` runs below ran beside the second invocation at 3 or 4 threads, so its stage times are not those of an idle machine. The end times below are those of each stage's last output file in the build folder:
+
+=======================================================  ============
 Stage                                                    Ended
-=======================================================  =====
+=======================================================  ============
 Frozen slice routed to GDS                               14:02
 Frozen slice signed off                                  14:06
 Frozen top to GDS, signed off                            14:48, 14:57
@@ -234,11 +236,99 @@ Frozen design's own checks                               15:00
 Late change's slice to GDS, views                        17:22, 17:23
 Spare slice to GDS                                       17:47
 Metal-only slice's change and slew stages                18:23, 18:28
-=======================================================  =====
+(stop at about 18:37; same command again at 18:44)
+Frozen sign-offs and own checks, again                   18:48 to 19:03
+Metal-only slice's antenna stage, GDS (M8)               18:53, 18:54
+Base-layer change's slice to GDS (R1)                    19:02
+Late change's top to GDS                                 19:05
+Spare, metal-only and base-layer tops to GDS             19:13
+Slice sign-offs of the late change and releases 1.1-1.3  19:12 to 19:28
+Top sign-offs of the late change and releases 1.1-1.3    19:23 to 19:58
+Own checks of the four later variants, end of run        20:15
+=======================================================  ============
 
-The frozen half's figures equal the recorded ones, and both levels passed the record check::
+The two invocations took 4 hours 49 minutes and 1 hour 31 minutes. The critical path was again the late change's slice chain (routing and four repair rounds, 14:02 to 17:22), then the spare, metal-only and base-layer slices one after the other, and the sign-offs and own checks. The base-layer stage itself (finding the nets, placing the three buffers and routing the changed nets, from M8's routed database to R1's GDS) took about 8 minutes.
+
+Verdicts and figures
+--------------------
+
+Each sign-off ran with the lock and record checks. The verdict lines::
 
     SIGNOFF PASS macropixel_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
     SIGNOFF PASS tdc_readout: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS macropixel_slice_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS tdc_readout_eco: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS macropixel_slice_spare: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS tdc_readout_spare: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF OPEN macropixel_slice_metal (not signed off): 29 passed; open: electrical; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF OPEN tdc_readout_metal (not signed off): 31 passed; open: levels; not applicable: rebuilt, faults
+    SIGNOFF PASS macropixel_slice_respin: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS tdc_readout_respin: 32 passed; not applicable: rebuilt, faults
 
-The frozen slice has +0.257 ns setup at ss and +0.056 ns hold at ff (S7), and the top +1.109 ns and +0.096 ns, 1,453,818 um of wire and 125.2 mW (T22). The frozen design's own checks passed: four-state reset on RTL, netlist and layout, scan shift through 4 slice and 24 top chains, flat timing (+1.165 ns setup at ss, +0.096 ns hold at ff), IR of both levels added (13.02 mV, 0.72%) and the level checks.
+The two OPEN verdicts are the two rows of ``signoff/pending`` (M8's slew miss, and the metal-only top's level check on it); the sign-off command returns 0 for an OPEN verdict, so the run's exit status was 0. The record check passed on all ten. The ``[frozen]`` check passed on the eight configurations that have a table, and ``levels`` passed on the four tops other than the metal-only one.
+
+Every figure of every configuration in ``report.json`` (15 each: bench, cell count, areas, wire length, power, period, setup, hold and endpoint counts) was read and compared with its row in ``runs/signoff.csv`` at the file's six significant digits: all 150 are equal. The README's figures are the same recorded ones. The figures as C4 gave them:
+
+===========================  =====================  ===================  ============  =========  ====
+Configuration                Verdict in C4          Setup ss, hold ff    Wire (um)     Power      Run
+===========================  =====================  ===================  ============  =========  ====
+``macropixel_slice``         PASS, 29 checks        +0.257, +0.056 ns    610,763       6.91 mW    S7
+``tdc_readout``              PASS, 31               +1.109, +0.096 ns    1,453,818     125.22 mW  T22
+``macropixel_slice_eco``     PASS, 30               +0.557, +0.116 ns    1,048,619     7.13 mW    E6
+``tdc_readout_eco``          PASS, 32               +0.510, +0.096 ns    1,453,818     126.11 mW  TE3
+``macropixel_slice_spare``   PASS, 30               +0.553, +0.116 ns    1,057,662     7.13 mW    SP1
+``tdc_readout_spare``        PASS, 32               +0.504, +0.097 ns    1,457,346     126.13 mW  TSP1
+``macropixel_slice_metal``   OPEN (electrical), 29  +0.554, +0.116 ns    1,078,437     7.19 mW    M8
+``tdc_readout_metal``        OPEN (levels), 31      +0.501, +0.097 ns    1,457,346     126.36 mW  TM3
+``macropixel_slice_respin``  PASS, 30               +0.552, +0.116 ns    1,078,075     7.19 mW    R1
+``tdc_readout_respin``       PASS, 32               +0.501, +0.097 ns    1,457,346     126.36 mW  TR1
+===========================  =====================  ===================  ============  =========  ====
+
+The final DEF and netlist of each of the ten databases are byte-equal (SHA-256) to those of the recorded runs in the project's checkout. The four later tops share one DEF and netlist of their own, since only the slice's views and GDS differ between them, and the late change's top shares the frozen top's.
+
+Own checks
+----------
+
+All passed on all five variants, at the figures of the recorded runs:
+
+==============  ==============  ===================  ===========================  =================
+Variant         Scan shift      Flat setup, hold     IR of both levels (VGND)     Slices from mean
+==============  ==============  ===================  ===========================  =================
+frozen          891 cycles      +1.165, +0.096 ns    12.90 + 0.12 = 13.02 mV      +0.043 to +0.053
+eco             894 cycles      +0.657, +0.096 ns    13.00 + 0.13 = 13.13 mV      +0.070 to +0.080
+spare           894 cycles      +0.656, +0.097 ns    13.00 + 0.13 = 13.13 mV      +0.070 to +0.081
+metal           896 cycles      +0.655, +0.097 ns    13.10 + 0.13 = 13.23 mV      +0.070 to +0.081
+respin          896 cycles      +0.655, +0.097 ns    13.10 + 0.13 = 13.23 mV      +0.070 to +0.081
+==============  ==============  ===================  ===========================  =================
+
+Scan shift runs through 4 slice and 24 top chains at 40 ns; on the metal-only and base-layer variants the capture into all 8 overflow flags passed too (13 captures, 8,973 cycles). Four-state reset passed on RTL, netlist and layout for each. Flat timing found no slice port budget overrun in either mode. The drop limit is 45 mV (2.5%). The metal-only variant's own checks all pass: its miss is the slew limit, which only the sign-off's electrical check judges.
+
+Release bar
+-----------
+
+On C4's databases, in the same clone and each in a folder of its own, ``signoff run --release`` was run on the eight configurations without an open item, at 3 or 4 threads, from 18:50 to 20:22, each as soon as its database was final, so mostly beside the second invocation:
+
+::
+
+    SIGNOFF PASS macropixel_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS tdc_readout: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS macropixel_slice_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS tdc_readout_eco: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS macropixel_slice_spare: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS tdc_readout_spare: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS macropixel_slice_respin: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS tdc_readout_respin: 32 passed; not applicable: rebuilt, faults
+
+It was not run on the metal-only pair, whose items are open.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit f18ca28, the commit that C4 checked out. The commits after it, up to this record, add a layout picture target (``make respin-picture``) and its picture, the ``--release`` record of R1 and TR1, the help text, run notes and this record; none changes a target that ``make signoff`` runs.
+
+Not checked
+-----------
+
+- C4 was stopped once by the end of a working session and continued by the same command; it is not one uninterrupted invocation, and its stage times are not those of an idle machine (see above).
+- The lock folder was linked beside the clone by hand, so that the lock check could compare.
+- The hand-off views were not written from C4's databases. ``make handoff VARIANT=respin`` was read back on R1 and TR1 in the project's checkout (``runs/respin.rst``), whose final DEFs and netlists are byte-equal to C4's.

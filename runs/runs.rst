@@ -577,3 +577,23 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0
      - 78.3%
      - ``respin.rst``; the spare top on R1's views and GDS (``make top-respin``); ``[frozen]`` against the spare top with ``base_layers`` kept passes (0 cells added or moved, 0 nets rerouted); the levels check reads R1's PASS; SIGNOFF PASS, 31 checks; recorded
+   * - C3
+     - both
+     - ``make signoff`` (eight configurations) from a fresh clone of b80f1d8, one invocation
+     - as C1
+     - 0
+     - as C1
+     - 0
+     - 0
+     - as C1
+     - ``clean_signoff.rst``; SIGNOFF PASS for the six configurations of releases 1.0 and 1.1, OPEN for M5 and TM2 as listed, every figure equal to the recorded runs; exit status 2 on M5's own flat timing; ``--release`` PASS on the six
+   * - C4
+     - both
+     - ``make signoff`` (ten configurations) from a fresh clone of f18ca28 (release 1.3), continued once after a stop
+     - as C1
+     - 0
+     - as C1
+     - 0
+     - 0
+     - as C1
+     - ``clean_signoff.rst``; SIGNOFF PASS for the eight configurations of releases 1.0, 1.1 and 1.3 and OPEN for M8 and TM3 as listed, all with the record check; all 150 figures equal to ``signoff.csv``, final DEFs and netlists byte-equal to the recorded runs'; own checks pass on all five variants; exit status 0; ``--release`` PASS on the eight
