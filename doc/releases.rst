@@ -49,7 +49,7 @@ Open:
 
 - The metal-only change itself (M8, TM3) still misses the slew limit at ss, so its two rows stay in ``signoff/pending``.
 - C4 is not one uninterrupted invocation, and ``--release`` runs ran beside it, so its stage times are not those of an idle machine.
-- The hand-off views were read back from R1 and TR1 in the project's checkout, not from C4's databases, which are byte-equal to them in DEF and netlist.
+- Of the hand-off views, only the base-layer change's were written from C4's databases (``make handoff VARIANT=respin``: timing views, abstracts and netlists byte-equal to R1 and TR1's, read back +0.552 ns and +0.499 ns at ss).
 
 The figures come from runs R1 and TR1, recorded at commits f7a0f49 and 1fba39b, and from C4, recorded at the commit that adds its record to ``runs/clean_signoff.rst``. The commits after f18ca28 add the layout picture of R1 and its make target, the ``--release`` record of R1 and TR1, the help text and run notes; none changes a target that ``make signoff`` runs.
 

@@ -321,6 +321,18 @@ On C4's databases, in the same clone and each in a folder of its own, ``signoff 
 
 It was not run on the metal-only pair, whose items are open.
 
+Hand-off
+--------
+
+``make handoff VARIANT=respin`` then ran in the same clone at 8 threads (2 minutes) and wrote every view of the base-layer change. Read back from the view folder alone (``make handoff-timing``)::
+
+    view_timing: macropixel_slice ff_n40C_1v95 setup 2.686 ns hold 0.116 ns
+    view_timing: macropixel_slice ss_100C_1v60 setup 0.552 ns hold 0.495 ns
+    view_timing: tdc_readout ff_n40C_1v95 setup 4.130 ns hold 0.097 ns
+    view_timing: tdc_readout ss_100C_1v60 setup 0.499 ns hold 0.428 ns
+
+These equal the read-back of R1 and TR1's views in ``runs/respin.rst``. Compared file by file with the views written there, the Liberty views, LEF abstracts, netlists, budgets and pin order are byte-equal, and each SPEF file differs only in its date line. The GDS files, and the manifests that hash them, differ and were not compared shape by shape (the sign-off's DRC and LVS passed on C4's).
+
 Release 1.3
 -----------
 
@@ -331,4 +343,4 @@ Not checked
 
 - C4 was stopped once by the end of a working session and continued by the same command; it is not one uninterrupted invocation, and its stage times are not those of an idle machine (see above).
 - The lock folder was linked beside the clone by hand, so that the lock check could compare.
-- The hand-off views were not written from C4's databases. ``make handoff VARIANT=respin`` was read back on R1 and TR1 in the project's checkout (``runs/respin.rst``), whose final DEFs and netlists are byte-equal to C4's.
+- The hand-off views of the other four variants were not written from C4's databases.
