@@ -123,6 +123,59 @@ Power
 
 A slice uses met1 rails and met4 straps, which are also its supply pins. The top uses met4 and met5, with its supply pins only on the south edge. The SRAMs block met4, so current reaches the slices through wide met4 straps in the side channels and the west and east margins, and met5 straps cross every column to join them, the SRAM supply pins and the slices' met4 pins.
 
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off counts the top's power on the bench's sustained workload (128.4 us at 75 MHz, 9,632 cycles) as the sum of three parts. Each slice adds its own run's power (6.91 mW frozen, 7.19 mW for the base-layer slice), each SRAM adds the 8 mW that the IR drop limit assumes, and every top cell, the SRAMs included, adds its own power from Liberty, the workload's activity and the extracted wiring. Only the third part depends on the top. Of the shipped top's 126.36 mW (TR1), 28.76 mW are the slices and 64 mW the SRAMs' fixed share, which leaves 33.6 mW. The release 1.4 goal of 107.4 mW (85% of TR1) therefore asks the top's own cells for at most 14.6 mW, a cut of 19.0 mW or 56%. The breakdown below is that of the frozen top T22, whose top netlist, placement and tree TR1 keeps (run record "Top power breakdown").
+
+=============================  =========  ===================================================  ==========
+Part                           T22 (mW)   Change                                               Budget
+=============================  =========  ===================================================  ==========
+SRAM clock pins (8 macros)     12.28      P1 each port on its own clock gate                   6.5
+Clock network                  10.40      P7 smaller tree buffers, no dummy loads; P1 to P6    4.5
+Stream buffer                  2.57       P3 one clock gate per entry                          0.3
+Bank engines, SRAMs aside      4.09       P2 gates on the wide data registers                  3.3
+Control pipeline               0.86       P6 address and data load only with an access         0.2
+Response pipeline              0.52       P6 data loads only with a response                   0.1
+Drain merge chain              0.46       P5 data loads only with a drain word                 0.1
+Response queue                 0.44       P4 one clock gate per entry                          0.2
+Everything else                1.95       none                                                 2.0
+Total                          33.57                                                           17.2
+=============================  =========  ===================================================  ==========
+
+The largest parts and their causes:
+
+- An SRAM port is charged 13.8 pJ on each edge of its clock, selected or not. Both ports take the bank's gated clock, which is open in 37% of the workload's cycles (3,550 of 9,632 in bank 0), while port 0 writes in 1,856 cycles and port 1 reads in 1,344.
+- Every buffer that the tree builder grew is a ``clkbuf_16``, leaves included, and it added 25 ``bufinv_16`` dummy loads for balance. Half of the network's 10.40 mW is the buffers' internal power.
+- The stream buffer's 528 entry flops are enable flops on the free clock and take every edge, although an entry is written once per drain word. The control and response pipelines and the drain merge chain load every cycle, mostly the same value.
+
+The budget adds up to about 17.2 mW, 2.6 mW over the goal's 14.6 mW. The changes are estimated from the breakdown and the workload's gate activity, so the first build measures them. The further candidates, in order, are: clocking SRAM port 0 at a read of the last written address instead of after every write (about 1.0 mW), closing the bank's gate in the two cycles that only age the write history (about 0.6 mW), and wider leaf clusters (up to the SDC's fanout of 20).
+
+The changes, all in the top and all applied after the overflow change:
+
+=====  =======================  =============================================================================
+Item   Unit                     Change
+=====  =======================  =============================================================================
+P1     SRAM wrapper             Port 1 is clocked only in a cycle with a read. Port 0 is clocked in a cycle with
+                                a write and in the cycle after it, so that the macro's port 0 registers take
+                                ``csb0`` high before its clock stops. The macro compares every later read with its
+                                last registered write, so a stopped clock would turn a later read of that address
+                                into a collision.
+P2     Bank engine              ``capture_word`` loads only after a read, ``newest_address`` and ``newest_word``
+                                only with a write, ``older_word`` only when the newest entry is valid, and
+                                ``drain_data`` only with a drain word and in the cycle after it, so that it still
+                                returns to zero.
+P3     Stream buffer            Each entry has its own clock gate, open only when a push writes it.
+P4     Response queue           Each entry has its own clock gate, open only when it is written.
+P5     Drain merge chain        A column's merge data loads only when a drain word enters it.
+P6     Control and response     Address and data of a control stage load only when the stage before holds a
+       pipelines                write or a read. Data of a response stage loads only with a valid response.
+P7     Top clock tree           The tree builder takes ``clkbuf_4`` and ``clkbuf_8`` below the roots, and adds no
+                                dummy loads. The trunks keep their ``clkbuf_16``.
+=====  =======================  =============================================================================
+
+Every new gate is a ``clock_gate`` wrapper, so ``scan_en`` opens it in scan shift. A gate passes the edge that ends a cycle in which its enable is high. A gated register group must hold only where no consumer reads it before its next load, and a group with a synchronous reset must see its gate open during reset. The function at every top port stays that of the overflow change.
+
 Scan
 ----
 
