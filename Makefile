@@ -15,7 +15,10 @@ help:
 	@echo "proofs: prove-queue prove-queue-pointer prove-queue-bug"
 	@echo "release 1.1: top-spare top-metal slice-metal-trial slice-metal-paths spare-picture own-checks-spare own-checks-metal"
 	@echo "release 1.3: slice-respin top-respin slice-respin-paths respin-picture own-checks-respin"
-	@echo "sign-off: signoff (all ten configurations), handoff VARIANT=frozen|eco|spare|metal|respin"
+	@echo "release 1.4: power-sources top-power power-bench-files signoff-top-power own-checks-power signoff-power"
+	@echo "release 1.4 stages: top-power-synth top-power-floorplan top-power-global-place top-power-place" \
+		"top-power-cts top-power-grt top-power-detail-route top-power-route top-power-spares top-power-finish"
+	@echo "sign-off: signoff (all ten configurations), handoff VARIANT=frozen|eco|spare|metal|respin|power"
 	@echo "NUM_CORES=$(NUM_CORES) (override on the command line)"
 
 # RUN-TIME KIT VIEWS
@@ -954,6 +957,131 @@ top-respin: top-spare slice-respin-views
 		SLICE_FAST_LIB=$(CURDIR)/$(RESPIN_SLICE_VIEWS)/macropixel_slice_ff_n40C_1v95.lib do-gds
 	test -s $(RESPIN_TOP_RESULTS)/6_final.gds
 
+# ==============================================================================
+# LOWER-POWER TOP (release 1.4)
+# The power changes are carried as patches on top of the overflow change's: power-sources copies the overflow
+# change's sources to build/power/src and applies eco/power/rtl.patch, then every other patch in eco/power in
+# name order. The overflow change's copy and patches stay as they are.
+POWER_BUILD = build/power
+POWER_SRC = $(POWER_BUILD)/src
+POWER_PATCHES = eco/power/rtl.patch $(filter-out eco/power/rtl.patch,$(sort $(wildcard eco/power/*.patch)))
+POWER_HASH = $(POWER_BUILD)/sources.sha256
+.PHONY: power-sources power-bench-files
+
+power-sources: $(POWER_SRC)/sources.sha256
+
+$(POWER_HASH): $(METAL_SRC)/sources.sha256 eco-force
+	@test -f eco/power/rtl.patch || { echo "power-sources: eco/power/rtl.patch is missing"; exit 1; }
+	mkdir -p $(@D)
+	cat $< > $@.new
+	sha256sum $(POWER_PATCHES) >> $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(POWER_SRC)/sources.sha256: $(POWER_HASH)
+	rm -rf $(POWER_SRC)
+	mkdir -p $(POWER_SRC)
+	cp -r $(addprefix $(METAL_SRC)/,$(ECO_SOURCE_DIRS)) $(POWER_SRC)/
+	for patch in $(POWER_PATCHES); do patch -p1 --forward --fuzz=0 --batch -d $(POWER_SRC) < $$patch || exit 1; done
+	! find $(POWER_SRC) -name "*.rej" -o -name "*.orig" | grep .
+	cp $< $@
+
+# The bench is the overflow change's, with the check files of eco/power/checks, which the design file must list
+POWER_DESIGN = designs/tdc_readout_power.json
+POWER_BENCH_CHECKS = $(sort $(wildcard eco/power/checks/*.sv))
+POWER_LISTED_CHECKS = import json, sys; bench = json.load(open(sys.argv[1]))["bench"]["files"]; \
+	print(*sorted(name for name in bench if name.startswith("eco/power/checks/")))
+power-bench-files:
+	@listed="$$($(PYTHON) -c '$(POWER_LISTED_CHECKS)' $(POWER_DESIGN))" && [ "$$listed" = "$(POWER_BENCH_CHECKS)" ] \
+		|| { echo "power-bench-files: $(POWER_DESIGN) lists \"$$listed\", eco/power/checks holds \"$(POWER_BENCH_CHECKS)\""; \
+		exit 1; }
+
+# The top is built again from synthesis by the frozen top's own scripts, with its RTL from build/power/src and
+# the slices on R1's views and GDS (flow/power/config.mk). Spare cells go into the routed top with the settings
+# of make top-spare, and ORFS then finishes it. The slice's views and GDS can be overridden on the command line
+# (POWER_SLICE_VIEWS, POWER_SLICE_GDS), for example with the frozen slice's while R1 is being built.
+POWER_TOP_BUILD = build/tdc_readout_power
+POWER_TOP_RESULTS = $(POWER_TOP_BUILD)/results
+POWER_TOP_REPORTS = $(POWER_TOP_BUILD)/reports
+POWER_TOP_LOGS = $(POWER_TOP_BUILD)/logs
+POWER_TOP_STAMPS = $(POWER_TOP_BUILD)/stamps
+POWER_CONFIG = flow/power/config.mk
+POWER_SLICE_VIEWS ?= $(RESPIN_SLICE_VIEWS)
+POWER_SLICE_GDS ?= $(RESPIN_SLICE_RESULTS)/6_final.gds
+POWER_SLICE_LEF = $(POWER_SLICE_VIEWS)/macropixel_slice.lef
+POWER_SLICE_SLOW_LIB = $(POWER_SLICE_VIEWS)/macropixel_slice_ss_100C_1v60.lib
+POWER_SLICE_FAST_LIB = $(POWER_SLICE_VIEWS)/macropixel_slice_ff_n40C_1v95.lib
+POWER_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(POWER_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(POWER_TOP_BUILD) RESULTS_DIR=$(CURDIR)/$(POWER_TOP_RESULTS) \
+	LOG_DIR=$(CURDIR)/$(POWER_TOP_LOGS) REPORTS_DIR=$(CURDIR)/$(POWER_TOP_REPORTS) \
+	OBJECTS_DIR=$(CURDIR)/$(POWER_TOP_BUILD)/objects NUM_CORES=$(NUM_CORES) \
+	SLICE_LEF=$(abspath $(POWER_SLICE_LEF)) SLICE_SLOW_LIB=$(abspath $(POWER_SLICE_SLOW_LIB)) \
+	SLICE_FAST_LIB=$(abspath $(POWER_SLICE_FAST_LIB)) SLICE_GDS=$(abspath $(POWER_SLICE_GDS))
+
+# The RTL files are named by the list that flow/power/sources.py writes at synthesis, since the copy may not
+# exist yet when make reads this file
+POWER_SOURCES = $(POWER_TOP_BUILD)/sources.txt
+POWER_SYNTH_INPUTS = $(POWER_SOURCES) $$(cat $(POWER_SOURCES)) flow/power/sources.py constraints/tdc_readout.sdc \
+	$(POWER_SLICE_SLOW_LIB) $(POWER_SLICE_FAST_LIB) build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+POWER_FLOORPLAN_INPUTS = $(filter-out $(SLICE_LEF),$(TOP_FLOORPLAN_INPUTS)) $(POWER_SLICE_LEF)
+POWER_SYNTH_SECTIONS = $(TOP_CONFIG):PREAMBLE$(comma)SOURCES$(comma)VIEWS$(comma)CORNERS$(comma)SYNTHESIS \
+	$(POWER_CONFIG):PREAMBLE$(comma)SOURCES$(comma)VIEWS
+
+# stage, stage before, input files, config sections, results, ORFS targets
+define power_stage
+$(PYTHON) flow/common/stamp.py $(POWER_TOP_STAMPS)/$(1) $(if $(2),--after $(POWER_TOP_STAMPS)/$(2)) \
+	--inputs $(3) $(if $(4),--sections $(4)) --output $(addprefix $(POWER_TOP_RESULTS)/,$(5)) -- $(POWER_TOP_ORFS) $(6)
+endef
+
+.PHONY: top-power top-power-synth top-power-floorplan top-power-global-place top-power-place top-power-cts
+top-power-synth: kit-views power-sources
+	mkdir -p $(POWER_TOP_BUILD)
+	$(PYTHON) flow/power/sources.py > $(POWER_SOURCES)
+	$(call power_stage,synth,,$(POWER_SYNTH_INPUTS),$(POWER_SYNTH_SECTIONS),1_synth.odb 1_synth.sdc,do-yosys-canonicalize do-yosys do-1_synth)
+	cp $(POWER_TOP_RESULTS)/1_2_yosys.v $(POWER_TOP_RESULTS)/1_synth.v
+
+top-power-floorplan: top-power-synth pin-order-check
+	$(call power_stage,floorplan,synth,$(POWER_FLOORPLAN_INPUTS),$(TOP_CONFIG):FLOORPLAN,2_floorplan.odb 2_floorplan.sdc,do-floorplan)
+
+top-power-global-place: top-power-floorplan
+	$(call power_stage,global-place,floorplan,$(TOP_PLACE_INPUTS),$(TOP_CONFIG):PLACEMENT,3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+top-power-place: top-power-global-place
+	$(call power_stage,place,global-place,,,3_place.odb 3_place.sdc,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+top-power-cts: top-power-place
+	$(call power_stage,cts,place,flow/top/pre_cts.tcl flow/top/post_cts.tcl,$(TOP_CONFIG):CTS,4_cts.odb 4_cts.sdc,do-cts)
+
+.PHONY: top-power-grt top-power-detail-route top-power-route top-power-spares top-power-finish
+top-power-grt: top-power-cts
+	$(call power_stage,grt,cts,flow/top/pre_global_route.tcl flow/slice/post_global_route.tcl,$(TOP_CONFIG):ROUTING,5_1_grt.odb 5_1_grt.sdc,do-5_1_grt)
+
+top-power-detail-route: top-power-grt
+	$(call power_stage,detail-route,grt,flow/slice/padding.tcl,,5_2_route.odb,do-5_2_route)
+
+# The routed and filled database stays as ORFS wrote it, and the spare cells' stage writes 5_route.odb from it
+top-power-route: top-power-detail-route
+	$(call power_stage,route,detail-route,flow/slice/padding.tcl flow/top/route_eco.tcl flow/top/route_extract.tcl flow/top/pre_global_route.tcl,,5_3_fillcell.odb 5_route.sdc,do-5_3_fillcell do-5_route.sdc)
+
+# The settings go into a file of their own, so that the stamp sees a change to them
+POWER_SPARES = SPARE_DB_IN=$(POWER_TOP_RESULTS)/5_3_fillcell.odb SPARE_DB_OUT=$(POWER_TOP_RESULTS)/5_route.odb \
+	SPARE_REPORTS=$(POWER_TOP_REPORTS) SPARE_REACH=$(SPARE_REACH) $(SPARE_TOP_PITCH) SPARE_MIX="$(SPARE_TOP_MIX)" \
+	SPARE_SIGNAL_LAYERS=met1-met5 SPARE_CLOCK_LAYERS=met3-met5 SPARE_PRE_GLOBAL_ROUTE=flow/top/pre_global_route.tcl \
+	PROJECT_DIR=$(CURDIR)
+top-power-spares: top-power-route
+	mkdir -p $(POWER_TOP_BUILD)/objects $(POWER_TOP_LOGS)
+	echo '$(POWER_SPARES)' > $(POWER_TOP_BUILD)/objects/spares.txt
+	$(PYTHON) flow/common/stamp.py $(POWER_TOP_STAMPS)/spares --after $(POWER_TOP_STAMPS)/route \
+		--inputs flow/spare/insert_spares.tcl flow/top/pre_global_route.tcl flow/slice/padding.tcl \
+		$(POWER_TOP_BUILD)/objects/spares.txt --output $(POWER_TOP_RESULTS)/5_route.odb -- sh -c \
+		'$(POWER_SPARES) $(TOP_OPENROAD) flow/spare/insert_spares.tcl > $(POWER_TOP_LOGS)/5_6_spares.log 2>&1 \
+		|| { tail -20 $(POWER_TOP_LOGS)/5_6_spares.log; exit 1; }'
+
+# R1's GDS is merged in, so it must exist first (make slice-respin)
+top-power-finish: top-power-spares
+	$(call power_stage,finish,spares,$(POWER_SLICE_GDS),$(TOP_CONFIG):FINISHING $(POWER_CONFIG):FINISHING,6_final.odb 6_final.sdc 6_final.v 6_final.gds,do-finish do-gds)
+
+top-power: top-power-finish
+
 # RELEASE 1.1 CHECKS
 # The same checks on the spare base (spare) and on the metal-only change built on it (metal), from their own
 # databases, views and sign-off runs. Both are timed on the late change's slice budgets. Their scratch folders end
@@ -1050,6 +1178,40 @@ own-checks-respin:
 	$(MAKE) --no-print-directory -k four-state-respin four-state-layout-respin scan-shift-slice-respin \
 		scan-shift-top-respin flat-timing-respin ir-sum-respin level-checks-respin
 
+# RELEASE 1.4 CHECKS
+# The lower-power top on R1's slice. The slice's checks read the same databases as the base-layer change's, and
+# the top has chains, timing and drop of its own.
+.PHONY: four-state-power four-state-rtl-power four-state-layout-power scan-shift-slice-power scan-shift-top-power \
+	flat-timing-power ir-sum-power level-checks-power own-checks-power
+
+four-state-power: four-state-rtl-power
+	$(PYTHON) scripts/four_state_reset.py netlist --variant power
+
+four-state-rtl-power: power-sources
+	$(PYTHON) scripts/four_state_reset.py rtl --variant power
+
+four-state-layout-power:
+	$(PYTHON) scripts/four_state_reset.py layout --variant power
+
+scan-shift-slice-power:
+	$(PYTHON) scripts/scan_shift.py slice --variant power
+
+scan-shift-top-power:
+	$(PYTHON) scripts/scan_shift.py top --variant power
+
+flat-timing-power:
+	$(PYTHON) scripts/flat_timing.py --variant power
+
+ir-sum-power:
+	$(PYTHON) scripts/ir_sum.py --variant power
+
+level-checks-power:
+	$(PYTHON) scripts/level_checks.py --variant power
+
+own-checks-power:
+	$(MAKE) --no-print-directory -k four-state-power four-state-layout-power scan-shift-slice-power \
+		scan-shift-top-power flat-timing-power ir-sum-power level-checks-power
+
 # RELEASE 1.1 SIGN-OFF
 # SIGNOFF_RECORD=--record writes the figures of these runs to runs/signoff.csv, which the record check of every
 # later run compares with
@@ -1073,6 +1235,10 @@ signoff-slice-respin: metal-sources slice-respin-views
 
 signoff-top-respin: metal-sources top-respin
 	signoff run signoff/tdc_readout_respin.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tdc_readout_respin
+
+.PHONY: signoff-top-power
+signoff-top-power: metal-sources power-sources power-bench-files top-power
+	signoff run signoff/tdc_readout_power.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tdc_readout_power
 
 # ==============================================================================
 # CONTINUOUS INTEGRATION
@@ -1208,11 +1374,45 @@ own-checks-eco:
 	$(MAKE) --no-print-directory -k four-state-eco four-state-layout-eco scan-shift-slice-eco scan-shift-top-eco \
 		flat-timing-eco ir-sum-eco level-checks-eco
 
+# RELEASE 1.4 SIGN-OFF
+# The lower-power top from a clean checkout, with what it reads: R1's views, GDS and sign-off, and TR1's database
+# as its [frozen] start. The power sources come first, so that a missing patch stops the run at once. R1 is built
+# as make signoff builds it, by the slice branch at ECO_CORES threads beside the frozen top, and TR1 from the late
+# change's top at NUM_CORES, so that both come out as recorded. Three jobs then run together at NUM_CORES each:
+# TR1's chain, R1's sign-off (logs in build/signoff_power_*.log) and the new top, whose sign-off and own checks
+# follow.
+POWER_LATER_MADE = $(SIGNOFF_LATE_MADE) -o kit-views -o metal-sources -o power-sources
+.PHONY: signoff-power
+signoff-power:
+	$(MAKE) --no-print-directory power-sources
+	$(MAKE) --no-print-directory slice-finish
+	$(MAKE) --no-print-directory signoff-slice-branch NUM_CORES=$(ECO_CORES) > build/signoff_power_branch.log 2>&1 & \
+	branch_job=$$!; \
+	$(MAKE) --no-print-directory slice-views ABSTRACT_SOURCE=6_final && $(MAKE) --no-print-directory top-finish; \
+	top_status=$$?; \
+	wait $$branch_job; branch_status=$$?; \
+	echo "signoff-power: frozen top exit $$top_status, slice branch exit $$branch_status"; \
+	[ $$branch_status -eq 0 ] || tail -20 build/signoff_power_branch.log; \
+	[ $$top_status -eq 0 ] && [ $$branch_status -eq 0 ]
+	$(MAKE) --no-print-directory -o slice-eco-views top-eco
+	$(MAKE) --no-print-directory $(POWER_LATER_MADE) top-respin > build/signoff_power_respin.log 2>&1 & respin_job=$$!; \
+	$(MAKE) --no-print-directory $(POWER_LATER_MADE) signoff-slice-respin > build/signoff_power_slice.log 2>&1 & \
+	slice_job=$$!; \
+	$(MAKE) --no-print-directory $(POWER_LATER_MADE) top-power; power_status=$$?; \
+	wait $$respin_job; respin_status=$$?; wait $$slice_job; slice_status=$$?; \
+	echo "signoff-power: TR1 exit $$respin_status, R1's sign-off exit $$slice_status, new top exit $$power_status"; \
+	[ $$respin_status -eq 0 ] || tail -20 build/signoff_power_respin.log; \
+	[ $$slice_status -eq 0 ] || tail -20 build/signoff_power_slice.log; \
+	[ $$respin_status -eq 0 ] && [ $$slice_status -eq 0 ] && [ $$power_status -eq 0 ]
+	$(MAKE) --no-print-directory $(POWER_LATER_MADE) -o top-power signoff-top-power
+	$(MAKE) --no-print-directory -k own-checks-power
+
 # HAND-OFF
 # VARIANT=eco writes the views of the late change from the databases under ECO_SLICE_RESULTS and ECO_TOP_RESULTS,
 # which make slice-eco and make top-eco build; VARIANT=spare those of the spare base (make slice-spare, top-spare)
-# VARIANT=metal those of the metal-only change (make slice-metal, top-metal) and VARIANT=respin those of its
-# base-layer change (make slice-respin, top-respin).
+# VARIANT=metal those of the metal-only change (make slice-metal, top-metal), VARIANT=respin those of its
+# base-layer change (make slice-respin, top-respin) and VARIANT=power those of the lower-power top on that slice
+# (make slice-respin, top-power).
 VARIANT ?= frozen
 ECO_SLICE_RESULTS ?= build/macropixel_slice_eco/results/sky130hd/macropixel_slice/base
 ECO_TOP_RESULTS ?= build/tdc_readout_eco/results
@@ -1225,11 +1425,13 @@ HANDOFF_SLICE_RESULTS_eco = $(ECO_SLICE_RESULTS)
 HANDOFF_SLICE_RESULTS_spare = $(SPARE_SLICE_RESULTS)
 HANDOFF_SLICE_RESULTS_metal = $(METAL_SLICE_RESULTS)
 HANDOFF_SLICE_RESULTS_respin = $(RESPIN_SLICE_RESULTS)
+HANDOFF_SLICE_RESULTS_power = $(RESPIN_SLICE_RESULTS)
 HANDOFF_TOP_RESULTS_frozen = $(TOP_RESULTS)
 HANDOFF_TOP_RESULTS_eco = $(ECO_TOP_RESULTS)
 HANDOFF_TOP_RESULTS_spare = $(SPARE_TOP_RESULTS)
 HANDOFF_TOP_RESULTS_metal = $(METAL_TOP_RESULTS)
 HANDOFF_TOP_RESULTS_respin = $(RESPIN_TOP_RESULTS)
+HANDOFF_TOP_RESULTS_power = $(POWER_TOP_RESULTS)
 HANDOFF_SLICE_RESULTS = $(HANDOFF_SLICE_RESULTS_$(VARIANT))
 HANDOFF_TOP_RESULTS = $(HANDOFF_TOP_RESULTS_$(VARIANT))
 HANDOFF_SOURCES = $(foreach results,$(HANDOFF_SLICE_RESULTS) $(HANDOFF_TOP_RESULTS),\
@@ -1245,7 +1447,7 @@ HANDOFF_VIEWS = $(foreach design,macropixel_slice tdc_readout,$(design).gds $(de
 # late change's slice, and the spare base's and metal-only change's built on it, are timed against the late
 # change's port budgets.
 HANDOFF_SDC_STEM_tdc_readout = tdc_readout
-HANDOFF_SDC_STEM_macropixel_slice = macropixel_slice$(if $(filter eco spare metal respin,$(VARIANT)),_eco)
+HANDOFF_SDC_STEM_macropixel_slice = macropixel_slice$(if $(filter eco spare metal respin power,$(VARIANT)),_eco)
 handoff-timing:
 	$(foreach design,macropixel_slice tdc_readout,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
 		cd $(HANDOFF) && VIEW_DESIGN=$(design) VIEW_CORNER=$(corner) VIEW_SDC=constraints/$(HANDOFF_SDC_STEM_$(design)).func.sdc \
@@ -1267,8 +1469,8 @@ handoff: $(if $(filter frozen,$(VARIANT)),top-finish)
 
 # Extraction and one openroad session a corner, the slice first, since the top's Liberty reads the slice's
 handoff-views:
-	@case "$(VARIANT)" in frozen|eco|spare|metal|respin) ;; \
-		*) echo "handoff: VARIANT must be frozen, eco, spare, metal or respin, not $(VARIANT)"; exit 1;; esac
+	@case "$(VARIANT)" in frozen|eco|spare|metal|respin|power) ;; \
+		*) echo "handoff: VARIANT must be frozen, eco, spare, metal, respin or power, not $(VARIANT)"; exit 1;; esac
 	@for source in $(HANDOFF_SOURCES); do \
 		test -s $$source || { echo "handoff: $$source is missing or empty ($(VARIANT) databases)"; exit 1; }; done
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)

@@ -20,7 +20,9 @@ SIGNOFF = {"frozen": {"tdc_readout": ROOT / "build/signoff/tdc_readout",
            "metal": {"tdc_readout": ROOT / "build/signoff/tdc_readout_metal",
                      "macropixel_slice": ROOT / "build/signoff/macropixel_slice_metal"},
            "respin": {"tdc_readout": ROOT / "build/signoff/tdc_readout_respin",
-                      "macropixel_slice": ROOT / "build/signoff/macropixel_slice_respin"}}
+                      "macropixel_slice": ROOT / "build/signoff/macropixel_slice_respin"},
+           "power": {"tdc_readout": ROOT / "build/signoff/tdc_readout_power",
+                     "macropixel_slice": ROOT / "build/signoff/macropixel_slice_respin"}}
 RESULTS = {"frozen": {"tdc_readout": ROOT / "build/tdc_readout/results",
                       "macropixel_slice": ROOT / "build/macropixel_slice/results/sky130hd/macropixel_slice/base"},
            "eco": {"tdc_readout": ROOT / "build/tdc_readout_eco/results",
@@ -30,15 +32,17 @@ RESULTS = {"frozen": {"tdc_readout": ROOT / "build/tdc_readout/results",
            "metal": {"tdc_readout": ROOT / "build/tdc_readout_metal/results",
                      "macropixel_slice": ROOT / "build/macropixel_slice_metal/results/sky130hd/macropixel_slice/base"},
            "respin": {"tdc_readout": ROOT / "build/tdc_readout_respin/results",
-                      "macropixel_slice": ROOT / "build/macropixel_slice_respin/results/sky130hd/macropixel_slice/base"}}
+                      "macropixel_slice": ROOT / "build/macropixel_slice_respin/results/sky130hd/macropixel_slice/base"},
+           "power": {"tdc_readout": ROOT / "build/tdc_readout_power/results",
+                     "macropixel_slice": ROOT / "build/macropixel_slice_respin/results/sky130hd/macropixel_slice/base"}}
 SCRATCH = {"frozen": ROOT / "build/checks/flat_timing", "eco": ROOT / "build/checks/flat_timing_eco",
            "spare": ROOT / "build/checks/flat_timing_spare", "metal": ROOT / "build/checks/flat_timing_metal",
-           "respin": ROOT / "build/checks/flat_timing_respin"}
+           "respin": ROOT / "build/checks/flat_timing_respin", "power": ROOT / "build/checks/flat_timing_power"}
 # The slice's mode SDCs, whose port budgets come from each variant's own routed top. The spare base and the
-# metal-only change and its base-layer change are signed off on the late change's budgets, so they are timed
-# against them here too.
+# metal-only change, its base-layer change and the lower-power top on that slice are signed off on the late
+# change's budgets, so they are timed against them here too.
 SLICE_SDC_STEM = {"frozen": "macropixel_slice", "eco": "macropixel_slice_eco", "spare": "macropixel_slice_eco",
-                  "metal": "macropixel_slice_eco", "respin": "macropixel_slice_eco"}
+                  "metal": "macropixel_slice_eco", "respin": "macropixel_slice_eco", "power": "macropixel_slice_eco"}
 SIDES = {"ss_100C_1v60": ["setup", "hold"], "ff_n40C_1v95": ["hold"]}
 MODES = ["func", "shift"]
 PLACED = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
@@ -130,7 +134,8 @@ def main():
     parser = argparse.ArgumentParser(description="Flat timing of the top with its four slices.")
     parser.add_argument("--variant", choices=RESULTS, default="frozen",
                         help="the frozen design, the late change, the spare-cell base of release 1.1, "
-                             "its metal-only change, or the base-layer change of that")
+                             "its metal-only change, the base-layer change of that, "
+                             "or the lower-power top of release 1.4")
     parser.add_argument("--placed", action="store_true", help="time the latest databases without parasitics")
     parser.add_argument("--database", action="append", default=[], metavar="LEVEL=ODB",
                         help="time this database of a level, without parasitics")

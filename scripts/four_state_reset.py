@@ -14,9 +14,10 @@ SRAM_MODEL = ROOT / "tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 BENCH = ROOT / "scripts/four_state_reset_tb.sv"
 DESIGN = {"frozen": ROOT / "designs/tdc_readout.json", "eco": ROOT / "designs/tdc_readout_eco.json",
           "spare": ROOT / "designs/tdc_readout_eco.json", "metal": ROOT / "designs/tdc_readout_metal.json",
-          "respin": ROOT / "designs/tdc_readout_metal.json"}
+          "respin": ROOT / "designs/tdc_readout_metal.json", "power": ROOT / "designs/tdc_readout_power.json"}
 SOURCES = {"frozen": ROOT, "eco": ROOT / "build/eco/src",  # the RTL folder's parent, where patches apply
-           "spare": ROOT / "build/eco/src", "metal": ROOT / "build/metal/src", "respin": ROOT / "build/metal/src"}
+           "spare": ROOT / "build/eco/src", "metal": ROOT / "build/metal/src", "respin": ROOT / "build/metal/src",
+           "power": ROOT / "build/power/src"}
 # Idle spare flops can stay unknown, but their outputs are open, so nothing of theirs reaches the outputs that
 # the bench samples
 RESULTS = {"frozen": {"tdc_readout": ROOT / "build/tdc_readout/results",
@@ -28,12 +29,15 @@ RESULTS = {"frozen": {"tdc_readout": ROOT / "build/tdc_readout/results",
            "metal": {"tdc_readout": ROOT / "build/tdc_readout_metal/results",
                      "macropixel_slice": ROOT / "build/macropixel_slice_metal/results/sky130hd/macropixel_slice/base"},
            "respin": {"tdc_readout": ROOT / "build/tdc_readout_respin/results",
-                      "macropixel_slice": ROOT / "build/macropixel_slice_respin/results/sky130hd/macropixel_slice/base"}}
+                      "macropixel_slice": ROOT / "build/macropixel_slice_respin/results/sky130hd/macropixel_slice/base"},
+           "power": {"tdc_readout": ROOT / "build/tdc_readout_power/results",
+                     "macropixel_slice": ROOT / "build/macropixel_slice_respin/results/sky130hd/macropixel_slice/base"}}
 NETLISTS = {variant: [results["tdc_readout"] / "1_synth.v", results["macropixel_slice"] / "1_2_yosys.v"]
             for variant, results in RESULTS.items()}
 SCRATCH = {"frozen": ROOT / "build/checks/four_state_reset", "eco": ROOT / "build/checks/four_state_reset_eco",
            "spare": ROOT / "build/checks/four_state_reset_spare", "metal": ROOT / "build/checks/four_state_reset_metal",
-           "respin": ROOT / "build/checks/four_state_reset_respin"}
+           "respin": ROOT / "build/checks/four_state_reset_respin",
+           "power": ROOT / "build/checks/four_state_reset_power"}
 STAGES = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
 
 
@@ -119,7 +123,8 @@ def main():
     parser.add_argument("source", choices=["rtl", "elaborated", "netlist", "layout"])
     parser.add_argument("--variant", choices=RESULTS, default="frozen",
                         help="the frozen design, the late change, the spare-cell base of release 1.1, "
-                             "its metal-only change, or the base-layer change of that")
+                             "its metal-only change, the base-layer change of that, "
+                             "or the lower-power top of release 1.4")
     parser.add_argument("--patch", type=absolute, help="apply a patch to copies of the RTL first")
     parser.add_argument("--netlist", type=absolute, nargs="+")
     parser.add_argument("--scratch", type=absolute)

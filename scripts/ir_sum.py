@@ -18,7 +18,9 @@ REPORTS = {"frozen": {"top": ROOT / "build/signoff/tdc_readout/report.json",
            "metal": {"top": ROOT / "build/signoff/tdc_readout_metal/report.json",
                      "slice": ROOT / "build/signoff/macropixel_slice_metal/report.json"},
            "respin": {"top": ROOT / "build/signoff/tdc_readout_respin/report.json",
-                      "slice": ROOT / "build/signoff/macropixel_slice_respin/report.json"}}
+                      "slice": ROOT / "build/signoff/macropixel_slice_respin/report.json"},
+           "power": {"top": ROOT / "build/signoff/tdc_readout_power/report.json",
+                     "slice": ROOT / "build/signoff/macropixel_slice_respin/report.json"}}
 
 
 def absolute(text):
@@ -76,7 +78,8 @@ def main():
     parser = argparse.ArgumentParser(description="Static IR drop of the top and a slice added per rail.")
     parser.add_argument("--variant", choices=REPORTS, default="frozen",
                         help="the frozen design, the late change, the spare-cell base of release 1.1, "
-                             "its metal-only change, or the base-layer change of that")
+                             "its metal-only change, the base-layer change of that, "
+                             "or the lower-power top of release 1.4")
     parser.add_argument("--top", type=absolute, help="the top's sign-off report, in place of the variant's")
     parser.add_argument("--slice", type=absolute, help="the slice's sign-off report, in place of the variant's")
     arguments = parser.parse_args()

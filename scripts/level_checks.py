@@ -14,7 +14,8 @@ SLICE_LIB = {"frozen": ROOT / "build/macropixel_slice/views/macropixel_slice_ss_
              "eco": ROOT / "build/macropixel_slice_eco/views/macropixel_slice_ss_100C_1v60.lib",
              "spare": ROOT / "build/macropixel_slice_spare/views/macropixel_slice_ss_100C_1v60.lib",
              "metal": ROOT / "build/macropixel_slice_metal/views/macropixel_slice_ss_100C_1v60.lib",
-             "respin": ROOT / "build/macropixel_slice_respin/views/macropixel_slice_ss_100C_1v60.lib"}
+             "respin": ROOT / "build/macropixel_slice_respin/views/macropixel_slice_ss_100C_1v60.lib",
+             "power": ROOT / "build/macropixel_slice_respin/views/macropixel_slice_ss_100C_1v60.lib"}
 SESSION = ROOT / "scripts/level_checks.tcl"
 ORDER = ROOT / "flow/floorplan/pin_order.tsv"
 RESULTS = {"frozen": {"macropixel_slice": ROOT / "build/macropixel_slice/results/sky130hd/macropixel_slice/base",
@@ -26,10 +27,12 @@ RESULTS = {"frozen": {"macropixel_slice": ROOT / "build/macropixel_slice/results
            "metal": {"macropixel_slice": ROOT / "build/macropixel_slice_metal/results/sky130hd/macropixel_slice/base",
                      "tdc_readout": ROOT / "build/tdc_readout_metal/results"},
            "respin": {"macropixel_slice": ROOT / "build/macropixel_slice_respin/results/sky130hd/macropixel_slice/base",
-                      "tdc_readout": ROOT / "build/tdc_readout_respin/results"}}
+                      "tdc_readout": ROOT / "build/tdc_readout_respin/results"},
+           "power": {"macropixel_slice": ROOT / "build/macropixel_slice_respin/results/sky130hd/macropixel_slice/base",
+                     "tdc_readout": ROOT / "build/tdc_readout_power/results"}}
 SCRATCH = {"frozen": ROOT / "build/checks/level_checks", "eco": ROOT / "build/checks/level_checks_eco",
            "spare": ROOT / "build/checks/level_checks_spare", "metal": ROOT / "build/checks/level_checks_metal",
-           "respin": ROOT / "build/checks/level_checks_respin"}
+           "respin": ROOT / "build/checks/level_checks_respin", "power": ROOT / "build/checks/level_checks_power"}
 STAGES = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
 TOLERANCE_UM = 0.01
 
@@ -150,7 +153,8 @@ def main():
     parser = argparse.ArgumentParser(description="Utilization, clock insertion and pin order at both levels.")
     parser.add_argument("--variant", choices=RESULTS, default="frozen",
                         help="the frozen design, the late change, the spare-cell base of release 1.1, "
-                             "its metal-only change, or the base-layer change of that")
+                             "its metal-only change, the base-layer change of that, "
+                             "or the lower-power top of release 1.4")
     parser.add_argument("--placed", action="store_true", help="accept a level without a clock tree")
     parser.add_argument("--database", action="append", default=[], metavar="LEVEL=ODB")
     parser.add_argument("--slice-lib", type=absolute, help="the slice's slow Liberty for the top")

@@ -16,24 +16,30 @@ SLICE_RESULTS = {"frozen": ROOT / "build/macropixel_slice/results/sky130hd/macro
                  "eco": ROOT / "build/macropixel_slice_eco/results/sky130hd/macropixel_slice/base",
                  "spare": ROOT / "build/macropixel_slice_spare/results/sky130hd/macropixel_slice/base",
                  "metal": ROOT / "build/macropixel_slice_metal/results/sky130hd/macropixel_slice/base",
-                 "respin": ROOT / "build/macropixel_slice_respin/results/sky130hd/macropixel_slice/base"}
+                 "respin": ROOT / "build/macropixel_slice_respin/results/sky130hd/macropixel_slice/base",
+                 "power": ROOT / "build/macropixel_slice_respin/results/sky130hd/macropixel_slice/base"}
 SLICE_REPORT = ROOT / "build/macropixel_slice/reports/sky130hd/macropixel_slice/base/3_scan_chains.txt"
 ECO_RECORD = ROOT / "build/macropixel_slice_eco/reports/sky130hd/macropixel_slice/base/eco_record.txt"
 METAL_RECORD = ROOT / "build/macropixel_slice_metal/reports/sky130hd/macropixel_slice/base/metal_chains.txt"
 # Spare cells are placed without stitching, so the spare base keeps the late change's chains. The metal-only
 # change puts one flag register into a chain for each macropixel and records the lengths after, which its
-# base-layer change keeps.
-CHAIN_RECORD = {"frozen": None, "eco": ECO_RECORD, "spare": ECO_RECORD, "metal": ECO_RECORD, "respin": ECO_RECORD}
-LATER_RECORD = {"frozen": None, "eco": None, "spare": None, "metal": METAL_RECORD, "respin": METAL_RECORD}
+# base-layer change keeps, and the lower-power top has that slice.
+CHAIN_RECORD = {"frozen": None, "eco": ECO_RECORD, "spare": ECO_RECORD, "metal": ECO_RECORD, "respin": ECO_RECORD,
+                "power": ECO_RECORD}
+LATER_RECORD = {"frozen": None, "eco": None, "spare": None, "metal": METAL_RECORD, "respin": METAL_RECORD,
+                "power": METAL_RECORD}
 TOP_RESULTS = {"frozen": ROOT / "build/tdc_readout/results", "eco": ROOT / "build/tdc_readout_eco/results",
                "spare": ROOT / "build/tdc_readout_spare/results", "metal": ROOT / "build/tdc_readout_metal/results",
-               "respin": ROOT / "build/tdc_readout_respin/results"}
-TOP_REPORT = ROOT / "build/tdc_readout/reports/3_scan_chains.txt"
+               "respin": ROOT / "build/tdc_readout_respin/results", "power": ROOT / "build/tdc_readout_power/results"}
+FROZEN_TOP_REPORT = ROOT / "build/tdc_readout/reports/3_scan_chains.txt"
+TOP_REPORT = {"frozen": FROZEN_TOP_REPORT, "eco": FROZEN_TOP_REPORT, "spare": FROZEN_TOP_REPORT,
+              "metal": FROZEN_TOP_REPORT, "respin": FROZEN_TOP_REPORT,
+              "power": ROOT / "build/tdc_readout_power/reports/3_scan_chains.txt"}
 SCRATCH = {"frozen": ROOT / "build/checks/scan_shift", "eco": ROOT / "build/checks/scan_shift_eco",
            "spare": ROOT / "build/checks/scan_shift_spare", "metal": ROOT / "build/checks/scan_shift_metal",
-           "respin": ROOT / "build/checks/scan_shift_respin"}
+           "respin": ROOT / "build/checks/scan_shift_respin", "power": ROOT / "build/checks/scan_shift_power"}
 # Variants with spare cells, in which every flop outside the chains must be an idle spare
-SPARE_CELLS = {"frozen": False, "eco": False, "spare": True, "metal": True, "respin": True}
+SPARE_CELLS = {"frozen": False, "eco": False, "spare": True, "metal": True, "respin": True, "power": True}
 FLOP_CELL = re.compile(r"sky130_fd_sc_hd__s?e?df\w+")
 SPARE_INSTANCE = re.compile(r"spare_\d+_\d+_\w+")
 SPARE_TIE_NET = re.compile(r"spare_tie_\w+")
@@ -156,9 +162,10 @@ def expected_lengths(level, variant):
         return slice_lengths
 
     # Slice p carries top chains 4p to 4p+3 straight through. The late change keeps the top's netlist and the
-    # later variants only add spare cells to it, so the top's own chains are the frozen ones.
+    # later variants only add spare cells to it, so the top's own chains are the frozen ones. The lower-power top
+    # is built again from synthesis, and its flow stitches chains of its own.
     expected = {4 * p + chain: length for p in range(4) for chain, length in slice_lengths.items()}
-    top_lengths = chain_lengths(TOP_REPORT)
+    top_lengths = chain_lengths(TOP_REPORT[variant])
     if sorted(top_lengths) != list(TOP_OWN_CHAINS):
         fail(f"top stitching reports chains {sorted(top_lengths)}, expected "
              f"{TOP_OWN_CHAINS.start} to {TOP_OWN_CHAINS.stop - 1}")
@@ -398,7 +405,8 @@ def main():
     parser.add_argument("level", choices=["slice", "top"])
     parser.add_argument("--variant", choices=SCRATCH, default="frozen",
                         help="the frozen design, the late change, the spare-cell base of release 1.1, "
-                             "its metal-only change, or the base-layer change of that")
+                             "its metal-only change, the base-layer change of that, "
+                             "or the lower-power top of release 1.4")
     parser.add_argument("--netlist", type=absolute, help="the level's netlist, in place of its database's")
     parser.add_argument("--slice-netlist", type=absolute, help="the slice netlist that the top links")
     parser.add_argument("--metal-record", type=absolute,
@@ -407,7 +415,7 @@ def main():
     arguments = parser.parse_args()
     variant = arguments.variant
     if arguments.metal_record:
-        LATER_RECORD["metal"] = LATER_RECORD["respin"] = arguments.metal_record
+        LATER_RECORD["metal"] = LATER_RECORD["respin"] = LATER_RECORD["power"] = arguments.metal_record
 
     scratch = (arguments.scratch or SCRATCH[variant]) / arguments.level
     scratch.mkdir(parents=True, exist_ok=True)
@@ -491,7 +499,7 @@ def main():
         fail(f"{faults} of {chains} chains do not shift as stitched")
     print(f"scan_shift: PASS ({design}, {chains} chains, {cycles} cycles at 40 ns)")
 
-    if variant in ("metal", "respin") and arguments.level == "slice":
+    if variant in ("metal", "respin", "power") and arguments.level == "slice":
         capture_check(netlists, expected, LATER_RECORD[variant], scratch)
 
 
