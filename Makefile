@@ -367,6 +367,26 @@ mutants-overflow: metal-sources
 	done; \
 	[ $$survivors -eq 0 ]
 
+# POWER BREAKDOWN
+# The top's power by part, from a sign-off run and the final database of the same run
+# (POWER_RUN=tdc_readout_respin for the shipped top, tdc_readout_power for the lower-power top)
+POWER_RUN ?= tdc_readout
+POWER_SIGNOFF ?= build/signoff/$(POWER_RUN)
+POWER_DATABASE ?= build/$(POWER_RUN)/results/6_final.odb
+POWER_BREAKDOWN = build/power_breakdown
+.PHONY: power-breakdown power-breakdown-bug
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(POWER_SIGNOFF) --database $(POWER_DATABASE) \
+		--output $(POWER_BREAKDOWN)/$(POWER_RUN).tsv
+
+# The breakdown must fail on an instance table whose last row is cut short
+power-breakdown-bug:
+	mkdir -p $(CHECKS)
+	! $(PYTHON) scripts/power_breakdown.py $(POWER_SIGNOFF) --database $(POWER_DATABASE) \
+		--instances tests/faults/power_instances_cut.tsv --output $(CHECKS)/power_breakdown_fault.tsv \
+		> $(CHECKS)/power_breakdown_bug.txt 2>&1
+	grep "power_instances_cut.tsv line 6: 4 fields, not 6" $(CHECKS)/power_breakdown_bug.txt
+
 check-bugs: four-state-bug scan-shift-bug flat-timing-bug ir-sum-bug level-checks-bug budgets-bug pin-timing-bug \
 	prove-queue-bug
 
@@ -1049,7 +1069,7 @@ top-power-place: top-power-global-place
 	$(call power_stage,place,global-place,,,3_place.odb 3_place.sdc,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 top-power-cts: top-power-place
-	$(call power_stage,cts,place,flow/top/pre_cts.tcl flow/top/post_cts.tcl,$(TOP_CONFIG):CTS,4_cts.odb 4_cts.sdc,do-cts)
+	$(call power_stage,cts,place,flow/top/pre_cts.tcl flow/top/post_cts.tcl,$(TOP_CONFIG):CTS flow/power/config.mk:CTS,4_cts.odb 4_cts.sdc,do-cts)
 
 .PHONY: top-power-grt top-power-detail-route top-power-route top-power-spares top-power-finish
 top-power-grt: top-power-cts

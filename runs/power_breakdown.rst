@@ -28,7 +28,7 @@ The instances sum to 33.57 mW, which is all that the top itself can change. The 
 By part
 -------
 
-Each instance is assigned to one part, by its unit's instance name or, outside the units, by the names that the clock, scan, port and repair scripts give.
+Each instance is assigned to one part, by its unit's instance name or, outside the units, by the names that the clock, scan, port and repair scripts give (``make power-breakdown``, which fails unless the parts add up to ``power_mw``).
 
 ==========================================  =========  =========  ===========================================
 Part                                        mW         Instances  Cause on the workload
