@@ -300,3 +300,41 @@ We ran no netlist simulation, scan shift simulation, timing or layout check of t
      - Low
      - Closed by the reset step (RF-3, RF-4).
      - ``+test=overflow``
+
+Power changes
+-------------
+
+Release 1.4 gates the top's SRAM port clocks, the bank engines' data registers, the stream buffer and response queue entries, the drain merge chain and the control and response pipelines (the readout plan, section "Power on the workload", items P1 to P7). We reviewed the plan's items, then the RTL patches in ``eco/power`` that exist so far (SRAM port clocks, bank data registers, stream buffer entries, response queue entries) as ``make power-sources`` applies them, without having taken part in the change. The merge chain, pipeline and clock tree items were reviewed from the plan and the overflow change's RTL only, because their patches were not yet written.
+
+We ran the following:
+
+* A scratch lockstep bench in Icarus (not kept) that drives the released bank engine and the gated one with the same random updates, drains, resets, short ``scan_en`` pulses and scrambled start states, with the project's SRAM model, and compares drain words, clear and turn outputs every cycle and both memories at the end. It also checks at the gated macro that port 0 is clocked at every edge with ``csb0`` low and at the edge after it, and that port 1 is clocked at every edge with ``csb1`` low. It caught a copy without the trailing port 0 edge and a copy whose ``older_word`` loads with each write.
+* The project's testbench (Verilator 5.046) on the current power sources with the checks of ``eco/power/checks`` bound, runs ``workload``, ``reset``, ``forwarding``, ``overrun``, ``stream``, ``commands`` and ``guard``. All seven pass with no check error. The workload run was repeated with a counter of the terms that hold each bank's gate open.
+* A Verilator and an Icarus run of two nested kit clock gates (``sdlclkp_4`` on ``sdlclkp_4``), which pass exactly the edges that their enables call for, a register behind both included.
+
+No clock tree, timing or gate-level run of the lower-power top exists yet. The clock items were reasoned from Liberty figures alone, found no fault that we could show, and have no row below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PW-1
+     - The plan's P2 item loads ``drain_data`` only with a drain word and in the cycle after it. ``drain_data`` is reset synchronously, and the plan's closing rule asks that such a group see its gate open during reset. Built to the P2 item alone, the drain gate's enable is ``modify_drain_valid`` or ``drain_valid``. Start from power-up or from a scan shift with ``drain_data`` at 0xB7CE226F and ``modify_valid`` and ``drain_valid`` at 0. The bank's gate opens at every reset edge, but the first one leaves both bits at 0, so the drain gate stays shut through the whole reset and the 512-cycle clear. ``drain_data`` keeps 0xB7CE226F with ``drain_valid`` low until the bank's first drain word. No consumer reads ``drain_data`` without ``drain_valid``, so the ports do not change, but the bank's rule that ``drain_data`` is zero while ``drain_valid`` is low fails.
+     - Low
+     - The bank data patch already opens the drain gate while ``reset_n`` is low. The P2 item should name reset as well, so that the plan and the patch agree.
+     - On a copy built to the P2 item, the lockstep bench found ``drain_data`` non-zero with ``drain_valid`` low in 596 and 1,107 checked cycles (two seeds of about 100,000 cycles with scrambled starts). On the patch it found none in four seeds of about 310,000 cycles. The bank register check in ``eco/power/checks`` sees this only from a random start, so one RTL run of the bench should start from random register values (``+verilator+rand+reset+2``).
+   * - PW-2
+     - ``older_valid`` in the bank's gate enable is not needed, before or after P1 and P2. Take an update issued at edge e with nothing else active. Its write is at e+2, ``newest_valid`` alone holds the gate open at e+3 and ``older_valid`` alone at e+4. The older entry's compare reads ``newest_valid`` a cycle early, so ``older_valid`` is read by nothing but the enable. At e+4 every valid bit of the bank is 0 and stays 0. With P1 and P2, every gate below the bank's is also shut at e+4, because its enable is 0 there. This holds for both port gates (``previous_write`` is 0, since no write was registered at e+3) and for the capture, history, older and drain gates. The edge then clocks only the fetch and modify fields and the valid bits, and each field is read only under a valid bit that a later edge sets together with it. The surviving mutant is therefore equivalent. The edge at e+3 is different. It carries port 0's trailing edge, the load of ``older_word`` and the fall of ``drain_valid`` after a drain word. If it were shut after bank b's last drain word, ``drain_valid`` would stay high, the merge register would pass the word again, and port 0 would keep ``csb0`` low. So the plan's further candidate, closing the bank's gate in the two cycles that only age the write history, can close only the second of them.
+     - Low
+     - Take ``older_valid`` out of ``gate_enable`` and remove the register. In the workload run it alone holds bank 0's gate open at 374 of its 3,550 open edges (353 to 383 in the eight banks). The mutant then goes away. The plan's candidate should name only this cycle.
+     - The lockstep bench ran the released engine against a copy without the term, and the engine with P1 and P2 against the same without it. Both gave no mismatch in two seeds of about 310,000 cycles each, with resets and scrambled starts, and equal memories at the end. Bench runs ``forwarding`` and ``workload`` should follow once the term is gone.
+   * - PW-3
+     - The P1 item says that the macro compares every later read with its last registered write. The kit's OpenRAM model does not. It registers port 0's inputs, writes at the falling edge of ``clk0``, reads at the falling edge of ``clk1``, and only prints a warning when the pins of both ports select one address at a ``clk1`` edge. The compare is in the project's silent model, whose read block tests the last registered port 0 access at every falling edge of ``clk1``, although its own comment states the rule for a read and a write at one edge. With port 0 stopped right after a write of word A at edge w, a read of A at w+5 returns the inverted word in the silent model and the stored word in the kit's model. The trailing edge is therefore paid for the model. In the workload run on the current sources, 3,724 of the 18,572 port 0 edges are trailing edges.
+     - Low
+     - None in the RTL for this release. The silent model belongs to the locked testbench, and the sign-off's gate-level runs use it as the macro model, so the trailing edge must stay. The P1 item and the wrapper's comment should name the simulation model rather than the macro. A later release whose model compares only accesses registered at the same edge could drop the trailing edge, and with it the plan's candidate of clocking port 0 at a read of the last written address.
+     - On a copy without the trailing edge, the lockstep bench found 35 and 57 mismatched drain words in runs of 21,000 and 31,000 cycles, with 815 against 764 and 1,454 against 1,389 collisions. The SRAM port clock check of ``eco/power/checks`` at the macro pins keeps the edge in place.

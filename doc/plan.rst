@@ -149,7 +149,7 @@ The largest parts and their causes:
 - Every buffer that the tree builder grew is a ``clkbuf_16``, leaves included, and it added 25 ``bufinv_16`` dummy loads for balance. Half of the network's 10.40 mW is the buffers' internal power.
 - The stream buffer's 528 entry flops are enable flops on the free clock and take every edge, although an entry is written once per drain word. The control and response pipelines and the drain merge chain load every cycle, mostly the same value.
 
-The budget adds up to about 17.2 mW, 2.6 mW over the goal's 14.6 mW. The changes are estimated from the breakdown and the workload's gate activity, so the first build measures them. The further candidates, in order, are: clocking SRAM port 0 at a read of the last written address instead of after every write (about 1.0 mW), closing the bank's gate in the two cycles that only age the write history (about 0.6 mW), and wider leaf clusters (up to the SDC's fanout of 20).
+The budget adds up to about 17.2 mW, 2.6 mW over the goal's 14.6 mW. The changes are estimated from the breakdown and the workload's gate activity, so the first build measures them. The further candidates, in order, are: clocking SRAM port 0 at a read of the last written address instead of after every write (about 1.0 mW), closing the bank's gate in the cycle that only ages the older history entry (about 0.3 mW, because the cycle before it carries port 0's trailing edge and the fall of ``drain_valid``), and wider leaf clusters (up to the SDC's fanout of 20).
 
 The changes, all in the top and all applied after the overflow change:
 
@@ -157,14 +157,14 @@ The changes, all in the top and all applied after the overflow change:
 Item   Unit                     Change
 =====  =======================  =============================================================================
 P1     SRAM wrapper             Port 1 is clocked only in a cycle with a read. Port 0 is clocked in a cycle with
-                                a write and in the cycle after it, so that the macro's port 0 registers take
-                                ``csb0`` high before its clock stops. The macro compares every later read with its
-                                last registered write, so a stopped clock would turn a later read of that address
-                                into a collision.
+                                a write and in the cycle after it, so that the port 0 registers of the SRAM's
+                                simulation model take ``csb0`` high before its clock stops. That model compares
+                                every later read with its last registered write, so a stopped clock would turn a
+                                later read of that address into a collision.
 P2     Bank engine              ``capture_word`` loads only after a read, ``newest_address`` and ``newest_word``
                                 only with a write, ``older_word`` only when the newest entry is valid, and
-                                ``drain_data`` only with a drain word and in the cycle after it, so that it still
-                                returns to zero.
+                                ``drain_data`` only with a drain word, in the cycle after it and during reset, so
+                                that it still returns to zero.
 P3     Stream buffer            Each entry has its own clock gate, open only when a push writes it.
 P4     Response queue           Each entry has its own clock gate, open only when it is written.
 P5     Drain merge chain        A column's merge data loads only when a drain word enters it.
