@@ -11,3 +11,9 @@ SLICE_VIEW_DIR = $(PROJECT_DIR)/build/macropixel_slice_respin/views
 
 # FINISHING
 SLICE_GDS = $(PROJECT_DIR)/build/macropixel_slice_respin/results/sky130hd/macropixel_slice/base/6_final.gds
+
+# CTS
+# The builder took clkbuf_16 for every buffer below the roots and added dummy loads for balance, half of the clock
+# network's power (run record "Top power breakdown"). A leaf of 16 sinks within 60 um needs no more than a clkbuf_8.
+export CTS_ARGS += -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
+	-sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 -dont_use_dummy_load

@@ -224,6 +224,71 @@ foreach entry $sram_clock_pins {
   incr added
 }
 puts "SRAM clock pins with their own buffer: $added"
+
+# PORT GATES
+# A port gate takes the place of the pin's buffer. Its clock pin goes on the register leaf of the bank's gated
+# tree nearest to the SRAM pin, and the gate moves just outside the SRAM edge beside the pin.
+global port_gate_pins
+set moved 0
+set fed 0
+foreach entry $port_gate_pins {
+  lassign $entry clock_pin root_name iterm
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach net [tree_nets [$block findNet $root_name]] {
+    if {[loads_of $net] >= $::max_fanout} continue
+    set register_leaf 0
+    foreach sink [$net getITerms] {
+      if {[is_clock_sink $sink] && ![[[$sink getInst] getMaster] isBlock]} { set register_leaf 1 }
+    }
+    if {!$register_leaf} continue
+    lassign [[driver_of $net] getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "post_cts: no register leaf with room below $root_name" }
+  # The nearest leaf can lie hundreds of microns from the pin, since the registers along the SRAM's far edge now
+  # sit behind a gate of their own. Beyond 250 um a clkbuf_16 beside the leaf's buffer drives the wire: fed from
+  # weaker leaf buffers, port gates 550 um away saw 0.6 to 1.0 ns of slew at ss.
+  if {$best_distance > [to_dbu 250.0]} {
+    lassign [[driver_of $best] getAvgXY] found driver_x driver_y
+    set name "sram_clock_[string map {/ _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]"
+    set best [clock_buffer $name $::trunk_master $best $driver_x [expr {$driver_y + [$::trunk_master getHeight]}]]
+    incr fed
+  }
+  $clock_pin connect $best
+
+  set gate [$clock_pin getInst]
+  set master [$gate getMaster]
+  set outline [[$iterm getInst] getBBox]
+  set gap [expr {[$master getWidth] + [$master getHeight]}]
+  set edges [list \
+    [list [expr {abs($x - [$outline xMin])}] [expr {[$outline xMin] - $gap - [$master getWidth]}] $y] \
+    [list [expr {abs($x - [$outline xMax])}] [expr {[$outline xMax] + $gap}] $y] \
+    [list [expr {abs($y - [$outline yMin])}] $x [expr {[$outline yMin] - $gap - [$master getHeight]}]] \
+    [list [expr {abs($y - [$outline yMax])}] $x [expr {[$outline yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] distance gate_x gate_y
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  incr moved
+}
+if {[llength $port_gate_pins]} { puts "SRAM port gates beside their pins: $moved, $fed of them fed by a buffer of their own" }
+
+# GATE OUTPUTS
+# A gate output left without its tree would drive a whole register group
+global clock_gates data_gates
+set gate_loads {}
+foreach gate [concat $clock_gates $data_gates] {
+  set loads [loads_of [[$gate findITerm GCLK] getNet]]
+  if {$loads > $::max_fanout} { error "post_cts: [$gate getName] drives $loads loads without a tree" }
+  lappend gate_loads $loads
+}
+if {[llength $gate_loads]} {
+  puts "post_cts: [llength $gate_loads] gates below their groups, up to [tcl::mathfunc::max {*}$gate_loads] loads on a gate output"
+}
 global_connect
 detailed_placement
 
@@ -235,6 +300,45 @@ set ::group_pins [dict create]
 dict for {group sinks} $clock_groups {
   dict set ::group_pins $group [lmap iterm $sinks { set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
 }
+
+# GATED REGISTERS
+# A gate in a group counts by the registers below it, which are also reported on their own
+set ::gated_pins [dict create]
+set ::direct_pins [dict create]
+set gate_of [dict create]
+set gate_groups [dict create]
+set gate_registers [dict create]
+foreach gate [concat $clock_gates $data_gates] { dict set gate_of "[$gate getName]/CLK" $gate }
+if {[dict size $gate_of]} {
+  dict for {group pins} $::group_pins {
+    set registers {}
+    set gated {}
+    foreach pin $pins {
+      if {![dict exists $gate_of $pin]} {
+        lappend registers $pin
+        continue
+      }
+      set gate [dict get $gate_of $pin]
+      set below {}
+      foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+        foreach sink [$net getITerms] {
+          if {![is_clock_sink $sink]} continue
+          if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)} [[[$sink getInst] getMaster] getName]]} continue
+          lappend below "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+        }
+      }
+      if {![llength $below]} { error "post_cts: no registers below [$gate getName]" }
+      dict set gate_registers $gate $below
+      dict lappend gate_groups $group $gate
+      lappend gated {*}$below
+    }
+    if {[llength $gated]} {
+      dict set ::group_pins $group [concat $registers $gated]
+      dict set ::gated_pins $group $gated
+      dict set ::direct_pins $group $registers
+    }
+  }
+}
 set ::slice_pins [lmap iterm $slice_clock_pins { set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
 set ::slice_insertion $::env(SLICE_CLOCK_INSERTION_NS)
 
@@ -242,6 +346,11 @@ proc arrival {name} {
   set value [get_property [get_pins $name] arrival_max_rise]
   if {$value eq "" || $value eq "INF"} { error "post_cts: no clock arrival at $name" }
   return $value
+}
+
+proc mean_arrival {pins} {
+  set values [lmap pin $pins { arrival $pin }]
+  expr "([join $values +]) / [llength $values]"
 }
 
 proc group_arrivals {} {
@@ -267,8 +376,95 @@ proc report_groups {label} {
   dict for {group mean} $means {
     lassign [dict get $spread $group] low high
     puts [format "post_cts: %-8s %-14s mean %.3f ns, %.3f to %.3f ns" $label $group $mean $low $high]
+    if {[dict exists $::gated_pins $group]} {
+      set gated_pins [dict get $::gated_pins $group]
+      set gated_mean [mean_arrival $gated_pins]
+      set others [expr {[llength [dict get $::direct_pins $group]] ? [mean_arrival [dict get $::direct_pins $group]] : $gated_mean}]
+      puts [format "post_cts: %-8s %-14s %d registers behind gates, mean %.3f ns, %+.3f ns from the group's, %+.3f ns from the others" \
+        $label $group [llength $gated_pins] $gated_mean [expr {$gated_mean - $mean}] [expr {$gated_mean - $others}]]
+    }
   }
   return $means
+}
+
+# GATE TAPS
+# On a leaf, a gate clocks its registers about 1 ns after the rest of its group at ss, by its own delay and the
+# tree below it. Each gate moves to a net of its group's tree whose arrival is earlier than its own net's by that
+# lateness, the nearest one with room within 0.1 ns of it, or else the closest in arrival. It never goes above the
+# group's root, so that the delay cells in front of the root still reach it. The gates load the nets they join,
+# so the choice is made again from fresh arrivals in three rounds. A net whose loads see more than 0.35 ns of slew
+# takes no more gates, and a gate that sees more than 0.45 ns goes back to its leaf: on the east logic's first
+# levels the moved gates had raised the slew to 0.59 ns.
+proc gate_lateness {gate group} {
+  expr {[mean_arrival [dict get $::gate_registers $gate]] - [mean_arrival [dict get $::direct_pins $group]]}
+}
+
+proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+set ::gate_registers $gate_registers
+set tapped [dict create]
+set leaf_of [dict create]
+dict for {group gates} $gate_groups {
+  if {![llength [dict get $::direct_pins $group]]} continue
+  dict set tapped $group $gates
+  foreach gate $gates { dict set leaf_of $gate [[$gate findITerm CLK] getNet] }
+}
+foreach round {1 2 3 last} {
+  if {![dict size $tapped]} break
+  estimate_parasitics -placement
+  set lateness {}
+  set moved 0
+  set returned 0
+  dict for {group gates} $tapped {
+    set nets [dict create]
+    set slews [dict create]
+    foreach net [tree_nets [$block findNet [dict get $::clock_roots $group]]] {
+      dict set nets $net [arrival [pin_name [driver_of $net]]]
+      set slew 0.0
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal]} { set slew [expr {max($slew, [get_property [get_pins [pin_name $sink]] slew_max])}] }
+      }
+      dict set slews $net $slew
+    }
+    foreach gate $gates {
+      set late [gate_lateness $gate $group]
+      lappend lateness $late
+      set pin [$gate findITerm CLK]
+      if {![dict exists $nets [$pin getNet]]} { error "post_cts: [$gate getName] is not below the root of $group" }
+      if {[dict get $slews [$pin getNet]] > 0.45} {
+        if {[$pin getNet] ne [dict get $leaf_of $gate]} {
+          $pin disconnect
+          $pin connect [dict get $leaf_of $gate]
+          incr returned
+        }
+        continue
+      }
+      if {$round eq "last"} continue
+      set target [expr {[dict get $nets [$pin getNet]] - $late}]
+      lassign [$pin getAvgXY] found x y
+      set best [$pin getNet]
+      set best_miss [expr {abs($late)}]
+      set best_distance 0
+      dict for {net value} $nets {
+        if {$net eq [$pin getNet] || [loads_of $net] >= $::max_fanout || [dict get $slews $net] > 0.35} continue
+        set miss [expr {abs($value - $target)}]
+        lassign [[driver_of $net] getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best_miss > 0.1 ? ($miss < $best_miss) : ($miss <= 0.1 && $distance < $best_distance)} {
+          set best $net
+          set best_miss $miss
+          set best_distance $distance
+        }
+      }
+      if {$best ne [$pin getNet]} {
+        $pin disconnect
+        $pin connect $best
+        incr moved
+      }
+    }
+  }
+  puts [format "post_cts: gate taps %-4s registers behind a gate %.3f to %.3f ns after the rest of their group, %d gates moved, %d back to their leaves" \
+    $round [tcl::mathfunc::min {*}$lateness] [tcl::mathfunc::max {*}$lateness] $moved $returned]
 }
 
 # BALANCE
@@ -342,6 +538,21 @@ foreach round {common residual residual} {
 }
 set means [report_groups after]
 puts "post_cts: $::pad_count delay cells in all"
+
+# CLOCKED PINS
+if {[llength $clock_gates] + [llength $data_gates] + [llength $port_gate_pins]} {
+  set pins [all_registers -clock_pins]
+  foreach inst [$block getInsts] {
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} { lappend pins [get_pins "[$inst getName]/CLK"] }
+  }
+  set unclocked {}
+  foreach pin $pins {
+    set value [get_property $pin arrival_max_rise]
+    if {$value in {"" INF -INF}} { lappend unclocked [get_full_name $pin] }
+  }
+  if {[llength $unclocked]} { error "post_cts: no clock at [llength $unclocked] pins, [lrange $unclocked 0 9]" }
+  puts "post_cts: [llength $pins] register, macro and gate clock pins, every one clocked"
+}
 
 # PORT REGISTERS
 # Sign-off holds the registers on port paths within 0.5 ns of the mean clock arrival

@@ -8,16 +8,40 @@ set db [ord::get_db]
 # Their clock pins leave the clock net here, and post_cts.tcl hangs each one on the nearest register leaf.
 global sram_clock_pins
 set sram_clock_pins {}
+global port_gate_pins
+set port_gate_pins {}
 foreach sram [instances_of [dict get $plan sram master]] {
   foreach pin {clk0 clk1} {
     set iterm [$sram findITerm $pin]
     set net [$iterm getNet]
     if {$net eq "NULL"} { error "pre_cts: [$sram getName]/$pin has no clock" }
+    # PORT GATES
+    # A pin behind a port gate stays on the gate's output, and the gate's clock pin is set aside in its place
+    set driver [$net getFirstOutput]
+    set gate [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+    if {$gate ne "" && [string match *dlclkp* [[$gate getMaster] getName]] \
+        && ![regexp {^u_bank\d+/u_clock_gate/} [$gate getName]]} {
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && $sink ne $iterm} {
+          error "pre_cts: port gate [$gate getName] also drives [[$sink getInst] getName]"
+        }
+      }
+      set clock_pin [$gate findITerm CLK]
+      set clock [$clock_pin getNet]
+      set source [expr {$clock eq "NULL" ? "NULL" : [$clock getFirstOutput]}]
+      if {$source eq "NULL" || ![regexp {^u_bank\d+/u_clock_gate/} [[$source getInst] getName]]} {
+        error "pre_cts: port gate [$gate getName] is not fed by a bank's gated clock"
+      }
+      lappend port_gate_pins [list $clock_pin [$clock getName] $iterm]
+      $clock_pin disconnect
+      continue
+    }
     lappend sram_clock_pins [list $iterm [$net getName]]
     $iterm disconnect
   }
 }
 puts "SRAM clock pins set aside: [llength $sram_clock_pins]"
+if {[llength $port_gate_pins]} { puts "SRAM port gate clock pins set aside: [llength $port_gate_pins]" }
 
 # CLOCK TREE PLAN
 # Two trunks leave the clock pin on the west edge, each from its own first buffer, so that no root buffer adds
@@ -110,12 +134,20 @@ global clock_groups slice_clock_pins
 set clock_groups [dict create]
 set slice_clock_pins {}
 set gates {}
+# Gates on clk outside the banks' own are sinks of their register group, like a register
+global clock_gates data_gates
+set clock_gates {}
+set data_gates {}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]
   set master [$inst getMaster]
   if {[$master getName] eq [dict get $plan slice master]} {
     lappend slice_clock_pins $iterm
+  } elseif {[string match *dlclkp* [$master getName]] && ![regexp {^u_bank\d+/u_clock_gate/} [$inst getName]]} {
+    lappend clock_gates $inst
+    lassign [$iterm getAvgXY] found x y
+    dict lappend clock_groups [group_of $x] $iterm
   } elseif {[string match *dlclkp* [$master getName]]} {
     lappend gates $iterm
   } else {
@@ -242,6 +274,9 @@ foreach iterm $gates {
   # incrementally, on up to 444 um of met1 and 417 um of met2, and their upper feeds stayed over the limit.
   set gated [[$gate findITerm GCLK] getNet]
   set sinks [lmap sink [$gated getITerms] { expr {[$sink isInputSignal] ? $sink : [continue]} }]
+  foreach sink $sinks {
+    if {[string match *dlclkp* [[[$sink getInst] getMaster] getName]]} { lappend data_gates [$sink getInst] }
+  }
   set drive [clock_buffer clock_bank${bank}_drive $trunk_master $gated $x [expr {$y - [to_dbu 6.0]}]]
   foreach sink $sinks {
     $sink disconnect
@@ -274,10 +309,38 @@ foreach iterm [dict get $clock_groups east] {
 lappend tree_nets [$east_root getName]
 dict set clock_roots east [$east_root getName]
 
+# GATED TREES
+# Every gate below the bank gates must be a port gate, a gate on clk or a data gate on a bank's gated clock,
+# so that none is left out of the tree. The output of each gate on clk and of each data gate is listed for a
+# local tree of its own.
+set port_gates [lmap entry $port_gate_pins { [lindex $entry 0] getInst }]
+set known [lmap iterm $gates { $iterm getInst }]
+lappend known {*}$clock_gates {*}$data_gates {*}$port_gates
+foreach inst [$block getInsts] {
+  if {[string match *dlclkp* [[$inst getMaster] getName]] && [lsearch -exact $known $inst] < 0} {
+    error "pre_cts: clock gate [$inst getName] is neither a bank, port, data nor clk gate"
+  }
+}
+foreach gate [concat $clock_gates $data_gates] {
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} { error "pre_cts: clock gate [$gate getName] drives nothing" }
+  lappend tree_nets [$output getName]
+}
+if {[llength $known] > [llength $gates]} {
+  puts "pre_cts: [llength $clock_gates] gates on clk, [llength $data_gates] data gates and [llength $port_gates] port gates"
+}
+# By default the tree builder gives the gates on a listed net a tree of their own, as it does macros, and moves
+# the net's registers behind a new buffer. With insertion delays off, a gate's clock pin is clustered like a
+# register's.
+if {[llength $clock_gates] + [llength $data_gates]} { set ::env(CTS_ARGS) "$::env(CTS_ARGS) -no_insertion_delay" }
+
 # LOCAL TREES
 # Listed nets alone get a tree, so the trunks above keep their buffers as placed
 global clock_tree_nets
 set clock_tree_nets $tree_nets
+# Gate outputs have escaped names (entry_clk\[3\]). As list elements they come in braces, which the tree builder
+# takes as part of the name (CTS-0056), so the names go in as plain words.
+if {[llength $clock_gates] + [llength $data_gates]} { set tree_nets [join $tree_nets] }
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_nets}"
 detailed_placement
 puts "pre_cts: trunk buffers placed, local trees on [llength $tree_nets] nets"
