@@ -1,0 +1,28 @@
+Clock gating of the top (release 1.4)
+=====================================
+
+The power changes of the top are carried as patches on the overflow change's copy. ``make power-sources`` copies ``build/metal/src`` to ``build/power/src`` and applies ``rtl.patch`` first, then every other patch in this folder in name order, under the same rules as the other patch folders. The slices, the testbench and ``tests/cases`` are not touched, and the new top takes the base-layer slice (run R1) as it stands.
+
+Every new clock gate is a ``clock_gate`` wrapper, so ``scan_en`` opens it in scan shift. No port of ``tdc_readout`` changes. Internal modules that gain a gate also gain a ``scan_en`` input.
+
+==============================  ===========================  ==================================================================
+Patch                           Module                       Change
+==============================  ===========================  ==================================================================
+``rtl.patch``                   ``sram_512x32``              One gate for each SRAM port. Port 1 is clocked with a read, port 0
+                                                             with a write and in the cycle after it (``previous_write``)
+``c2_bank_data.patch``          ``bank_engine``              ``capture_word``, the newest and older history words and
+                                                             ``drain_data`` each behind a gate of their own
+``c3_stream_entries.patch``     ``stream_buffer``            One gate for each of the 16 entries, open when a push writes it
+``c4_response_entries.patch``   ``response_queue``           Address and value of each entry behind their own gates
+``c5_drain_merge.patch``        ``bank_return_bus``          A column's merge data loads only with a drain word
+``c6_pipelines.patch``          ``control_pipeline``,        Address and data of a control stage load only with an access,
+                                ``response_pipeline``        response data only with a valid response
+==============================  ===========================  ==================================================================
+
+The gated registers hold wherever the released design loaded a value that no consumer reads. The reasons, the saving expected of each patch and the review are in the readout plan, section "Power on the workload", and in the design review, items PW-1 to PW-3.
+
+Note that in a capture cycle of a scan test (``scan_en`` low) the gated groups hold rather than capture, so test patterns must come from the new netlist.
+
+The trailing edge of SRAM port 0 is there for the simulation model of the SRAM, which compares every later read with its last registered write. It costs about a fifth of port 0's edges on the workload (PW-3).
+
+``checks/`` holds assertions on the new enables, bound into the design by the bench's file list in ``designs/tdc_readout_power.json``.
