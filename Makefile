@@ -383,7 +383,7 @@ power-breakdown:
 power-breakdown-bug:
 	mkdir -p $(CHECKS)
 	! $(PYTHON) scripts/power_breakdown.py $(POWER_SIGNOFF) --database $(POWER_DATABASE) \
-		--instances tests/faults/power_instances_cut.tsv --output $(CHECKS)/power_breakdown_fault.tsv \
+		--instances scripts/faults/power_instances_cut.tsv --output $(CHECKS)/power_breakdown_fault.tsv \
 		> $(CHECKS)/power_breakdown_bug.txt 2>&1
 	grep "power_instances_cut.tsv line 6: 4 fields, not 6" $(CHECKS)/power_breakdown_bug.txt
 

@@ -392,9 +392,9 @@ proc report_groups {label} {
 # tree below it. Each gate moves to a net of its group's tree whose arrival is earlier than its own net's by that
 # lateness, the nearest one with room within 0.1 ns of it, or else the closest in arrival. It never goes above the
 # group's root, so that the delay cells in front of the root still reach it. The gates load the nets they join,
-# so the choice is made again from fresh arrivals in three rounds. A net whose loads see more than 0.35 ns of slew
-# takes no more gates, and a gate that sees more than 0.45 ns goes back to its leaf: on the east logic's first
-# levels the moved gates had raised the slew to 0.59 ns.
+# so the choice is made again from fresh arrivals in four rounds. A net whose loads see more than 0.35 ns of slew
+# takes no more gates, and a gate that sees more than 0.45 ns goes back to its leaf and leaves that net to the
+# others: on the east logic's first levels the moved gates had raised the slew to 0.59 ns.
 proc gate_lateness {gate group} {
   expr {[mean_arrival [dict get $::gate_registers $gate]] - [mean_arrival [dict get $::direct_pins $group]]}
 }
@@ -404,12 +404,13 @@ proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] ge
 set ::gate_registers $gate_registers
 set tapped [dict create]
 set leaf_of [dict create]
+set full [dict create]
 dict for {group gates} $gate_groups {
   if {![llength [dict get $::direct_pins $group]]} continue
   dict set tapped $group $gates
   foreach gate $gates { dict set leaf_of $gate [[$gate findITerm CLK] getNet] }
 }
-foreach round {1 2 3 last} {
+foreach round {1 2 3 4 last} {
   if {![dict size $tapped]} break
   estimate_parasitics -placement
   set lateness {}
@@ -432,6 +433,7 @@ foreach round {1 2 3 last} {
       set pin [$gate findITerm CLK]
       if {![dict exists $nets [$pin getNet]]} { error "post_cts: [$gate getName] is not below the root of $group" }
       if {[dict get $slews [$pin getNet]] > 0.45} {
+        dict set full [$pin getNet] 1
         if {[$pin getNet] ne [dict get $leaf_of $gate]} {
           $pin disconnect
           $pin connect [dict get $leaf_of $gate]
@@ -447,6 +449,7 @@ foreach round {1 2 3 last} {
       set best_distance 0
       dict for {net value} $nets {
         if {$net eq [$pin getNet] || [loads_of $net] >= $::max_fanout || [dict get $slews $net] > 0.35} continue
+        if {[dict exists $full $net]} continue
         set miss [expr {abs($value - $target)}]
         lassign [[driver_of $net] getAvgXY] found driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
@@ -541,17 +544,20 @@ puts "post_cts: $::pad_count delay cells in all"
 
 # CLOCKED PINS
 if {[llength $clock_gates] + [llength $data_gates] + [llength $port_gate_pins]} {
-  set pins [all_registers -clock_pins]
-  foreach inst [$block getInsts] {
-    if {[string match *dlclkp* [[$inst getMaster] getName]]} { lappend pins [get_pins "[$inst getName]/CLK"] }
-  }
+  set pins 0
   set unclocked {}
-  foreach pin $pins {
-    set value [get_property $pin arrival_max_rise]
-    if {$value in {"" INF -INF}} { lappend unclocked [get_full_name $pin] }
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![is_clock_sink $iterm]} continue
+      incr pins
+      set name [pin_name $iterm]
+      if {[$iterm getNet] eq "NULL" || [get_property [get_pins $name] arrival_max_rise] in {"" INF -INF}} {
+        lappend unclocked $name
+      }
+    }
   }
   if {[llength $unclocked]} { error "post_cts: no clock at [llength $unclocked] pins, [lrange $unclocked 0 9]" }
-  puts "post_cts: [llength $pins] register, macro and gate clock pins, every one clocked"
+  puts "post_cts: $pins clock pins, every one clocked"
 }
 
 # PORT REGISTERS

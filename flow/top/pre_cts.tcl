@@ -111,6 +111,44 @@ set east_edge [to_dbu [expr {[dict get [lindex $columns end] sram_x] + $sram_wid
 set pin_box [$clock_port getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
+# GATE PLACES
+# Global placement can leave a gate in the middle channel while its registers sit along an SRAM's far edge (the
+# banks' capture registers), and its local tree then reached round the SRAM, 1.5 ns late with 0.8 ns of slew at
+# ss. A gate in another band than the middle of its registers moves there. Port gates drive an SRAM and are
+# placed by post_cts.tcl.
+set band_top [expr {$north_y + [to_dbu $sram_height]}]
+set band_bottom [to_dbu [dict get [lindex $columns 0] south y]]
+set relocated 0
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]] || [regexp {^u_bank\d+/u_clock_gate/} [$inst getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach sink [$output getITerms] {
+    if {![$sink isInputSignal]} continue
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      set count 0
+      break
+    }
+    lassign [$sink getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {!$count} continue
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  lassign [[$inst findITerm CLK] getAvgXY] found gate_x gate_y
+  set here [expr {$gate_y >= $band_top ? "upper" : ($gate_y <= $band_bottom ? "lower" : "middle")}]
+  set there [expr {$y >= $band_top ? "upper" : ($y <= $band_bottom ? "lower" : "middle")}]
+  if {$here eq $there} continue
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  incr relocated
+}
+if {$relocated} { puts "pre_cts: $relocated gates moved to the band of their registers" }
+
 # SINKS BY GROUP
 # Registers go to the column whose band holds them (bands split halfway across the channels between SRAM
 # columns) or, east of the last SRAM column, to the east logic.
