@@ -115,6 +115,7 @@ The top's tree is built from the floorplan by ``flow/top/pre_cts.tcl`` and ``flo
 * The SRAM rows separate three bands: the channel under the slices, the middle channel with the side channels, and the row along the south edge. Below each column node, the column's free-running registers get one root for each band, and a ``clkbuf_8`` tap feeds each bank's clock gate, whose gated clock again gets one root for each band. The tree builder grows local trees only below these roots, in clusters of at most 16 sinks within 60 um, so no local tree reaches across an SRAM. Registers it leaves on branch nets move to the nearest leaf, a leaf wider than 120 um is cut at its largest gap, and every leaf buffer moves to the middle of its registers.
 * The SRAM clock pins leave the clock net before the tree is built, since the builder gives macros a tree of their own that clocked them well ahead of the registers. Each then gets a ``clkbuf_4`` beside it, fed from the nearest leaf of its bank's gated tree.
 * Each register group (a band of a column or a bank, and the east logic) is measured at ss, and ``clkbuf_4`` delay cells in front of its root bring it within half a cell (about 0.13 ns) of the latest group. The slices' clock pins are brought to the same mean less the slice's insertion delay (2.29 ns), so that the slices' registers are clocked with the top's own and the port budgets of both levels count from the same edge.
+* In the lower-power top (release 1.4), every other gate on ``clk`` is a sink of its register group, and each gate below a bank's gate is a sink of that bank's band roots. Each gate is moved into its registers' band, and its output gets a local tree of its own. A gate on a leaf clocks its registers 0.8 to 1.5 ns after the rest of the group, more than its own delay, because its local tree adds levels, so the gate is tapped further up its group's tree until its registers arrive with the rest, never above the group's root. Each SRAM port gate takes the place of the clock-pin buffer beside its pin, with a ``clkbuf_16`` beside the feeding leaf where the gate lies more than 250 um from it.
 
 Timing repair then runs on the finished tree. The figures of each run are in the run record "Top clock structure, scan enable and the repair after routing".
 
