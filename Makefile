@@ -15,7 +15,7 @@ help:
 	@echo "proofs: prove-queue prove-queue-pointer prove-queue-bug"
 	@echo "release 1.1: top-spare top-metal slice-metal-trial slice-metal-paths spare-picture own-checks-spare own-checks-metal"
 	@echo "release 1.3: slice-respin top-respin slice-respin-paths respin-picture own-checks-respin"
-	@echo "release 1.4: power-sources top-power power-bench-files signoff-top-power own-checks-power signoff-power"
+	@echo "release 1.4: power-sources top-power power-bench-files power-checks signoff-top-power own-checks-power signoff-power"
 	@echo "release 1.4 stages: top-power-synth top-power-floorplan top-power-global-place top-power-place" \
 		"top-power-cts top-power-grt top-power-detail-route top-power-route top-power-spares top-power-finish"
 	@echo "sign-off: signoff (all ten configurations), handoff VARIANT=frozen|eco|spare|metal|respin|power"
@@ -1005,15 +1005,25 @@ $(POWER_SRC)/sources.sha256: $(POWER_HASH)
 	! find $(POWER_SRC) -name "*.rej" -o -name "*.orig" | grep .
 	cp $< $@
 
-# The bench is the overflow change's, with the check files of eco/power/checks, which the design file must list
+# The bench is the overflow change's with no patch of its own. The checks of the new enables in eco/power/checks
+# are bound into the design, and the sign-off's design check rejects a bind in a bench file (bench/inside), so
+# they run in a bench of their own: the same bench with the check files, through the sign-off's bench check alone
+# (make power-checks). power-bench-files keeps the two design files apart and the second one complete.
 POWER_DESIGN = designs/tdc_readout_power.json
+POWER_CHECKS_DESIGN = designs/tdc_readout_power_checks.json
 POWER_BENCH_CHECKS = $(sort $(wildcard eco/power/checks/*.sv))
 POWER_LISTED_CHECKS = import json, sys; bench = json.load(open(sys.argv[1]))["bench"]["files"]; \
 	print(*sorted(name for name in bench if name.startswith("eco/power/checks/")))
 power-bench-files:
-	@listed="$$($(PYTHON) -c '$(POWER_LISTED_CHECKS)' $(POWER_DESIGN))" && [ "$$listed" = "$(POWER_BENCH_CHECKS)" ] \
-		|| { echo "power-bench-files: $(POWER_DESIGN) lists \"$$listed\", eco/power/checks holds \"$(POWER_BENCH_CHECKS)\""; \
+	@listed="$$($(PYTHON) -c '$(POWER_LISTED_CHECKS)' $(POWER_DESIGN))" && [ -z "$$listed" ] \
+		|| { echo "power-bench-files: $(POWER_DESIGN) lists \"$$listed\""; exit 1; }
+	@listed="$$($(PYTHON) -c '$(POWER_LISTED_CHECKS)' $(POWER_CHECKS_DESIGN))" && [ "$$listed" = "$(POWER_BENCH_CHECKS)" ] \
+		|| { echo "power-bench-files: $(POWER_CHECKS_DESIGN) lists \"$$listed\", eco/power/checks holds \"$(POWER_BENCH_CHECKS)\""; \
 		exit 1; }
+
+.PHONY: power-checks
+power-checks: power-sources power-bench-files
+	signoff run signoff/tdc_readout_power_checks.toml --only bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/tdc_readout_power_checks
 
 # The top is built again from synthesis by the frozen top's own scripts, with its RTL from build/power/src and
 # the slices on R1's views and GDS (flow/power/config.mk). Spare cells go into the routed top with the settings
