@@ -3,7 +3,7 @@ Top power breakdown
 
 Release 1.4 asks for a top that needs at least 15% less power than the shipped one on the bench's sustained workload. We first measured where the power goes, from the sign-off's own figures.
 
-Run P0 is a reading of the frozen top T22 as a fresh rebuild gave it (``make signoff``, commit a2fd7ca, sign-off folder ``build/signoff/tdc_readout``). T22's top netlist, placement, tree and wiring are those of the shipped top TR1, which only takes the base-layer slice's views and GDS and adds spare cells, so the top's own parts are the same. TR1's own sign-off reads 126.36 mW against T22's 125.22 mW, and the 1.14 mW between them are the slices' own runs (7.19 mW for R1 against 6.91 mW for S7, four times).
+Run LP0 is a reading of the frozen top T22 as a fresh rebuild gave it (``make signoff``, commit a2fd7ca, sign-off folder ``build/signoff/tdc_readout``). T22's top netlist, placement, tree and wiring are those of the shipped top TR1, which only takes the base-layer slice's views and GDS and adds spare cells, so the top's own parts are the same. TR1's own sign-off reads 126.36 mW against T22's 125.22 mW, and the 1.14 mW between them are the slices' own runs (7.19 mW for R1 against 6.91 mW for S7, four times).
 
 How the figure is made
 ----------------------

@@ -597,3 +597,33 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0
      - as C1
      - ``clean_signoff.rst``; SIGNOFF PASS for the eight configurations of releases 1.0, 1.1 and 1.3 and OPEN for M8 and TM3 as listed, all with the record check; all 150 figures equal to ``signoff.csv``, final DEFs and netlists byte-equal to the recorded runs'; own checks pass on all five variants; exit status 0; ``--release`` PASS on the eight
+   * - LP0
+     - top
+     - reading of T22's sign-off (rebuilt from a2fd7ca)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``power_breakdown.rst``; ``make power-breakdown``: 125.22 mW, of which 33.57 mW the top's own cells (SRAM clock pins 12.28, clock network 10.40, stream buffer 2.57), 27.64 mW the slices and 64 mW the SRAMs' fixed share
+   * - LP1
+     - top lower-power
+     - global route stage, stopped
+     - -0.36 (tree)
+     - -3.14 (tree)
+     - ``-``
+     - 0
+     - ``-``
+     - 13,241 synthesized cells
+     - ``power_top.rst``; the six clock-gating patches and P7 on the frozen slice's views; the gated east registers 1.1 ns late set the balance target, so 108 delay cells and 850 hold buffers; stopped for the gate taps
+   * - LP2
+     - top lower-power
+     - from LP1's placement, tree stage done, global route running
+     - -0.15 (tree)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - as LP1
+     - ``power_top.rst``; clock scripts of 603dd38 with gate taps: 48 delay cells, 569 hold buffers, register groups at 5.41 to 5.71 ns at ss

@@ -1,0 +1,62 @@
+Lower-power top
+===============
+
+The lower-power top ``tdc_readout_power`` is the overflow change's top with the clock-gating patches P1 to P6 of ``eco/power`` and the tree setting P7 (readout plan, section "Power on the workload"), built again from synthesis by the top's own scripts. Its target is a ``power_mw`` of at most 107.4 mW, which leaves the top's own cells 14.6 mW once the slices' 28.76 mW and the SRAMs' fixed 64 mW are counted (run record "Top power breakdown").
+
+Runs LP1 and LP2
+----------------
+
+LP1 and LP2 are first builds, made to measure the changes before the base-layer slice R1 is rebuilt. They differ from the configuration in one point: the slices' views and GDS are the frozen slice's (S7), because R1 had not been rebuilt on this machine yet. Power is compared with T22, whose slices are the same. Timing of the top against S7's views is not that against R1's (TR1's setup is 0.6 ns below T22's), so their slack is a guide only. Both were built with ``make top-power-finish POWER_TOP_BUILD=build/tdc_readout_power_p1`` (or ``_p2``) and ``POWER_SLICE_VIEWS`` and ``POWER_SLICE_GDS`` set to the frozen slice's, at 7 threads, beside the rebuild of the released configurations at 8. LP2 starts from LP1's placement, which its stamps kept, with the clock scripts of commit 603dd38.
+
+Synthesis gave 13,241 cells (T22: 13,111) with 104 clock gates (T22: 8) and 3,238 flops, 8 more than T22 (``previous_write`` of each SRAM wrapper).
+
+LP1's tree
+----------
+
+LP1 took the clock scripts as they stood before the gate taps were finished. Its tree stage found 48 gates on ``clk``, 32 data gates and 16 port gates, and grew local trees below 99 nets with ``clkbuf_4`` and ``clkbuf_8``. The east logic's gated registers, the stream buffer's entries above all, arrived 1.1 ns after the east's other registers, and the balance took that late mean as its target:
+
+::
+
+    post_cts: after    east           640 registers behind gates, mean 6.590 ns, +0.351 ns from the group's, +1.135 ns from the others
+    post_cts: 108 delay cells in all
+    [INFO RSZ-0032] Inserted 850 hold buffers.
+
+Every other group was delayed by 1.4 to 2.0 ns, with 108 delay cells against T22's 40, the top's registers were clocked at about 6.2 ns against 5.2 ns, and the hold repair after the tree inserted 850 buffers (T22: 219). We stopped LP1 in its global route stage, because the cause was in the scripts and the next version was ready.
+
+LP2's tree
+----------
+
+In LP2 each gate is moved into its registers' band and tapped up its group's tree until its registers arrive with the rest (readout plan, section "Clocks"):
+
+::
+
+    post_cts: gate taps 1    registers behind a gate 0.783 to 1.486 ns after the rest of their group, 74 gates moved, 0 back to their leaves
+    post_cts: gate taps last registers behind a gate -0.789 to 0.800 ns after the rest of their group, 0 gates moved, 0 back to their leaves
+    post_cts: after    east           mean 5.459 ns, 4.937 to 6.533 ns
+    post_cts: after    u_slice0/clk   mean 5.668 ns, 5.668 to 5.668 ns
+    post_cts: 48 delay cells in all
+    [INFO RSZ-0032] Inserted 569 hold buffers.
+    worst slack max -0.15
+
+Figures at the tree stage, at ss on placement parasitics:
+
+==================================  ==============  ==============  ==============
+Figure                              T22             LP1             LP2
+==================================  ==============  ==============  ==============
+Clock gates                         8               104             104
+Delay cells                         40              108             48
+Hold buffers after the tree         219             850             569
+Register groups' means (ns)         5.25 to 5.53    6.19 to 6.35    5.41 to 5.71
+Setup after the tree                -0.28 ns        -0.36 ns        -0.15 ns
+==================================  ==============  ==============  ==============
+
+T22's column is its own tree stage in the same rebuild (``build/tdc_readout/logs/4_1_cts.log``), with the frozen slice and no new gates. The SRAM port gates sit beside their pins, 13 of them fed by a ``clkbuf_16`` of their own beside the feeding leaf.
+
+Open
+----
+
+- LP2 was still in its global route stage when this record was written. Its power, timing after routing and sign-off are not measured yet, so whether the changes reach the goal is not known.
+- The SRAM read clocks arrive 4.97 to 5.69 ns and the write clocks 5.69 to 6.68 ns after the clock pin, against a register mean of about 5.5 ns, because a read port gate can land on the capture gate's band root. Today each SRAM pin sits one buffer after its bank's registers.
+- Some gates in the east overshoot to 0.79 ns early, and bank 0's and bank 6's upper bands sit 0.7 ns after their few other registers.
+- The bench checks of the new enables (``eco/power/checks``) are bound into the design, and the sign-off's design check rejects a bind in a bench file (item ``bench/inside``). They therefore run in a bench of their own, ``make power-checks``, and not in the sign-off's bench of ``tdc_readout_power``.
+- The build on R1's views, the spare cells, the sign-off, the own checks, the hand-off and run C5 are still to come.
