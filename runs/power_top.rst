@@ -58,5 +58,5 @@ Open
 - LP2 was still in its global route stage when this record was written. Its power, timing after routing and sign-off are not measured yet, so whether the changes reach the goal is not known.
 - The SRAM read clocks arrive 4.97 to 5.69 ns and the write clocks 5.69 to 6.68 ns after the clock pin, against a register mean of about 5.5 ns, because a read port gate can land on the capture gate's band root. Today each SRAM pin sits one buffer after its bank's registers.
 - Some gates in the east overshoot to 0.79 ns early, and bank 0's and bank 6's upper bands sit 0.7 ns after their few other registers.
-- The bench checks of the new enables (``eco/power/checks``) are bound into the design, and the sign-off's design check rejects a bind in a bench file (item ``bench/inside``). They therefore run in a bench of their own, ``make power-checks``, and not in the sign-off's bench of ``tdc_readout_power``.
+- The bench checks of the new enables (``eco/power/checks``) are bound into the design, and the sign-off's design check rejects a bind in a bench file (item ``bench/inside``). They therefore run in a bench of their own, ``make power-checks``, and not in the sign-off's bench of ``tdc_readout_power``. On the six patches, ``make power-checks`` at 4 threads gave ``PASS bench 15 of 15 items passed`` with 48 cycles a laser period, 32 updates a period and 0 lost, the overflow change's figures.
 - The build on R1's views, the spare cells, the sign-off, the own checks, the hand-off and run C5 are still to come.
