@@ -52,10 +52,31 @@ Setup after the tree                -0.28 ns        -0.36 ns        -0.15 ns
 
 T22's column is its own tree stage in the same rebuild (``build/tdc_readout/logs/4_1_cts.log``), with the frozen slice and no new gates. The SRAM port gates sit beside their pins, 13 of them fed by a ``clkbuf_16`` of their own beside the feeding leaf.
 
+Power at the tree stage
+-----------------------
+
+The sign-off's power check needs a routed database, so we made an estimate at the tree stage, by the same method for T22 and LP2. On a copy of each ``4_cts.odb`` with the route stage's net renaming, ``signoff run --only power`` simulated the workload on the netlist and wrote its activity (``activity/activity.tcl``), then stopped at extraction ("extraction found no routed net"). OpenROAD then read the same Liberty views as the sign-off's power step, the database, the platform's layer RC with ``estimate_parasitics -placement``, the sign-off's port loads and that activity, and summed ``sta::instance_power`` over every instance. On T22 this gives 32.57 mW for the top's own cells against 33.57 mW from its routed sign-off.
+
+==================================  ==========  ==========
+Part (mW, tree stage, estimate)     T22         LP2
+==================================  ==========  ==========
+SRAM clock pins                     12.28       6.45
+Clock network and gates             10.47       5.40
+Bank engines, SRAMs aside           3.96        2.38
+Stream buffer                       2.56        0.62
+Control pipeline                    0.86        0.20
+Response pipeline                   0.52        0.04
+Response queue                      0.44        0.07
+Everything else                     1.48        1.40
+Top's own cells                     32.57       16.56
+==================================  ==========  ==========
+
+The local trees below the new gates are counted with the clock network. Scaled by T22's ratio of routed to estimated power, LP2's own cells come to about 17.1 mW after routing, which with R1's slices (28.76 mW) and the SRAMs' fixed 64 mW gives about 109.9 mW. That is about 2.5 mW over the goal of 107.4 mW, close to the plan's forecast of 17.2 mW for the top's cells. The estimate leaves out what routing adds (hold and repair buffers, wire of the gated trees), so it is a guide and not a figure of the sign-off.
+
 Open
 ----
 
-- LP2 was still in its global route stage when this record was written. Its power, timing after routing and sign-off are not measured yet, so whether the changes reach the goal is not known.
+- LP2 was still in its global route stage when this record was written. Its routed power, timing and sign-off are not measured yet. The estimate above puts the new top about 2.5 mW over the goal, so the plan's further candidates are needed.
 - The SRAM read clocks arrive 4.97 to 5.69 ns and the write clocks 5.69 to 6.68 ns after the clock pin, against a register mean of about 5.5 ns, because a read port gate can land on the capture gate's band root. Today each SRAM pin sits one buffer after its bank's registers.
 - Some gates in the east overshoot to 0.79 ns early, and bank 0's and bank 6's upper bands sit 0.7 ns after their few other registers.
 - The bench checks of the new enables (``eco/power/checks``) are bound into the design, and the sign-off's design check rejects a bind in a bench file (item ``bench/inside``). They therefore run in a bench of their own, ``make power-checks``, and not in the sign-off's bench of ``tdc_readout_power``. On the six patches, ``make power-checks`` at 4 threads gave ``PASS bench 15 of 15 items passed`` with 48 cycles a laser period, 32 updates a period and 0 lost, the overflow change's figures.
