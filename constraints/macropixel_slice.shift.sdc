@@ -1,6 +1,6 @@
 # SHIFT MODE
 set clock_period 40.0
-set scan_enable 1
+# scan_en stays free, so that its paths to the scan flops' and clock gates' SCE pins are timed, with both data paths
 source constraints/macropixel_slice.sdc
 
 # PORT BUDGETS

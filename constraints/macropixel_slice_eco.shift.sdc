@@ -1,7 +1,7 @@
 # SHIFT MODE OF THE CHANGED SLICE
 # As the frozen slice's, with the port budgets derived from the late change's own routed top
 set clock_period 40.0
-set scan_enable 1
+# scan_en stays free, so that its paths to the scan flops' and clock gates' SCE pins are timed, with both data paths
 source constraints/macropixel_slice.sdc
 
 # PORT BUDGETS

@@ -10,7 +10,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 if {[info exists scan_enable]} {
-  # Sign-off modes hold the scan enable (func 0, shift 1). The flow leaves it free, so that shift paths get hold repair.
+  # The functional mode holds the scan enable at 0. The flow and the shift mode leave it free: the flow so that shift
+  # paths get hold repair, the shift mode so that scan_en is timed as data to every SCE pin at the shift period.
   set_case_analysis $scan_enable [get_ports scan_en]
 }
 
