@@ -4,8 +4,8 @@ Slice budgets and outline
 The four macropixel slices are hardened and timed on their own, so every slice port carries a
 budget that the top level must honour. A budget is an input or output delay counted from the
 mean clock arrival at the slice's registers (``at_mean_arrival clk``). Both levels run one
-clock, ``clk``, at 13.333 ns in the functional mode and at 40 ns in the shift mode. The flow
-constraints leave ``scan_en`` free, and the sign-off modes hold it at 0 (func) or 1 (shift).
+clock, ``clk``, at 13.333 ns in the functional mode and at 40 ns in the shift mode. How each
+mode treats ``scan_en`` is in the plan, section "Levels".
 
 The slice is built against the plan's budgets and signed off against budgets measured on the
 routed top. The plan's budgets stay in ``constraints/macropixel_slice.sdc``, which the slice's

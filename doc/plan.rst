@@ -28,7 +28,7 @@ Other               15      1      Clock gates and glue
 
 The slices are ``u_slice0`` to ``u_slice3``, and slice p serves macropixels 8p to 8p+7. The bank engines are ``u_bank0`` to ``u_bank7``, each with its memory at ``u_bank<b>/u_sram/u_macro``. The hot-pixel counter width ``HOT_COUNT_WIDTH`` is a package constant, because a hardened partition is instantiated with no parameter override. It was planned at 10 bits, with 8 to 12 allowed. The first synthesis gave about 21,700 slice cells at 10 bits against the 15,000 estimate, so it was set to 8, the allowed width nearest the estimate. A hot threshold then reaches 255 wins in a frame.
 
-There is one clock, ``clk``, and one synchronous reset, ``rst_n``. The modes are ``func`` (13.333 ns) and ``shift`` (40 ns, ``scan_en`` at 1).
+There is one clock, ``clk``, and one synchronous reset, ``rst_n``. The modes are ``func`` (13.333 ns) and ``shift`` (40 ns). The functional mode holds ``scan_en`` at 0 by case analysis. The shift mode leaves it free, so that it is timed as data from its port budget to every scan flop's and clock gate's SCE pin, setup at ss and hold at ff, and both the shift and the functional paths are timed at 40 ns. The flow leaves ``scan_en`` free at 13.333 ns, so that shift paths get hold repair.
 
 Slice units
 -----------

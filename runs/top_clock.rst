@@ -30,7 +30,7 @@ Delay cells put in                                 ``-``                   25
 
 The latency of the top's own registers is about 5.4 ns at ss, against 5.04 ns in T13, because they now wait for the slices' registers, which sit 2.29 ns below a slice pin that is itself 3.2 ns from the clock pin. The latency of the slices' registers fell from about 6.1 ns to 5.47 ns. The figures after routing are in the sign-off record below.
 
-The flow's own timing, with ``scan_en`` left free at the functional period, shows -0.49 ns of setup on the paths from ``scan_en`` to the scan-enable pins of slices 2 and 3, which end on the slice's 2.98 ns library setup. Sign-off holds ``scan_en`` by case analysis and times it only in the shift mode at 40 ns.
+The flow's own timing, with ``scan_en`` left free at the functional period, shows -0.49 ns of setup on the paths from ``scan_en`` to the scan-enable pins of slices 2 and 3, which end on the slice's 2.98 ns library setup. Sign-off's shift mode times these paths at 40 ns, as the plan's section "Levels" says.
 
 Scan enable and scan wires
 --------------------------
