@@ -387,8 +387,28 @@ power-breakdown-bug:
 		> $(CHECKS)/power_breakdown_bug.txt 2>&1
 	grep "power_instances_cut.tsv line 6: 4 fields, not 6" $(CHECKS)/power_breakdown_bug.txt
 
+# SCAN ENABLE PATHS
+# The shift mode's sign-off report must time scan_en to every scan flop's and clock gate's SCE pin and to each
+# slice's scan_en pin, setup at ss and hold at ff. The functional mode holds scan_en, so its report has none.
+.PHONY: scan-enable-paths scan-enable-paths-bug $(addprefix scan-enable-paths-,eco spare metal respin power)
+scan-enable-paths:
+	$(PYTHON) scripts/scan_enable_paths.py $(SIGNOFF_OUT)/macropixel_slice $(SIGNOFF_OUT)/tdc_readout
+
+scan-enable-paths-eco scan-enable-paths-spare scan-enable-paths-metal scan-enable-paths-respin: scan-enable-paths-%:
+	$(PYTHON) scripts/scan_enable_paths.py $(SIGNOFF_OUT)/macropixel_slice_$* $(SIGNOFF_OUT)/tdc_readout_$*
+
+scan-enable-paths-power:
+	$(PYTHON) scripts/scan_enable_paths.py $(SIGNOFF_OUT)/macropixel_slice_respin $(SIGNOFF_OUT)/tdc_readout_power
+
+scan-enable-paths-bug:
+	mkdir -p $(CHECKS)
+	! $(PYTHON) scripts/scan_enable_paths.py $(SIGNOFF_OUT)/macropixel_slice --mode func \
+		> $(CHECKS)/scan_enable_paths_bug.txt 2>&1
+	grep "macropixel_slice func ss_100C_1v60: 2546 of 2546 scan-enable pins have no setup path" \
+		$(CHECKS)/scan_enable_paths_bug.txt
+
 check-bugs: four-state-bug scan-shift-bug flat-timing-bug ir-sum-bug level-checks-bug budgets-bug pin-timing-bug \
-	prove-queue-bug
+	prove-queue-bug scan-enable-paths-bug
 
 four-state-bug:
 	mkdir -p $(CHECKS)
@@ -1148,7 +1168,8 @@ level-checks-spare:
 
 own-checks-spare:
 	$(MAKE) --no-print-directory -k four-state-spare four-state-layout-spare scan-shift-slice-spare \
-		scan-shift-top-spare flat-timing-spare ir-sum-spare level-checks-spare
+		scan-shift-top-spare flat-timing-spare ir-sum-spare level-checks-spare \
+		scan-enable-paths-spare
 
 four-state-metal: four-state-rtl-metal
 	$(PYTHON) scripts/four_state_reset.py netlist --variant metal
@@ -1176,7 +1197,8 @@ level-checks-metal:
 
 own-checks-metal:
 	$(MAKE) --no-print-directory -k four-state-metal four-state-layout-metal scan-shift-slice-metal \
-		scan-shift-top-metal flat-timing-metal ir-sum-metal level-checks-metal
+		scan-shift-top-metal flat-timing-metal ir-sum-metal level-checks-metal \
+		scan-enable-paths-metal
 
 # RELEASE 1.3 CHECKS
 # The base-layer change has the metal-only change's RTL and chains
@@ -1206,7 +1228,8 @@ level-checks-respin:
 
 own-checks-respin:
 	$(MAKE) --no-print-directory -k four-state-respin four-state-layout-respin scan-shift-slice-respin \
-		scan-shift-top-respin flat-timing-respin ir-sum-respin level-checks-respin
+		scan-shift-top-respin flat-timing-respin ir-sum-respin level-checks-respin \
+		scan-enable-paths-respin
 
 # RELEASE 1.4 CHECKS
 # The lower-power top on R1's slice. The slice's checks read the same databases as the base-layer change's, and
@@ -1240,7 +1263,8 @@ level-checks-power:
 
 own-checks-power:
 	$(MAKE) --no-print-directory -k four-state-power four-state-layout-power scan-shift-slice-power \
-		scan-shift-top-power flat-timing-power ir-sum-power level-checks-power
+		scan-shift-top-power flat-timing-power ir-sum-power level-checks-power \
+		scan-enable-paths-power
 
 # RELEASE 1.1 SIGN-OFF
 # SIGNOFF_RECORD=--record writes the figures of these runs to runs/signoff.csv, which the record check of every
@@ -1386,23 +1410,25 @@ signoff-frozen: signoff-slice signoff-top own-checks
 
 signoff-slice: slice-finish
 	$(MAKE) --no-print-directory slice-views ABSTRACT_SOURCE=6_final
-	signoff run signoff/macropixel_slice.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/macropixel_slice
+	signoff run signoff/macropixel_slice.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/macropixel_slice
 
 signoff-top: top-finish
-	signoff run signoff/tdc_readout.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/tdc_readout
+	signoff run signoff/tdc_readout.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tdc_readout
 
 own-checks:
-	$(MAKE) --no-print-directory -k four-state four-state-layout scan-shift-slice scan-shift-top flat-timing ir-sum level-checks
+	$(MAKE) --no-print-directory -k four-state four-state-layout scan-shift-slice scan-shift-top flat-timing ir-sum level-checks \
+		scan-enable-paths
 
 signoff-slice-eco: slice-eco-views
-	signoff run signoff/macropixel_slice_eco.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/macropixel_slice_eco
+	signoff run signoff/macropixel_slice_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/macropixel_slice_eco
 
 signoff-top-eco: top-eco
-	signoff run signoff/tdc_readout_eco.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/tdc_readout_eco
+	signoff run signoff/tdc_readout_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tdc_readout_eco
 
 own-checks-eco:
 	$(MAKE) --no-print-directory -k four-state-eco four-state-layout-eco scan-shift-slice-eco scan-shift-top-eco \
-		flat-timing-eco ir-sum-eco level-checks-eco
+		flat-timing-eco ir-sum-eco level-checks-eco \
+		scan-enable-paths-eco
 
 # RELEASE 1.4 SIGN-OFF
 # The lower-power top from a clean checkout, with what it reads: R1's views, GDS and sign-off, and TR1's database
