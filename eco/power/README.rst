@@ -17,12 +17,15 @@ Patch                           Module                       Change
 ``c5_drain_merge.patch``        ``bank_return_bus``          A column's merge data loads only with a drain word
 ``c6_pipelines.patch``          ``control_pipeline``,        Address and data of a control stage load only with an access,
                                 ``response_pipeline``        response data only with a valid response
+``c7_port0_held_reads.patch``   ``sram_512x32``,             Port 0 takes an idle edge only in reset and for a read of a
+                                ``bank_engine``              held write, in place of the edge after every write
+``c8_older_valid.patch``        ``bank_engine``              ``older_valid`` leaves the bank gate's enable and the design
 ==============================  ===========================  ==================================================================
 
-The gated registers hold wherever the released design loaded a value that no consumer reads. The reasons, the saving expected of each patch and the review are in the readout plan, section "Power on the workload", and in the design review, items PW-1 to PW-3.
+The gated registers hold wherever the released design loaded a value that no consumer reads. The reasons, the saving expected of each patch and the review are in the readout plan, section "Power on the workload", and in the design review, items PW-1 to PW-5.
 
 Note that in a capture cycle of a scan test (``scan_en`` low) the gated groups hold rather than capture, so test patterns must come from the new netlist.
 
-The trailing edge of SRAM port 0 is there for the simulation model of the SRAM, which compares every later read with its last registered write. It costs about a fifth of port 0's edges on the workload (PW-3).
+SRAM port 0 takes an edge without a write (``csb0`` high) only in reset and where port 1 reads the address of a write that port 0's input registers still hold. The simulation model of the SRAM compares every read with its last registered write (PW-3), so that read would otherwise be a collision. On the bench's workload run such reads take 4 idle edges, where the edge after every write took 3,724 of port 0's 18,572.
 
-``checks/`` holds assertions on the new enables, bound into the design by the bench's file list in ``designs/tdc_readout_power.json``.
+``checks/`` holds assertions on the new enables. They are bound into the design by the file list of ``designs/tdc_readout_power_checks.json``, and ``make power-checks`` runs the sign-off's bench with them.

@@ -19,7 +19,7 @@ diff -ruN a/rtl/bank_engine.sv b/rtl/bank_engine.sv
  
    clock_gate u_clock_gate (
      .clk       (clk),
-@@ -261,14 +259,13 @@
+@@ -261,18 +259,17 @@
    assign sram_write_data = modify_update ? updated_word : '0;
  
    // WRITE HISTORY
@@ -35,4 +35,9 @@ diff -ruN a/rtl/bank_engine.sv b/rtl/bank_engine.sv
 -      older_valid <= newest_valid;
      end
    end
+ 
+-  // Each entry is read only while its valid bit is set, so it loads only when that bit does.
++  // The newest entry loads with each write, and the older one takes it while it is valid.
+   assign newest_load = sram_write_enable;
+   assign older_load = newest_valid;
  

@@ -21,11 +21,14 @@ package power_checks_pkg;
 
   // CHECKED EVENTS
   longint unsigned port0_writes;
-  longint unsigned port0_trailing;
+  longint unsigned port0_held_reads;
+  longint unsigned port0_spared;     // edges after a write with neither a write nor a held read
   longint unsigned port1_reads;
   longint unsigned wrapper_writes;
-  longint unsigned wrapper_trailing;
+  longint unsigned wrapper_held_reads;
+  longint unsigned wrapper_spared;
   longint unsigned wrapper_reads;
+  longint unsigned wrapper_reset_edges;
   longint unsigned same_address;
   longint unsigned same_address_clears;
   longint unsigned capture_loads;

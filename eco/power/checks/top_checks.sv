@@ -56,17 +56,20 @@ module power_checks_top
     if (!armed) begin
       $error("POWER CHECKS never started: rst_n was not low at %0d edges in a row", START_EDGES);
     end else begin
-      assert (port0_writes != 0 && port0_trailing != 0)
-        else $error("POWER CHECKS saw no port 0 write at the SRAM macros, so the free clock did not reach them");
+      assert (port0_writes != 0 && port1_reads != 0)
+        else $error("POWER CHECKS saw no port 0 write or port 1 read at the SRAM macros, so the free clock did not reach them");
       // The free clock at the macros must see the edges that the bank clock at the wrappers sees
       if (on_rtl) begin
-        assert (port0_writes == wrapper_writes && port0_trailing == wrapper_trailing && port1_reads == wrapper_reads)
-          else $error("POWER CHECKS macros saw %0d, %0d and %0d port edges, the wrappers %0d, %0d and %0d",
-                      port0_writes, port0_trailing, port1_reads, wrapper_writes, wrapper_trailing, wrapper_reads);
+        assert (port0_writes == wrapper_writes && port0_held_reads == wrapper_held_reads
+                && port0_spared == wrapper_spared && port1_reads == wrapper_reads)
+          else $error("POWER CHECKS macros saw %0d, %0d, %0d and %0d port edges, the wrappers %0d, %0d, %0d and %0d",
+                      port0_writes, port0_held_reads, port0_spared, port1_reads,
+                      wrapper_writes, wrapper_held_reads, wrapper_spared, wrapper_reads);
       end
-      $display("POWER CHECKS SRAM: %0d port 0 writes, %0d edges after a write, %0d port 1 reads, %0d reads of an address written at the same edge (%0d of them clears)",
-               port0_writes, port0_trailing, port1_reads, same_address, same_address_clears);
+      $display("POWER CHECKS SRAM: %0d port 0 writes, %0d idle port 0 edges for reads of a held write, %0d edges after a write with neither, %0d port 1 reads, %0d reads of an address written at the same edge (%0d of them clears)",
+               port0_writes, port0_held_reads, port0_spared, port1_reads, same_address, same_address_clears);
       if (on_rtl) begin
+        $display("POWER CHECKS SRAM wrappers: %0d port 0 edges in reset", wrapper_reset_edges);
         $display("POWER CHECKS registers: %0d capture, %0d history and %0d older loads, %0d drain words, %0d edges loading an update read and a drain word",
                  capture_loads, history_loads, older_loads, drain_words, update_with_drain);
         $display("POWER CHECKS units: %0d stream words, %0d responses, %0d arrivals, %0d slice accesses, %0d returns",

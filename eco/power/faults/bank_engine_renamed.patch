@@ -1,6 +1,6 @@
 diff -ru a/rtl/bank_engine.sv b/rtl/bank_engine.sv
---- a/rtl/bank_engine.sv	2026-12-24 00:15:47.757455739 +0000
-+++ b/rtl/bank_engine.sv	2026-12-24 01:13:39.538768624 +0000
+--- a/rtl/bank_engine.sv	2026-12-24 17:00:53.502902846 +0000
++++ b/rtl/bank_engine.sv	2026-12-24 17:00:53.510823934 +0000
 @@ -1,5 +1,5 @@
  // Histogram bank engine with read-modify-write forwarding, drain reads and reset clear.
 -module bank_engine
@@ -9,9 +9,9 @@ diff -ru a/rtl/bank_engine.sv b/rtl/bank_engine.sv
  (
    input  logic        clk,
 diff -ru a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
---- a/rtl/tdc_readout.sv	2026-12-24 00:15:47.758954410 +0000
-+++ b/rtl/tdc_readout.sv	2026-12-24 01:13:39.547960393 +0000
-@@ -418,7 +418,7 @@
+--- a/rtl/tdc_readout.sv	2026-12-24 17:00:53.502979810 +0000
++++ b/rtl/tdc_readout.sv	2026-12-24 17:00:53.514966288 +0000
+@@ -423,7 +423,7 @@
    assign scan_out[SCAN_CHAINS-1:SLICES*SLICE_SCAN_CHAINS] = '0;
  
    // BANK ENGINES
@@ -20,7 +20,7 @@ diff -ru a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[0]),
      .scan_en        (scan_en),
-@@ -435,7 +435,7 @@
+@@ -440,7 +440,7 @@
      .drain_data     (drain_data[0])
    );
  
@@ -29,7 +29,7 @@ diff -ru a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[0]),
      .scan_en        (scan_en),
-@@ -452,7 +452,7 @@
+@@ -457,7 +457,7 @@
      .drain_data     (drain_data[1])
    );
  
@@ -38,7 +38,7 @@ diff -ru a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[1]),
      .scan_en        (scan_en),
-@@ -469,7 +469,7 @@
+@@ -474,7 +474,7 @@
      .drain_data     (drain_data[2])
    );
  
@@ -47,7 +47,7 @@ diff -ru a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[1]),
      .scan_en        (scan_en),
-@@ -486,7 +486,7 @@
+@@ -491,7 +491,7 @@
      .drain_data     (drain_data[3])
    );
  
@@ -56,7 +56,7 @@ diff -ru a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[2]),
      .scan_en        (scan_en),
-@@ -503,7 +503,7 @@
+@@ -508,7 +508,7 @@
      .drain_data     (drain_data[4])
    );
  
@@ -65,7 +65,7 @@ diff -ru a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[2]),
      .scan_en        (scan_en),
-@@ -520,7 +520,7 @@
+@@ -525,7 +525,7 @@
      .drain_data     (drain_data[5])
    );
  
@@ -74,7 +74,7 @@ diff -ru a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[3]),
      .scan_en        (scan_en),
-@@ -539,7 +539,7 @@
+@@ -544,7 +544,7 @@
  
    // The last bank passes its turn to no one.
    /* verilator lint_off PINCONNECTEMPTY */

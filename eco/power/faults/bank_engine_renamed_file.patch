@@ -1,7 +1,7 @@
 diff -ruN a/rtl/bank_engine.sv b/rtl/bank_engine.sv
---- a/rtl/bank_engine.sv	2026-12-24 00:15:47.757455739 +0000
+--- a/rtl/bank_engine.sv	2026-12-24 17:00:19.106272714 +0000
 +++ b/rtl/bank_engine.sv	1970-01-01 00:00:00.000000000 +0000
-@@ -1,304 +0,0 @@
+@@ -1,363 +0,0 @@
 -// Histogram bank engine with read-modify-write forwarding, drain reads and reset clear.
 -module bank_engine
 -  import tdc_pkg::*;
@@ -65,6 +65,8 @@ diff -ruN a/rtl/bank_engine.sv b/rtl/bank_engine.sv
 -  logic                          modify_from_newest;
 -  logic                          modify_from_older;
 -  logic [BANK_DATA_WIDTH-1:0]    capture_word;
+-  logic                          capture_load;
+-  logic                          capture_clk;
 -  logic                          modify_update;
 -  logic                          modify_drain_valid;
 -
@@ -78,8 +80,13 @@ diff -ruN a/rtl/bank_engine.sv b/rtl/bank_engine.sv
 -  logic                          newest_valid;
 -  logic [BANK_ADDRESS_WIDTH-1:0] newest_address;
 -  logic [BANK_DATA_WIDTH-1:0]    newest_word;
--  logic                          older_valid;
 -  logic [BANK_DATA_WIDTH-1:0]    older_word;
+-  logic                          newest_load;
+-  logic                          newest_clk;
+-  logic                          older_load;
+-  logic                          older_clk;
+-  logic                          drain_load;
+-  logic                          drain_clk;
 -
 -  logic                          clear_active;
 -  logic [BANK_ADDRESS_WIDTH-1:0] clear_address;
@@ -143,8 +150,7 @@ diff -ruN a/rtl/bank_engine.sv b/rtl/bank_engine.sv
 -                     | drain_issue
 -                     | fetch_valid
 -                     | modify_valid
--                     | newest_valid
--                     | older_valid;
+-                     | newest_valid;
 -
 -  clock_gate u_clock_gate (
 -    .clk       (clk),
@@ -161,6 +167,8 @@ diff -ruN a/rtl/bank_engine.sv b/rtl/bank_engine.sv
 -  // MEMORY
 -  sram_512x32 u_sram (
 -    .clk           (gated_clk),
+-    .reset_n       (reset_n),
+-    .scan_en       (scan_en),
 -    .write_enable  (sram_write_enable),
 -    .write_address (sram_write_address),
 -    .write_data    (sram_write_data),
@@ -206,6 +214,21 @@ diff -ruN a/rtl/bank_engine.sv b/rtl/bank_engine.sv
 -    modify_address <= fetch_address;
 -    modify_from_newest <= newest_match;
 -    modify_from_older <= older_match;
+-  end
+-
+-  // Capture register
+-  // Port 1 gives a new word only after a read, and the word is used only in the modify stage
+-  // that follows it.
+-  assign capture_load = fetch_valid;
+-
+-  clock_gate u_capture_clock_gate (
+-    .clk       (gated_clk),
+-    .enable    (capture_load),
+-    .scan_en   (scan_en),
+-    .gated_clk (capture_clk)
+-  );
+-
+-  always_ff @(posedge capture_clk) begin
 -    capture_word <= sram_read_data;
 -  end
 -
@@ -240,32 +263,68 @@ diff -ruN a/rtl/bank_engine.sv b/rtl/bank_engine.sv
 -  assign sram_write_data = modify_update ? updated_word : '0;
 -
 -  // WRITE HISTORY
--  // Valid bits age every gated cycle, and the gate stays open while either is set.
+-  // The older entry has no valid bit, because it is selected only through modify_from_older,
+-  // which is set at the edge at which the entry loads.
 -  always_ff @(posedge gated_clk) begin
 -    if (!reset_n) begin
 -      newest_valid <= 1'b0;
--      older_valid <= 1'b0;
 -    end else begin
 -      newest_valid <= sram_write_enable;
--      older_valid <= newest_valid;
 -    end
 -  end
 -
--  always_ff @(posedge gated_clk) begin
+-  // Each entry is read only while its valid bit is set, so it loads only when that bit does.
+-  assign newest_load = sram_write_enable;
+-  assign older_load = newest_valid;
+-
+-  clock_gate u_newest_clock_gate (
+-    .clk       (gated_clk),
+-    .enable    (newest_load),
+-    .scan_en   (scan_en),
+-    .gated_clk (newest_clk)
+-  );
+-
+-  clock_gate u_older_clock_gate (
+-    .clk       (gated_clk),
+-    .enable    (older_load),
+-    .scan_en   (scan_en),
+-    .gated_clk (older_clk)
+-  );
+-
+-  always_ff @(posedge newest_clk) begin
 -    newest_address <= sram_write_address;
 -    newest_word <= sram_write_data;
+-  end
+-
+-  always_ff @(posedge older_clk) begin
 -    older_word <= newest_word;
 -  end
 -
 -  // DRAIN OUTPUT
 -  // drain_data is zero whenever drain_valid is low. Both fall at the edge after a drain word,
--  // which is always clocked because the word's own clear keeps the history valid.
+-  // which is always clocked because the word's own clear keeps the history valid. The data
+-  // gate also opens in reset, which drain_data needs to start at zero.
+-  assign drain_load = ~reset_n | modify_drain_valid | drain_valid;
+-
+-  clock_gate u_drain_clock_gate (
+-    .clk       (gated_clk),
+-    .enable    (drain_load),
+-    .scan_en   (scan_en),
+-    .gated_clk (drain_clk)
+-  );
+-
 -  always_ff @(posedge gated_clk) begin
 -    if (!reset_n) begin
 -      drain_valid <= 1'b0;
--      drain_data <= '0;
 -    end else begin
 -      drain_valid <= modify_drain_valid;
+-    end
+-  end
+-
+-  always_ff @(posedge drain_clk) begin
+-    if (!reset_n) begin
+-      drain_data <= '0;
+-    end else begin
 -      drain_data <= modify_drain_valid ? source_word : '0;
 -    end
 -  end
@@ -308,8 +367,8 @@ diff -ruN a/rtl/bank_engine.sv b/rtl/bank_engine.sv
 -endmodule
 diff -ruN a/rtl/bank_unit.sv b/rtl/bank_unit.sv
 --- a/rtl/bank_unit.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/bank_unit.sv	2026-12-24 02:07:32.091237381 +0000
-@@ -0,0 +1,304 @@
++++ b/rtl/bank_unit.sv	2026-12-24 17:00:19.112719072 +0000
+@@ -0,0 +1,363 @@
 +// Histogram bank engine with read-modify-write forwarding, drain reads and reset clear.
 +module bank_unit
 +  import tdc_pkg::*;
@@ -373,6 +432,8 @@ diff -ruN a/rtl/bank_unit.sv b/rtl/bank_unit.sv
 +  logic                          modify_from_newest;
 +  logic                          modify_from_older;
 +  logic [BANK_DATA_WIDTH-1:0]    capture_word;
++  logic                          capture_load;
++  logic                          capture_clk;
 +  logic                          modify_update;
 +  logic                          modify_drain_valid;
 +
@@ -386,8 +447,13 @@ diff -ruN a/rtl/bank_unit.sv b/rtl/bank_unit.sv
 +  logic                          newest_valid;
 +  logic [BANK_ADDRESS_WIDTH-1:0] newest_address;
 +  logic [BANK_DATA_WIDTH-1:0]    newest_word;
-+  logic                          older_valid;
 +  logic [BANK_DATA_WIDTH-1:0]    older_word;
++  logic                          newest_load;
++  logic                          newest_clk;
++  logic                          older_load;
++  logic                          older_clk;
++  logic                          drain_load;
++  logic                          drain_clk;
 +
 +  logic                          clear_active;
 +  logic [BANK_ADDRESS_WIDTH-1:0] clear_address;
@@ -451,8 +517,7 @@ diff -ruN a/rtl/bank_unit.sv b/rtl/bank_unit.sv
 +                     | drain_issue
 +                     | fetch_valid
 +                     | modify_valid
-+                     | newest_valid
-+                     | older_valid;
++                     | newest_valid;
 +
 +  clock_gate u_clock_gate (
 +    .clk       (clk),
@@ -469,6 +534,8 @@ diff -ruN a/rtl/bank_unit.sv b/rtl/bank_unit.sv
 +  // MEMORY
 +  sram_512x32 u_sram (
 +    .clk           (gated_clk),
++    .reset_n       (reset_n),
++    .scan_en       (scan_en),
 +    .write_enable  (sram_write_enable),
 +    .write_address (sram_write_address),
 +    .write_data    (sram_write_data),
@@ -514,6 +581,21 @@ diff -ruN a/rtl/bank_unit.sv b/rtl/bank_unit.sv
 +    modify_address <= fetch_address;
 +    modify_from_newest <= newest_match;
 +    modify_from_older <= older_match;
++  end
++
++  // Capture register
++  // Port 1 gives a new word only after a read, and the word is used only in the modify stage
++  // that follows it.
++  assign capture_load = fetch_valid;
++
++  clock_gate u_capture_clock_gate (
++    .clk       (gated_clk),
++    .enable    (capture_load),
++    .scan_en   (scan_en),
++    .gated_clk (capture_clk)
++  );
++
++  always_ff @(posedge capture_clk) begin
 +    capture_word <= sram_read_data;
 +  end
 +
@@ -548,32 +630,68 @@ diff -ruN a/rtl/bank_unit.sv b/rtl/bank_unit.sv
 +  assign sram_write_data = modify_update ? updated_word : '0;
 +
 +  // WRITE HISTORY
-+  // Valid bits age every gated cycle, and the gate stays open while either is set.
++  // The older entry has no valid bit, because it is selected only through modify_from_older,
++  // which is set at the edge at which the entry loads.
 +  always_ff @(posedge gated_clk) begin
 +    if (!reset_n) begin
 +      newest_valid <= 1'b0;
-+      older_valid <= 1'b0;
 +    end else begin
 +      newest_valid <= sram_write_enable;
-+      older_valid <= newest_valid;
 +    end
 +  end
 +
-+  always_ff @(posedge gated_clk) begin
++  // Each entry is read only while its valid bit is set, so it loads only when that bit does.
++  assign newest_load = sram_write_enable;
++  assign older_load = newest_valid;
++
++  clock_gate u_newest_clock_gate (
++    .clk       (gated_clk),
++    .enable    (newest_load),
++    .scan_en   (scan_en),
++    .gated_clk (newest_clk)
++  );
++
++  clock_gate u_older_clock_gate (
++    .clk       (gated_clk),
++    .enable    (older_load),
++    .scan_en   (scan_en),
++    .gated_clk (older_clk)
++  );
++
++  always_ff @(posedge newest_clk) begin
 +    newest_address <= sram_write_address;
 +    newest_word <= sram_write_data;
++  end
++
++  always_ff @(posedge older_clk) begin
 +    older_word <= newest_word;
 +  end
 +
 +  // DRAIN OUTPUT
 +  // drain_data is zero whenever drain_valid is low. Both fall at the edge after a drain word,
-+  // which is always clocked because the word's own clear keeps the history valid.
++  // which is always clocked because the word's own clear keeps the history valid. The data
++  // gate also opens in reset, which drain_data needs to start at zero.
++  assign drain_load = ~reset_n | modify_drain_valid | drain_valid;
++
++  clock_gate u_drain_clock_gate (
++    .clk       (gated_clk),
++    .enable    (drain_load),
++    .scan_en   (scan_en),
++    .gated_clk (drain_clk)
++  );
++
 +  always_ff @(posedge gated_clk) begin
 +    if (!reset_n) begin
 +      drain_valid <= 1'b0;
-+      drain_data <= '0;
 +    end else begin
 +      drain_valid <= modify_drain_valid;
++    end
++  end
++
++  always_ff @(posedge drain_clk) begin
++    if (!reset_n) begin
++      drain_data <= '0;
++    end else begin
 +      drain_data <= modify_drain_valid ? source_word : '0;
 +    end
 +  end
@@ -615,9 +733,9 @@ diff -ruN a/rtl/bank_unit.sv b/rtl/bank_unit.sv
 +
 +endmodule
 diff -ruN a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
---- a/rtl/tdc_readout.sv	2026-12-24 00:15:47.758954410 +0000
-+++ b/rtl/tdc_readout.sv	2026-12-24 02:07:32.096778764 +0000
-@@ -418,7 +418,7 @@
+--- a/rtl/tdc_readout.sv	2026-12-24 17:00:19.106330934 +0000
++++ b/rtl/tdc_readout.sv	2026-12-24 17:00:19.115109937 +0000
+@@ -423,7 +423,7 @@
    assign scan_out[SCAN_CHAINS-1:SLICES*SLICE_SCAN_CHAINS] = '0;
  
    // BANK ENGINES
@@ -626,7 +744,7 @@ diff -ruN a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[0]),
      .scan_en        (scan_en),
-@@ -435,7 +435,7 @@
+@@ -440,7 +440,7 @@
      .drain_data     (drain_data[0])
    );
  
@@ -635,7 +753,7 @@ diff -ruN a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[0]),
      .scan_en        (scan_en),
-@@ -452,7 +452,7 @@
+@@ -457,7 +457,7 @@
      .drain_data     (drain_data[1])
    );
  
@@ -644,7 +762,7 @@ diff -ruN a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[1]),
      .scan_en        (scan_en),
-@@ -469,7 +469,7 @@
+@@ -474,7 +474,7 @@
      .drain_data     (drain_data[2])
    );
  
@@ -653,7 +771,7 @@ diff -ruN a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[1]),
      .scan_en        (scan_en),
-@@ -486,7 +486,7 @@
+@@ -491,7 +491,7 @@
      .drain_data     (drain_data[3])
    );
  
@@ -662,7 +780,7 @@ diff -ruN a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[2]),
      .scan_en        (scan_en),
-@@ -503,7 +503,7 @@
+@@ -508,7 +508,7 @@
      .drain_data     (drain_data[4])
    );
  
@@ -671,7 +789,7 @@ diff -ruN a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[2]),
      .scan_en        (scan_en),
-@@ -520,7 +520,7 @@
+@@ -525,7 +525,7 @@
      .drain_data     (drain_data[5])
    );
  
@@ -680,7 +798,7 @@ diff -ruN a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[3]),
      .scan_en        (scan_en),
-@@ -539,7 +539,7 @@
+@@ -544,7 +544,7 @@
  
    // The last bank passes its turn to no one.
    /* verilator lint_off PINCONNECTEMPTY */

@@ -1,14 +1,12 @@
-diff -ru a/rtl/bank_return_bus.sv b/rtl/bank_return_bus.sv
---- a/rtl/bank_return_bus.sv	2026-12-24 00:15:47.757650254 +0000
-+++ b/rtl/bank_return_bus.sv	2026-12-24 01:13:33.619176958 +0000
-@@ -57,7 +57,9 @@
+diff -u a/rtl/bank_return_bus.sv b/rtl/bank_return_bus.sv
+--- a/rtl/bank_return_bus.sv
++++ b/rtl/bank_return_bus.sv
+@@ -61,7 +61,7 @@
+   // A column's word loads only when a valid word enters it, so merge_data holds its last word
+   // while merge_valid is low. The drain sequencer reads arrival_data only with arrival_valid.
+   for (genvar p = 0; p < SLICES; p++) begin : g_column
+-    assign merge_load[p] = drain_valid[2*p] | drain_valid[2*p+1] | upstream_valid[p];
++    assign merge_load[p] = p == SLICES - 1 ? upstream_valid[p] : drain_valid[2*p] | drain_valid[2*p+1] | upstream_valid[p];
  
-   always_ff @(posedge clk) begin
-     for (int p = 0; p < SLICES; p++) begin
--      if (drain_valid[2*p]) begin
-+      if (p == SLICES - 1 && !upstream_valid[p]) begin
-+        merge_data[p] <= merge_data[p];
-+      end else if (drain_valid[2*p]) begin
-         merge_data[p] <= drain_data[2*p];
-       end else if (drain_valid[2*p+1]) begin
-         merge_data[p] <= drain_data[2*p+1];
+     clock_gate u_clock_gate (
+       .clk       (clk),

@@ -1,12 +1,12 @@
-diff -ru a/rtl/response_queue.sv b/rtl/response_queue.sv
---- a/rtl/response_queue.sv	2026-12-24 00:15:47.758311815 +0000
-+++ b/rtl/response_queue.sv	2026-12-24 01:13:32.806896024 +0000
-@@ -100,7 +100,7 @@
-       entry_value[allocate_pointer] <= read_value;
-     end
+diff -u a/rtl/response_queue.sv b/rtl/response_queue.sv
+--- a/rtl/response_queue.sv
++++ b/rtl/response_queue.sv
+@@ -104,7 +104,7 @@
+   // when a slice response fills it. Each has a clock gate open only in those cycles.
+   for (genvar i = 0; i < RESPONSE_QUEUE_DEPTH; i++) begin : g_entry
+     assign address_load[i] = read_execute & (allocate_pointer == 2'(i));
+-    assign fill_load[i] = return_valid & (fill_pointer[1:0] == 2'(i));
++    assign fill_load[i] = return_valid & (fill_pointer[1:0] == 2'(i)) & (i != 2);
+     assign value_load[i] = address_load[i] | fill_load[i];
  
--    if (return_valid) begin
-+    if (return_valid && fill_pointer[1:0] != 2'd2) begin
-       entry_value[fill_pointer[1:0]] <= return_data;
-     end
-   end
+     clock_gate u_address_clock_gate (
