@@ -348,10 +348,26 @@ def main():
     parser.add_argument("--instances", type=Path, help="an instance table in place of the run's own")
     parser.add_argument("--output", type=Path, help="the TSV; default build/power_breakdown/NAME.tsv")
     parser.add_argument("--clock-port", default="clk")
+    parser.add_argument("--estimate", metavar="NAME",
+                        help="sum an instance table made before routing (flow/power/estimate.tcl), with no run to "
+                             "compare with; needs --instances, --database and --config")
+    parser.add_argument("--block-mw", action="append", default=[], metavar="MASTER=MW",
+                        help="with --estimate, the power of a hardened block's own run")
     arguments = parser.parse_args()
     folder = arguments.signoff.absolute()
 
-    name, figures, blocks = read_report(folder)
+    if arguments.estimate:
+        if not (arguments.instances and arguments.database and arguments.config):
+            fail("--estimate needs --instances, --database and --config")
+        name, figures, blocks = arguments.estimate, None, {}
+        for entry in arguments.block_mw:
+            master, _, milliwatts = entry.partition("=")
+            try:
+                blocks[master] = (float(milliwatts), 0.0)
+            except ValueError:
+                fail(f"--block-mw {entry}: no power in mW")
+    else:
+        name, figures, blocks = read_report(folder)
     fixed = blocks | macro_power(arguments.config or ROOT / f"signoff/{name}.toml")
     rows = read_instances(arguments.instances or folder / "power/instances.tsv")
     outputs = output_pins(CELL_LEF)
@@ -383,6 +399,8 @@ def main():
     # The table must be the whole of the run's: its kinds of power add up to the run's figures
     for index, kind in enumerate(["internal", "switching", "leakage"]):
         summed = sum(row["parts"][index] for row in rows.values()) * 1e3
+        if figures is None:
+            continue
         if abs(summed - figures[f"{kind}_power_mw"]) > 1e-6 + 1e-9 * abs(summed):
             fail(f"the table's {kind} power adds up to {summed:.6f} mW, and the run's {kind}_power_mw is "
                  f"{figures[f'{kind}_power_mw']:.6f} mW")
@@ -404,7 +422,9 @@ def main():
         entry["names"].append(instance_name)
         rounding += uncertainty
     total = sum(entry["mw"] for entry in parts.values())
-    if abs(total - figures["power_mw"]) > rounding:
+    if figures is None:
+        figures = {"power_mw": total}
+    elif abs(total - figures["power_mw"]) > rounding:
         fail(f"the parts add up to {total:.4f} mW, and the run's power_mw is {figures['power_mw']:.4f} mW")
 
     # TABLE
@@ -438,7 +458,10 @@ def main():
 
     shown = len(header) - 1
     widths = [max(len(row[column]) for row in [header] + table) for column in range(shown)]
-    print(f"power_breakdown: {name}, power_mw {power:.4f} over {figures['workload_ns']:.0f} ns of workload")
+    if arguments.estimate:
+        print(f"power_breakdown: {name}, estimate before routing {power:.4f} mW, no sign-off run to compare with")
+    else:
+        print(f"power_breakdown: {name}, power_mw {power:.4f} over {figures['workload_ns']:.0f} ns of workload")
     for row in [header] + table:
         cells = [row[column].ljust(widths[column]) if column < 2 else row[column].rjust(widths[column])
                  for column in range(shown)]
@@ -456,8 +479,9 @@ def main():
     flip_flops = summed(lambda key: key[0].startswith("u_bank") and key[1] == "registers")
     constant = summed(lambda key: True, "fixed")
     print(f"power_breakdown: bank engines {banks:.3f} mW, of which SRAM macros {srams:.3f} mW")
-    print(f"power_breakdown: clock network {tree:.3f} mW, {tree + gates:.3f} mW with the banks' clock gates "
-          f"(the run's clock_power_mw is {figures['clock_power_mw']:.3f} mW)")
+    compared = "" if arguments.estimate else f" (the run's clock_power_mw is {figures['clock_power_mw']:.3f} mW)"
+    print(f"power_breakdown: clock network {tree:.3f} mW, {tree + gates:.3f} mW with the banks' clock gates"
+          f"{compared}")
     print(f"power_breakdown: {registers:.0f} registers at the top, those of the banks {flip_flops:.3f} mW")
     print(f"power_breakdown: {constant:.3f} mW is given by the configuration and the blocks' own runs, "
           f"{power - constant:.3f} mW follows the workload")

@@ -14,6 +14,7 @@ SLICE_GDS = $(PROJECT_DIR)/build/macropixel_slice_respin/results/sky130hd/macrop
 
 # CTS
 # The builder took clkbuf_16 for every buffer below the roots and added dummy loads for balance, half of the clock
-# network's power (run record "Top power breakdown"). A leaf of 16 sinks within 60 um needs no more than a clkbuf_8.
+# network's power (run record "Top power breakdown"). A leaf of 16 sinks within 60 um needs no more than a clkbuf_4,
+# which draws about half the internal power of a clkbuf_8 (run LP3).
 export CTS_ARGS += -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
-	-sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 -dont_use_dummy_load
+	-sink_clustering_buffer sky130_fd_sc_hd__clkbuf_4 -dont_use_dummy_load
