@@ -256,7 +256,7 @@ foreach entry $port_gate_pins {
   if {$best_distance > [to_dbu 250.0]} {
     lassign [[driver_of $best] getAvgXY] found driver_x driver_y
     set name "sram_clock_[string map {/ _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]"
-    set best [clock_buffer $name $::trunk_master $best $driver_x [expr {$driver_y + [$::trunk_master getHeight]}]]
+    set best [clock_buffer $name $::drive_master $best $driver_x [expr {$driver_y + [$::drive_master getHeight]}]]
     incr fed
   }
   $clock_pin connect $best

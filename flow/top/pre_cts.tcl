@@ -53,7 +53,11 @@ if {[llength $port_gate_pins]} { puts "SRAM port gate clock pins set aside: [lle
 # free-running registers and one tap feeds each bank's clock gate; the tree builder grows the local trees below
 # those roots only. post_cts.tcl then delays whichever trunk is early, so that the slices' registers, which sit
 # about 2.3 ns below their clock pins, are clocked with the top's own.
-set ::trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+# A lighter trunk cell can be named for the trunks and roots (CLOCK_TRUNK_CELL). The drivers after the bank gates
+# and the SRAM port gates' feeds keep a clkbuf_16, which their long nets need.
+set trunk_cell [expr {[info exists ::env(CLOCK_TRUNK_CELL)] ? $::env(CLOCK_TRUNK_CELL) : "sky130_fd_sc_hd__clkbuf_16"}]
+set ::trunk_master [$db findMaster $trunk_cell]
+set ::drive_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set trunk_master $::trunk_master
 set gate_tap_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
 set ::segment [to_dbu 800.0]
@@ -315,7 +319,7 @@ foreach iterm $gates {
   foreach sink $sinks {
     if {[string match *dlclkp* [[[$sink getInst] getMaster] getName]]} { lappend data_gates [$sink getInst] }
   }
-  set drive [clock_buffer clock_bank${bank}_drive $trunk_master $gated $x [expr {$y - [to_dbu 6.0]}]]
+  set drive [clock_buffer clock_bank${bank}_drive $::drive_master $gated $x [expr {$y - [to_dbu 6.0]}]]
   foreach sink $sinks {
     $sink disconnect
     $sink connect $drive
