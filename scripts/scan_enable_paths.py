@@ -6,7 +6,7 @@ from pathlib import Path
 
 # Setup is read at the slow corner and hold at the fast one
 CHECKS = [("ss_100C_1v60", "max", "setup"), ("ff_n40C_1v95", "min", "hold")]
-ROW_KINDS = {"call", "cell", "cell_arc", "clock", "diode", "end", "loaded", "nearest", "port", "reference",
+ROW_KINDS = {"call", "cell", "cell_arc", "clock", "diode", "end", "loaded", "macro_pin", "nearest", "port", "reference",
              "register", "sdc", "sink", "slack", "width", "worst"}
 SCAN_CELL = re.compile(r"^sky130_fd_sc_hd__(sdf|sedf|sdlclkp)")
 SLICE_MASTER = "macropixel_slice"
