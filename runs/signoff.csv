@@ -12,7 +12,7 @@ macropixel_slice,period_ns,13.333
 macropixel_slice,power_mw,6.91393
 macropixel_slice,setup_slack_ns,0.256613
 macropixel_slice,synth_cells,20851
-macropixel_slice,timed_endpoints,10782
+macropixel_slice,timed_endpoints,13328
 macropixel_slice,wire_length_um,610763
 macropixel_slice_eco,bench_laser_period_cycles,48
 macropixel_slice_eco,bench_lost_updates,0
@@ -87,7 +87,7 @@ tdc_readout,period_ns,13.333
 tdc_readout,power_mw,125.224
 tdc_readout,setup_slack_ns,1.1086
 tdc_readout,synth_cells,13111
-tdc_readout,timed_endpoints,17698
+tdc_readout,timed_endpoints,20938
 tdc_readout,wire_length_um,1.45382e+06
 tdc_readout_eco,bench_laser_period_cycles,48
 tdc_readout_eco,bench_lost_updates,0
