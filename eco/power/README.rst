@@ -20,6 +20,8 @@ Patch                           Module                       Change
 ``c7_port0_held_reads.patch``   ``sram_512x32``,             Port 0 takes an idle edge only in reset and for a read of a
                                 ``bank_engine``              held write, in place of the edge after every write
 ``c8_older_valid.patch``        ``bank_engine``              ``older_valid`` leaves the bank gate's enable and the design
+``c9_free_registers.patch``     command, control, drain,     Registers left on the free clock that load only with a command,
+                                stream and bank units        a frame, a stream word, an update or a drain read
 ==============================  ===========================  ==================================================================
 
 The gated registers hold wherever the released design loaded a value that no consumer reads. The reasons, the saving expected of each patch and the review are in the readout plan, section "Power on the workload", and in the design review, items PW-1 to PW-5.
