@@ -304,15 +304,84 @@ We ran no netlist simulation, scan shift simulation, timing or layout check of t
 Power changes
 -------------
 
-Release 1.4 gates the top's SRAM port clocks, the bank engines' data registers, the stream buffer and response queue entries, the drain merge chain and the control and response pipelines (the readout plan, section "Power on the workload", items P1 to P7). We reviewed the plan's items, then the RTL patches in ``eco/power`` that exist so far (SRAM port clocks, bank data registers, stream buffer entries, response queue entries) as ``make power-sources`` applies them, without having taken part in the change. The merge chain, pipeline and clock tree items were reviewed from the plan and the overflow change's RTL only, because their patches were not yet written.
+Release 1.4 gates the top's SRAM port clocks, the bank engines' data registers, the stream buffer and response queue entries, the drain merge chain and the control and response pipelines (the readout plan, section "Power on the workload", items P1 to P7). We reviewed the plan's items, then the RTL patches in ``eco/power`` that existed at the time (SRAM port clocks, bank data registers, stream buffer entries, response queue entries) as ``make power-sources`` applies them, without having taken part in the change. The merge chain, pipeline and clock tree items were reviewed from the plan and the overflow change's RTL only, because their patches were not yet written. Items PW-1 to PW-3 come from that review.
 
-We ran the following:
+Two later patches follow from PW-2 and PW-3. ``c7_port0_held_reads.patch`` clocks SRAM port 0 at a write, at a port 1 read of the address that port 0's input registers still hold from a write, and through reset, in place of the edge after every write. It keeps a copy of those registers (``write_held``, ``held_address``) on a gate of its own with the same enable. ``c8_older_valid.patch`` removes ``older_valid``. They were reviewed by a reader who had no part in them, as ``make power-sources`` applies them on top of the six earlier patches (PW-4 and PW-5). For the macro we read the project's silent model, and the kit's OpenRAM Verilog model, TT Liberty file and SPICE netlist of ``sky130_sram_2kbyte_1rw1r_32x512_8``, as well as the control logic generator of OpenRAM 1.2.48. The kit holds no datasheet or README for the macro.
+
+For PW-1 to PW-3 we ran the following:
 
 * A scratch lockstep bench in Icarus (not kept) that drives the released bank engine and the gated one with the same random updates, drains, resets, short ``scan_en`` pulses and scrambled start states, with the project's SRAM model, and compares drain words, clear and turn outputs every cycle and both memories at the end. It also checks at the gated macro that port 0 is clocked at every edge with ``csb0`` low and at the edge after it, and that port 1 is clocked at every edge with ``csb1`` low. It caught a copy without the trailing port 0 edge and a copy whose ``older_word`` loads with each write.
 * The project's testbench (Verilator 5.046) on the current power sources with the checks of ``eco/power/checks`` bound, runs ``workload``, ``reset``, ``forwarding``, ``overrun``, ``stream``, ``commands`` and ``guard``. All seven pass with no check error. The workload run was repeated with a counter of the terms that hold each bank's gate open.
 * A Verilator and an Icarus run of two nested kit clock gates (``sdlclkp_4`` on ``sdlclkp_4``), which pass exactly the edges that their enables call for, a register behind both included.
 
 No clock tree, timing or gate-level run of the lower-power top exists yet. The clock items were reasoned from Liberty figures alone, found no fault that we could show, and have no row below.
+
+For PW-4 and PW-5 we ran the following on the eight patches:
+
+* ``make power-sources``, which applies all eight patches cleanly.
+* The sign-off's bench check (``signoff run signoff/tdc_readout_power.toml --only bench -j 2``). It passes 15 of 15 items, with a laser period of 48 cycles, 32 updates per period and 0 lost updates.
+* ``make power-checks``. With the checks as they stood before they followed c7, all 12 runs failed with "no clk0 edge at the edge after a port 0 write". With the present checks, which assert a port 0 edge at every read of a held write and at every reset edge, it passes 15 of 15 items.
+* The project's testbench (Verilator 5.046), ``+test=workload`` with seed 1, on the sources up to ``c6_pipelines.patch``, on all eight and on the released top's sources, with a scratch counter bound into every bank engine. All three pass. The counts are in the table below.
+* A scratch lockstep bench in Icarus 13 (not kept). It runs the bank engine with the patches up to ``c6_pipelines.patch`` against the engine under review, with the project's SRAM model. The stimulus has random updates, partly in bursts and on a few hot words, drains of both frames, resets of 1 to 8 edges, ``scan_en`` pulses of 1 to 3 cycles and scrambled starts, which put the same random values into the registers that both engines share, the macro's registers and the memory. From the first reset edge on, the bench compares ``clear_done``, ``turn_out``, ``drain_valid`` and ``drain_data`` at every edge, and both memories at the end. It also counts the model's collisions, and checks at every edge outside ``scan_en`` that ``write_held`` and ``held_address`` equal the macro's registered ``csb0`` and ``addr0``. The runs from an unknown start check that no gate enable or output of the engine under review is X after two reset edges.
+
+The workload and lockstep runs were made before a comment in ``c8_older_valid.patch`` changed, on RTL that is otherwise the same as now. ``c9_free_registers.patch`` came after this review and is not covered by it. No synthesis, timing, scan or gate-level run of c7 and c8 was made, and the parked state of the real macro (PW-4) was not simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Engine under review
+     - Seeds
+     - Cycles each
+     - Result
+   * - All eight patches, scrambled start
+     - 11 to 14
+     - 300,000
+     - No mismatch, equal memories, the copy equal to the macro's registers throughout. 58 to 71 resets, 87 to 117 ``scan_en`` pulses and about 97,000 updates a run. The collisions are the same in both engines (6,254 to 6,634 a run), and none is against a write registered at an earlier edge
+   * - All eight patches, unknown start
+     - 21, 22
+     - 100,000
+     - No mismatch and no X
+   * - c7 alone on the six patches
+     - 31, 32
+     - 300,000
+     - No mismatch
+   * - c8 alone on the six patches
+     - 41, 42
+     - 300,000
+     - No mismatch
+   * - c7 without the held-read term (fault)
+     - 51
+     - 100,000
+     - 261 drain words and 3 memory words differ, from 1,319 collisions with a write registered at an earlier edge
+   * - c8 with ``newest_valid`` also out of the bank's gate (fault)
+     - 51
+     - 100,000
+     - ``drain_valid`` stays high, 110 edges differ
+   * - Copy clocked at writes only (fault)
+     - 51
+     - 100,000
+     - The copy differs from the macro's registers at 2,197 edges. No output differs, because such a copy only asks for extra edges
+   * - c7 without the reset term
+     - 51, and 52 from an unknown start
+     - 100,000
+     - No mismatch and no X
+
+Edges in the workload run (9,632 cycles), summed over the eight banks, with bank 0 in parentheses:
+
+==============================  ==================  ==================
+Edges                           Up to c6            All eight
+==============================  ==================  ==================
+Port 0, write                   14,848 (1,856)      14,848 (1,856)
+Port 0, after a write           3,724 (473)         0
+Port 0, read of held address    0                   4 (0)
+Port 0, reset                   0                   88 (11)
+Port 0, total                   18,572 (2,329)      14,940 (1,867)
+Port 1                          10,752 (1,344)      10,752 (1,344)
+Bank gate open                  28,194 (3,550)      25,267 (3,176)
+==============================  ==================  ==================
+
+The four reads of a held address are in banks 1 and 2. The bank gate opens 353 to 383 fewer times in each bank, as PW-2 counted.
 
 .. list-table::
    :header-rows: 1
@@ -338,3 +407,13 @@ No clock tree, timing or gate-level run of the lower-power top exists yet. The c
      - Low
      - None in the RTL for this release. The silent model belongs to the locked testbench, and the sign-off's gate-level runs use it as the macro model, so the trailing edge must stay. The P1 item and the wrapper's comment should name the simulation model rather than the macro. A later release whose model compares only accesses registered at the same edge could drop the trailing edge, and with it the plan's candidate of clocking port 0 at a read of the last written address.
      - On a copy without the trailing edge, the lockstep bench found 35 and 57 mismatched drain words in runs of 21,000 and 31,000 cycles, with 815 against 764 and 1,454 against 1,389 collisions. The SRAM port clock check of ``eco/power/checks`` at the macro pins keeps the edge in place.
+   * - PW-4
+     - In the project's model ``c7_port0_held_reads.patch`` holds. The copy is clocked by port 0's enable through a gate of its own, so it equals the macro's registered ``csb0`` and ``addr0`` at every edge, and a read of the held address always clocks port 0. We worked through a read one edge after a write of the same word, a read at the edge of a write to the same word (forwarded, as before), a held-address read at the edge of a write to another word, drain reads after the clear's last write (word 511), resets of one edge with a modify in flight, ``scan_en`` pulses, and unknown and scrambled starts. The reset term is not needed by the model, because the clear writes from the first edge after reset, but it parks port 0 idle through a long reset at a cost of 11 edges a bank in the workload run. After a scan shift the copy holds chain data while the macro's registers hold what they took from the functional pins. The first reset edge, or without the term the clear's first write, makes them agree before any read, and a reset must follow a scan shift anyway (RF-9). The fault is in the real macro, which differs from both models. In the kit's SPICE netlist (subcircuit ``control_logic_rw``) and in OpenRAM's control logic, the word line enable is the inverted clock ANDed with the registered chip select, the write enable also takes the inverted clock, and precharge runs only while the clock is high. A port whose clock parks low after a selected edge therefore keeps that row's word line on for the whole park, with its bit lines floating and, on port 0, its write drivers on. Both models write once at the falling edge and show none of this. The Liberty file gives a minimum pulse width (0.978 ns) and period (1.956 ns) and no maximum. With c7, port 0's registers hold a write in 9,620 of the workload's 9,632 cycles in bank 0 (1,856 in the released top), port 0 parks with a write for up to 1,846 cycles (24.6 us, bank 7), and an idle readout parks for good on word 511 after the clear. The row is ``addr0[8:2]``, so words 508 to 510 stay half selected on port 0. Port 1 has parked with a read since P1. Its registers hold a read in 9,631 cycles before and after c7, against 1,344 in the released top.
+     - Medium
+     - Before c7 is kept, a transient run of the kit's SPICE netlist, or of one column of it, at ss and ff and at 100 C, must show that a row keeps its data with port 0 parked after a write and port 1 parked after a read, until the bit lines settle. If it cannot, each port must park with its select high, as in the released top, which for port 0 means the trailing edge of P1 and for port 1 an idle edge after its last read. The plan's P1 item and PW-3 still describe the trailing edge.
+     - The lockstep bench on all eight patches and on c7 alone, with no mismatch in six seeds of 300,000 cycles, and 261 wrong drain words without the held-read term. In the workload run port 0 takes 14,940 edges in place of 18,572. The SRAM port clock check in ``make power-checks``. Nothing covers the parked state of the real macro.
+   * - PW-5
+     - ``c8_older_valid.patch``. No failing case. With c7 in place, the edge that only ``older_valid`` held open still carries no port 0 edge, because a held-address read needs a read, and a read and a reset each open the bank's gate themselves. ``drain_valid`` is high only in cycles in which ``newest_valid`` is high too (the drain word's own clear), so its fall is never lost. ``older_word`` loads under ``newest_valid``, and nothing else reads ``older_valid`` in the RTL, the checks or the clock scripts. Scan pulses and scrambled starts hold as well.
+     - None
+     - None needed.
+     - The lockstep bench on all eight patches and on c8 alone, with no mismatch in six seeds of 300,000 cycles. A copy that also drops ``newest_valid`` from the gate fails. In the workload run the bank gates open 25,267 times in place of 28,194. The sign-off's bench, 15 of 15 items

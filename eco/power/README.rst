@@ -5,24 +5,26 @@ The power changes of the top are carried as patches on the overflow change's cop
 
 Every new clock gate is a ``clock_gate`` wrapper, so ``scan_en`` opens it in scan shift. No port of ``tdc_readout`` changes. Internal modules that gain a gate also gain a ``scan_en`` input.
 
-==============================  ===========================  ==================================================================
-Patch                           Module                       Change
-==============================  ===========================  ==================================================================
-``rtl.patch``                   ``sram_512x32``              One gate for each SRAM port. Port 1 is clocked with a read, port 0
-                                                             with a write and in the cycle after it (``previous_write``)
-``c2_bank_data.patch``          ``bank_engine``              ``capture_word``, the newest and older history words and
-                                                             ``drain_data`` each behind a gate of their own
-``c3_stream_entries.patch``     ``stream_buffer``            One gate for each of the 16 entries, open when a push writes it
-``c4_response_entries.patch``   ``response_queue``           Address and value of each entry behind their own gates
-``c5_drain_merge.patch``        ``bank_return_bus``          A column's merge data loads only with a drain word
-``c6_pipelines.patch``          ``control_pipeline``,        Address and data of a control stage load only with an access,
-                                ``response_pipeline``        response data only with a valid response
-``c7_port0_held_reads.patch``   ``sram_512x32``,             Port 0 takes an idle edge only in reset and for a read of a
-                                ``bank_engine``              held write, in place of the edge after every write
-``c8_older_valid.patch``        ``bank_engine``              ``older_valid`` leaves the bank gate's enable and the design
-``c9_free_registers.patch``     command, control, drain,     Registers left on the free clock that load only with a command,
-                                stream and bank units        a frame, a stream word, an update or a drain read
-==============================  ===========================  ==================================================================
+==================================  ===========================  ==================================================================
+Patch                               Module                       Change
+==================================  ===========================  ==================================================================
+``rtl.patch``                       ``sram_512x32``              One gate for each SRAM port. Port 1 is clocked with a read, port 0
+                                                                 with a write and in the cycle after it (``previous_write``)
+``c2_bank_data.patch``              ``bank_engine``              ``capture_word``, the newest and older history words and
+                                                                 ``drain_data`` each behind a gate of their own
+``c3_stream_entries.patch``         ``stream_buffer``            One gate for each of the 16 entries, open when a push writes it
+``c4_response_entries.patch``       ``response_queue``           Address and value of each entry behind their own gates
+``c5_drain_merge.patch``            ``bank_return_bus``          A column's merge data loads only with a drain word
+``c6_pipelines.patch``              ``control_pipeline``,        Address and data of a control stage load only with an access,
+                                    ``response_pipeline``        response data only with a valid response
+``c7_port0_held_reads.patch``       ``sram_512x32``,             Port 0 takes an idle edge only in reset and for a read of a
+                                    ``bank_engine``              held write, in place of the edge after every write
+``c8_older_valid.patch``            ``bank_engine``              ``older_valid`` leaves the bank gate's enable and the design
+``c9_free_registers.patch``         command, control, drain,     Registers left on the free clock that load only with a command,
+                                    stream and bank units        a frame, a stream word, an update or a drain read
+``d1_port_closing_edges.patch``     ``sram_512x32``              Each port takes one more edge after every access and through
+                                                                 reset, so that it parks with its select high (PW-4)
+==================================  ===========================  ==================================================================
 
 The gated registers hold wherever the released design loaded a value that no consumer reads. The reasons, the saving expected of each patch and the review are in the readout plan, section "Power on the workload", and in the design review, items PW-1 to PW-5.
 
