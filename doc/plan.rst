@@ -150,18 +150,17 @@ The largest parts and their causes:
 - Every buffer that the tree builder grew is a ``clkbuf_16``, leaves included, and it added 25 ``bufinv_16`` dummy loads for balance. Half of the network's 10.40 mW is the buffers' internal power.
 - The stream buffer's 528 entry flops are enable flops on the free clock and take every edge, although an entry is written once per drain word. The control and response pipelines and the drain merge chain load every cycle, mostly the same value.
 
-The budget adds up to about 17.2 mW, 2.6 mW over the goal's 14.6 mW. The changes are estimated from the breakdown and the workload's gate activity, so the first build measures them. The further candidates, in order, are: clocking SRAM port 0 at a read of the last written address instead of after every write (about 1.0 mW), closing the bank's gate in the cycle that only ages the older history entry (about 0.3 mW, because the cycle before it carries port 0's trailing edge and the fall of ``drain_valid``), and wider leaf clusters (up to the SDC's fanout of 20).
+The first budget added up to about 17.2 mW, 2.6 mW over the goal's 14.6 mW. Measured at the tree stage with all items (run LP5, run record "Lower-power top"), the top's own cells come to about 15.9 mW after scaling to a routed figure, so about 108.6 mW in all and 1.2 mW over the goal. The SRAM clock pins take 7.28 mW of it, because both ports must park with their select high. The candidates left are closing a port only when no access follows within a time that a transient run of the macro shows safe (up to 1.6 mW), and fewer buffers below the gates and on the free clock.
 
 The changes, all in the top and all applied after the overflow change:
 
 =====  =======================  =============================================================================
 Item   Unit                     Change
 =====  =======================  =============================================================================
-P1     SRAM wrapper             Port 1 is clocked only in a cycle with a read. Port 0 is clocked in a cycle with
-                                a write and in the cycle after it, so that the port 0 registers of the SRAM's
-                                simulation model take ``csb0`` high before its clock stops. That model compares
-                                every later read with its last registered write, so a stopped clock would turn a
-                                later read of that address into a collision.
+P1     SRAM wrapper             Each port is clocked in a cycle with an access, in the cycle after it and in
+                                reset, so that its input registers hold the select high when its clock stops.
+                                The macro's word line follows the registered select while the clock is low, and
+                                the simulation model compares every read with the last registered write.
 P2     Bank engine              ``capture_word`` loads only after a read, ``newest_address`` and ``newest_word``
                                 only with a write, ``older_word`` only when the newest entry is valid, and
                                 ``drain_data`` only with a drain word, in the cycle after it and during reset, so
@@ -171,8 +170,12 @@ P4     Response queue           Each entry has its own clock gate, open only whe
 P5     Drain merge chain        A column's merge data loads only when a drain word enters it.
 P6     Control and response     Address and data of a control stage load only when the stage before holds a
        pipelines                write or a read. Data of a response stage loads only with a valid response.
-P7     Top clock tree           The tree builder takes ``clkbuf_4`` and ``clkbuf_8`` below the roots, and adds no
-                                dummy loads. The trunks keep their ``clkbuf_16``.
+P7     Top clock tree           The tree builder takes ``clkbuf_4`` leaves and ``clkbuf_8`` above them, and adds
+                                no dummy loads. The trunks and roots take ``clkbuf_8``, the bank drivers and
+                                SRAM feeds keep ``clkbuf_16``.
+P8     Bank engine              ``older_valid`` leaves the bank gate's enable and the design (review PW-2).
+P9     Free registers           Registers that load only with a command, a frame, a stream word, an update or
+                                a drain read sit behind gates of their own, 349 flops in all.
 =====  =======================  =============================================================================
 
 Every new gate is a ``clock_gate`` wrapper, so ``scan_en`` opens it in scan shift. A gate passes the edge that ends a cycle in which its enable is high. A gated register group must hold only where no consumer reads it before its next load, and a group with a synchronous reset must see its gate open during reset. The function at every top port stays that of the overflow change.

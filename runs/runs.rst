@@ -627,3 +627,63 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - ``-``
      - as LP1
      - ``power_top.rst``; clock scripts of 603dd38 with gate taps: 48 delay cells, 569 hold buffers, register groups at 5.41 to 5.71 ns at ss
+   * - S7, T22 again
+     - slice, top
+     - sign-off at 06b4960, shift mode with ``scan_en`` free
+     - +0.257, +1.109
+     - ``-``
+     - +0.056, +0.096
+     - ``-``
+     - 0
+     - ``-``
+     - ``scan_enable_timing.rst``; SIGNOFF PASS at both levels, record renewed: timed endpoints 13,328 and 20,938 (10,782 and 17,698 before); ``scan_en`` reaches 2,546 and 3,240 pins, worst hold from it +0.208 and +0.499 ns
+   * - LP3
+     - top lower-power
+     - tree stage
+     - +1.19 (``scan_en`` at 0)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 13,669 synthesized cells
+     - ``power_top.rst``; c7 and c8: 15.80 mW estimated for the top's own cells, SRAM clock pins 5.67
+   * - LP3b
+     - top lower-power
+     - tree stage, LP3's placement
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - as LP3
+     - ``power_top.rst``; ``clkbuf_4`` leaves: 15.71 mW
+   * - LP3c
+     - top lower-power
+     - tree stage, LP3's placement
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - as LP3
+     - ``power_top.rst``; ``clkbuf_8`` trunks and roots: 15.24 mW, register mean 6.53 ns
+   * - LP4
+     - top lower-power
+     - tree stage
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``power_top.rst``; c9, 349 flops behind 26 gates: 14.13 mW; east port registers 1.13 ns from the mean
+   * - LP5
+     - top lower-power
+     - tree stage
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``power_top.rst``; d1, both SRAM ports park with the select high (review PW-4): 15.41 mW, about 108.6 mW in all, 1.2 mW over the goal
