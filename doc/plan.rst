@@ -150,7 +150,7 @@ The largest parts and their causes:
 - Every buffer that the tree builder grew is a ``clkbuf_16``, leaves included, and it added 25 ``bufinv_16`` dummy loads for balance. Half of the network's 10.40 mW is the buffers' internal power.
 - The stream buffer's 528 entry flops are enable flops on the free clock and take every edge, although an entry is written once per drain word. The control and response pipelines and the drain merge chain load every cycle, mostly the same value.
 
-The first budget added up to about 17.2 mW, 2.6 mW over the goal's 14.6 mW. Measured at the tree stage with all items (run LP5, run record "Lower-power top"), the top's own cells come to about 15.9 mW after scaling to a routed figure, so about 108.6 mW in all and 1.2 mW over the goal. The SRAM clock pins take 7.28 mW of it, because both ports must park with their select high. The candidates left are closing a port only when no access follows within a time that a transient run of the macro shows safe (up to 1.6 mW), and fewer buffers below the gates and on the free clock.
+The first budget added up to about 17.2 mW, 2.6 mW over the goal's 14.6 mW. Measured at the tree stage with all items and the east balanced (run LP5d, run record "Lower-power top"), the top's own cells come to about 16.2 mW after scaling to a routed figure, so about 109.0 mW in all and 1.6 mW over the goal. The SRAM clock pins take 7.28 mW of it, because both ports must park with their select high. The candidates left are closing a port only when no access follows within a time that a transient run of the macro shows safe (up to 1.6 mW), and fewer buffers below the gates and on the free clock.
 
 The changes, all in the top and all applied after the overflow change:
 

@@ -83,40 +83,41 @@ LP2 left the top's own cells about 2.5 mW over their share. The second round mea
 - LP3c gives the trunks and roots ``clkbuf_8`` in place of ``clkbuf_16`` (``CLOCK_TRUNK_CELL``). The register mean moved from 5.62 ns to 6.53 ns. The bank drivers and the SRAM feeds keep their ``clkbuf_16``, and the frozen top's tree is unchanged (its ``4_cts.odb`` came out byte-identical with these scripts).
 - LP4 adds ``c9_free_registers.patch``, which puts 349 flops that took every free clock edge behind 26 gates.
 - LP5 adds ``d1_port_closing_edges.patch``. The review of c7 found that the real macro's word line follows the registered select while the port's clock is low, so a port parked low after an access keeps its row selected (PW-4). Port 0 had parked that way since c7, and port 1 since P1. In LP5 each port takes one more edge after every access and in reset, so that it parks with its select high. No simulation of the macro's transistors showed the parked state to be safe, so LP5 is the configuration that counts.
+- LP5d keeps LP5's placement and adds a step to the tree script. In LP4 and LP5 the east registers behind gates (833 of them) arrived 1.1 ns after the east's other registers, among them the port registers, because the gate taps found no free earlier net below the east root. Where a group's gated registers stay late, the step now puts delay cells before the leaves that clock only the group's other registers, and moves those registers off a leaf that they share with gates onto a chain of their own.
 
-==================================  ========  ========  ========  ========  ========  ========
-Part (mW, tree stage, estimate)     LP2       LP3       LP3b      LP3c      LP4       LP5
-==================================  ========  ========  ========  ========  ========  ========
-SRAM clock pins                     6.45      5.67      5.67      5.67      5.67      7.28
-Clock network and gates             5.40      5.46      5.36      4.90      4.81      4.55
-Bank engines, SRAMs aside           2.38      2.13      2.13      2.13      1.69      1.59
-Stream buffer and output            0.62      0.87      0.87      0.87      0.76      0.77
-Control pipeline                    0.20      0.20      0.20      0.20      0.20      0.20
-Response pipeline and queue         0.11      0.11      0.11      0.11      0.11      0.11
-Everything else                     1.40      1.37      1.37      1.37      0.90      0.90
-Top's own cells                     16.56     15.80     15.71     15.24     14.13     15.41
-==================================  ========  ========  ========  ========  ========  ========
+==================================  ======  ======  ======  ======  ======  ======  ======
+Part (mW, tree stage, estimate)     LP2     LP3     LP3b    LP3c    LP4     LP5     LP5d
+==================================  ======  ======  ======  ======  ======  ======  ======
+SRAM clock pins                     6.45    5.67    5.67    5.67    5.67    7.28    7.28
+Clock network and gates             5.40    5.46    5.36    4.90    4.81    4.55    4.90
+Bank engines, SRAMs aside           2.38    2.13    2.13    2.13    1.69    1.59    1.59
+Stream buffer and output            0.62    0.87    0.87    0.87    0.76    0.77    0.77
+Control pipeline                    0.20    0.20    0.20    0.20    0.20    0.20    0.20
+Response pipeline and queue         0.11    0.11    0.11    0.11    0.11    0.11    0.11
+Everything else                     1.40    1.37    1.37    1.37    0.90    0.90    0.89
+Top's own cells                     16.56   15.80   15.71   15.24   14.13   15.41   15.75
+==================================  ======  ======  ======  ======  ======  ======  ======
 
 LP2's column is from the table above, whose stream row held the stream buffer alone, so its rows differ slightly in where the stream output counts. In the other columns "Clock network and gates" also holds the banks' clock gates.
 
-==================================  ========  ========  ========  ========  ========
-Figure at the tree stage            LP3       LP3b      LP3c      LP4       LP5
-==================================  ========  ========  ========  ========  ========
-Clock gates                         112       112       112       138       130
-Delay cells                         45        45        35        44        45
-Hold buffers after the tree         571       663       691       612       609
-Register mean (ns)                  5.57      5.62      6.53      6.65      6.59
-Port registers from the mean (ns)   0.08      0.13      0.16      1.13      1.11
-==================================  ========  ========  ========  ========  ========
+==================================  ======  ======  ======  ======  ======  ======
+Figure at the tree stage            LP3     LP3b    LP3c    LP4     LP5     LP5d
+==================================  ======  ======  ======  ======  ======  ======
+Clock gates                         112     112     112     138     130     130
+Delay cells                         45      45      35      44      45      144
+Hold buffers after the tree         571     663     691     612     609     609
+Register mean (ns)                  5.57    5.62    6.53    6.65    6.59    6.69
+Port registers from the mean (ns)   0.08    0.13    0.16    1.13    1.11    0.34
+==================================  ======  ======  ======  ======  ======  ======
 
 Setup after the tree, with ``scan_en`` held at 0 and placement parasitics, was +1.19 ns in LP3. The flow's own figure (-0.48 to -0.93 ns) is that of the ``scan_en`` paths into the slices at the functional period, which sign-off times at 40 ns.
 
-Scaled by T22's ratio of routed to estimated power (1.031), LP5's own cells come to about 15.9 mW. With R1's slices (28.76 mW) and the SRAMs' fixed 64 mW that is about 108.6 mW, 1.2 mW over the goal of 107.4 mW. LP4, with ports parked low, would have met it by 0.1 mW.
+Scaled by T22's ratio of routed to estimated power (1.031), LP5d's own cells come to about 16.2 mW. With R1's slices (28.76 mW) and the SRAMs' fixed 64 mW that is about 109.0 mW, 1.6 mW over the goal of 107.4 mW. The balance step costs 0.34 mW, and LP4, with ports parked low and the east unbalanced, would have met the goal by 0.1 mW. The frozen top's ``4_cts.odb`` stays byte-identical with the new step, which acts only on groups with gates below the bank gates.
 
 Open
 ----
 
 - The goal is not met by the changes so far. The SRAM clock pins take 7.28 mW once both ports park safely. If a transient run of the kit's netlist shows that a parked row keeps its data for some cycles, a port could close only when no access follows within that time, which on the workload would save most of the 1.6 mW between LP5 and LP4. Otherwise the next candidates are the buffers below the gates (478 in LP5, 0.76 mW, a mean of 6 loads each) and the 102 leaf buffers on the free and bank clocks (1.46 mW).
-- In LP4 and LP5 the east registers behind gates (855 of them) arrive 1.1 ns after the east's other registers, which include the port registers, and the gate taps moved none. Sign-off allows 0.5 ns. The tree scripts must delay the free east registers, or tap the gates higher, before a routed build.
+- The balance step of LP5d brings the port registers within 0.34 ns of the mean at the tree stage, with 99 more delay cells. Tapping the east gates higher instead would save that power, but the east root's net is full.
 - The SRAM read clocks arrive 4.97 to 5.69 ns and the write clocks 5.69 to 6.68 ns after the clock pin in LP2, against a register mean of about 5.5 ns, because a read port gate can land on the capture gate's band root.
 - The build on R1's views, the spare cells, the sign-off, the own checks, the hand-off and run C5 are still to come. No routed figure of the lower-power top exists.

@@ -687,3 +687,13 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - ``-``
      - ``-``
      - ``power_top.rst``; d1, both SRAM ports park with the select high (review PW-4): 15.41 mW, about 108.6 mW in all, 1.2 mW over the goal
+   * - LP5d
+     - top lower-power
+     - tree stage, LP5's placement
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``power_top.rst``; delay cells before the leaves of a group's ungated registers where its gated ones stay late: port registers 0.34 ns from the mean (1.11 in LP5), 15.75 mW, about 109.0 mW in all

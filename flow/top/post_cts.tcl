@@ -496,6 +496,73 @@ proc pad_input {inst cells} {
   [$inst findITerm A] connect $input
 }
 
+
+# LATE GATES
+# Where the taps leave a group's gated registers late, as in the east logic where the root's net is full, the
+# leaves that clock only the group's other registers are delayed to meet them. The port registers are among
+# those, and sign-off holds them near the mean of all registers.
+set late_pads 0
+set unit 0.3
+foreach round {1 2} {
+  if {![dict size $gate_groups]} break
+  estimate_parasitics -placement
+  dict for {group gates} $gate_groups {
+    set direct [dict get $::direct_pins $group]
+    if {![llength $direct]} continue
+    set late [expr {[mean_arrival [dict get $::gated_pins $group]] - [mean_arrival $direct]}]
+    set cells [expr {int(round($late / $unit))}]
+    if {$late < 0.25 || $cells < 1} continue
+    set direct_set [dict create]
+    foreach pin $direct { dict set direct_set $pin 1 }
+    set root [dict get $::clock_roots $group]
+    set leaves 0
+    set splits 0
+    foreach net [tree_nets [$block findNet $root]] {
+      set driver [[driver_of $net] getInst]
+      set mine {}
+      set others 0
+      foreach sink [$net getITerms] {
+        if {![is_clock_sink $sink]} continue
+        if {[dict exists $direct_set [pin_name $sink]]} { lappend mine $sink } else { incr others }
+      }
+      if {![llength $mine]} continue
+      if {!$others && [$driver getName] ne $root} {
+        pad_input $driver $cells
+        incr leaves
+        continue
+      }
+      # A leaf shared with gates keeps them, and its other registers move behind a chain of their own
+      set chain [odb::dbInst_create $block $::pad_master "clock_delay$::pad_count"]
+      set output [odb::dbNet_create $block "clock_delay$::pad_count"]
+      $output setSigType CLOCK
+      incr ::pad_count
+      [$chain findITerm A] connect $net
+      [$chain findITerm X] connect $output
+      lassign [[driver_of $net] getAvgXY] found x y
+      $chain setLocation $x [expr {$y - [$::pad_master getHeight]}]
+      $chain setPlacementStatus PLACED
+      foreach sink $mine {
+        $sink disconnect
+        $sink connect $output
+      }
+      if {$cells > 1} { pad_input $chain [expr {$cells - 1}] }
+      incr splits
+    }
+    incr late_pads [expr {($leaves + $splits) * $cells}]
+    puts [format "post_cts: late gates %s %s gated registers %.3f ns late, %d delay cells before %d leaves and %d split leaves of the others" \
+      $round $group $late $cells $leaves $splits]
+  }
+  if {!$late_pads} break
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_delay* [$inst getName]]} { lappend delays [expr {[arrival [$inst getName]/X] - [arrival [$inst getName]/A]}] }
+  }
+  set unit [expr "([join $delays +]) / [llength $delays]"]
+}
+
 proc root_of {group} {
   set block [ord::get_db_block]
   if {[string match u_slice*/clk $group]} { return [$block findInst "clock_[lindex [split $group /] 0]"] }
