@@ -30,6 +30,15 @@ The gated registers hold wherever the released design loaded a value that no con
 
 Note that in a capture cycle of a scan test (``scan_en`` low) the gated groups hold rather than capture, so test patterns must come from the new netlist.
 
-SRAM port 0 takes an edge without a write (``csb0`` high) only in reset and where port 1 reads the address of a write that port 0's input registers still hold. The simulation model of the SRAM compares every read with its last registered write (PW-3), so that read would otherwise be a collision. On the bench's workload run such reads take 4 idle edges, where the edge after every write took 3,724 of port 0's 18,572.
+Each SRAM port is clocked at every access, at the edge after it and at every edge in reset, so that its input registers park with the select high (``csb0`` or ``csb1``). The kit macro's word line follows the registered select while the port clock is low (PW-4), and a port stopped right after an access would keep its row selected. The edge after a write also clears port 0's registered write before port 1 can read that address, so the simulation model of the SRAM does not see the collision of PW-3. We count the closing edges as the edges without an access that follow one. On the bench's workload run the eight banks take:
+
+====  ===============  =============  ==============
+Port  Access edges     Closing edges  Edges in reset
+====  ===============  =============  ==============
+0     14,848 writes    3,724          48
+1     10,752 reads     3,716          48
+====  ===============  =============  ==============
+
+The checks start after six edges of the top's reset, so earlier reset edges are not counted. Outside reset port 0 is back to the 18,572 edges that it took before c7.
 
 ``checks/`` holds assertions on the new enables. They are bound into the design by the file list of ``designs/tdc_readout_power_checks.json``, and ``make power-checks`` runs the sign-off's bench with them.

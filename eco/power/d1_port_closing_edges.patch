@@ -1,6 +1,15 @@
 diff -ruN a/rtl/sram_512x32.sv b/rtl/sram_512x32.sv
 --- a/rtl/sram_512x32.sv
 +++ b/rtl/sram_512x32.sv
+@@ -1,7 +1,7 @@
+ // One histogram bank memory: 512 words of 32 bits, one read-write and one read port.
+ module sram_512x32 (
+   input  logic        clk,
+-  input  logic        reset_n,         // port 0 is clocked through reset
++  input  logic        reset_n,         // both ports are clocked through reset
+   input  logic        scan_en,
+   input  logic        write_enable,    // port 0, whole-word write
+   input  logic [8:0]  write_address,
 @@ -12,22 +12,25 @@
  );
  

@@ -24,11 +24,16 @@ package power_checks_pkg;
   longint unsigned port0_held_reads;
   longint unsigned port0_spared;     // edges after a write with neither a write nor a held read
   longint unsigned port1_reads;
+  longint unsigned port0_closing;    // idle edges with a write registered at the last one
+  longint unsigned port1_closing;    // idle edges with a read registered at the last one
   longint unsigned wrapper_writes;
   longint unsigned wrapper_held_reads;
   longint unsigned wrapper_spared;
   longint unsigned wrapper_reads;
-  longint unsigned wrapper_reset_edges;
+  longint unsigned wrapper_port0_closing;
+  longint unsigned wrapper_port1_closing;
+  longint unsigned wrapper_port0_reset_edges;
+  longint unsigned wrapper_port1_reset_edges;
   longint unsigned same_address;
   longint unsigned same_address_clears;
   longint unsigned capture_loads;

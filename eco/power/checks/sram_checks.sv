@@ -24,14 +24,26 @@ module sram_clock_check
   logic       reset_due = 1'b0;
   logic       read_due = 1'b0;
   logic       write_before = 1'b0;
+  logic       port0_access = 1'b0;
+  logic       port1_access = 1'b0;
   logic [8:0] read_address;
 
-  // PORT 0 REGISTERS
-  // A copy of what the macro registered at its last clk0 edge, taken the way the model takes it.
-  // Before the first clk0 edge the model's registers can hold a write to any address.
+  // PORT REGISTERS
+  // A copy of what the macro registered at each port's last clock edge, taken the way the model
+  // takes it. Before the first clk0 edge the model's registers can hold a write to any address.
+  // The closing checks start at each port's first edge. Before it only the wrapper's reset check
+  // asks for port edges, so a netlist run leaves the start unchecked.
   logic       port0_started = 1'b0;
   logic       write_held = 1'b0;
   logic [8:0] held_address = '0;
+  logic       port0_selected = 1'b0;    // csb0 registered low
+  logic       port1_selected = 1'b0;    // csb1 registered low
+
+  // The closing checks read the copies at the falling reference edge and keep them for the next
+  // cycle. The port edges come a few delta cycles after the reference edge, so a read at the
+  // rising edge could see the copy already updated.
+  logic       port0_parked_selected = 1'b0;
+  logic       port1_parked_selected = 1'b0;
 
   initial begin
     if (AT_WRAPPER) sram_wrappers++;
@@ -44,9 +56,13 @@ module sram_clock_check
     port0_started <= 1'b1;
     write_held <= !csb0 && !web0;
     held_address <= addr0;
+    port0_selected <= !csb0;
   end
 
-  always @(posedge clk1) port1_clocked = 1'b1;
+  always @(posedge clk1) begin
+    port1_clocked = 1'b1;
+    port1_selected <= !csb1;
+  end
 
   // SELECTS AT THE REFERENCE EDGE
   always @(posedge reference) begin
@@ -57,6 +73,8 @@ module sram_clock_check
     reset_due = armed && !reset_n;
     read_address = addr1;
     write_before = !csb0;
+    port0_access = !csb0;
+    port1_access = !csb1;
     if (!AT_WRAPPER && write_due && read_due && addr0 == addr1) begin
       same_address++;
       if (din0 == '0) same_address_clears++;
@@ -84,13 +102,34 @@ module sram_clock_check
     end
     if (reset_due) begin
       assert (port0_clocked) else $error("reset_n low at an edge with no clk0 edge");
-      wrapper_reset_edges++;
+      assert (port1_clocked) else $error("reset_n low at an edge with no clk1 edge");
+      wrapper_port0_reset_edges++;
+      wrapper_port1_reset_edges++;
     end
     if (read_due) begin
       assert (port1_clocked) else $error("csb1 low at an edge with no clk1 edge");
       if (AT_WRAPPER) wrapper_reads++;
       else port1_reads++;
     end
+
+    // CLOSING EDGES
+    if (armed && port0_parked_selected) begin
+      assert (port0_clocked) else $error("csb0 registered low at the last clk0 edge, and no clk0 edge to close it");
+      if (!port0_access) begin
+        if (AT_WRAPPER) wrapper_port0_closing++;
+        else port0_closing++;
+      end
+    end
+    if (armed && port1_parked_selected) begin
+      assert (port1_clocked) else $error("csb1 registered low at the last clk1 edge, and no clk1 edge to close it");
+      if (!port1_access) begin
+        if (AT_WRAPPER) wrapper_port1_closing++;
+        else port1_closing++;
+      end
+    end
+    port0_parked_selected = port0_selected;
+    port1_parked_selected = port1_selected;
+
     port0_clocked = 1'b0;
     port1_clocked = 1'b0;
   end
@@ -99,8 +138,8 @@ endmodule
 
 // MACRO PINS
 // Present in the RTL and in every netlist, with the top's free clock as the reference. The
-// bank's gate is open at every edge at which a port is selected and at the edge after a write,
-// so a free edge stands for a bank edge here. The bank's reset is not seen at the pins.
+// bank's gate is open at every edge at which a port is selected and at the edge after every
+// access, so a free edge stands for a bank edge here. The bank's reset is not seen at the pins.
 bind sky130_sram_2kbyte_1rw1r_32x512_8 sram_clock_check #(.AT_WRAPPER(1'b0)) u_clock_check (
   .reference       (power_checks_pkg::reference_clock),
   .reset_n         (1'b1),

@@ -61,15 +61,20 @@ module power_checks_top
       // The free clock at the macros must see the edges that the bank clock at the wrappers sees
       if (on_rtl) begin
         assert (port0_writes == wrapper_writes && port0_held_reads == wrapper_held_reads
-                && port0_spared == wrapper_spared && port1_reads == wrapper_reads)
-          else $error("POWER CHECKS macros saw %0d, %0d, %0d and %0d port edges, the wrappers %0d, %0d, %0d and %0d",
-                      port0_writes, port0_held_reads, port0_spared, port1_reads,
-                      wrapper_writes, wrapper_held_reads, wrapper_spared, wrapper_reads);
+                && port0_spared == wrapper_spared && port1_reads == wrapper_reads
+                && port0_closing == wrapper_port0_closing && port1_closing == wrapper_port1_closing)
+          else $error("POWER CHECKS macros saw %0d, %0d, %0d, %0d, %0d and %0d port edges, the wrappers %0d, %0d, %0d, %0d, %0d and %0d",
+                      port0_writes, port0_held_reads, port0_spared, port1_reads, port0_closing, port1_closing,
+                      wrapper_writes, wrapper_held_reads, wrapper_spared, wrapper_reads,
+                      wrapper_port0_closing, wrapper_port1_closing);
       end
       $display("POWER CHECKS SRAM: %0d port 0 writes, %0d idle port 0 edges for reads of a held write, %0d edges after a write with neither, %0d port 1 reads, %0d reads of an address written at the same edge (%0d of them clears)",
                port0_writes, port0_held_reads, port0_spared, port1_reads, same_address, same_address_clears);
+      $display("POWER CHECKS SRAM closing edges: %0d idle port 0 edges after a write, %0d idle port 1 edges after a read",
+               port0_closing, port1_closing);
       if (on_rtl) begin
-        $display("POWER CHECKS SRAM wrappers: %0d port 0 edges in reset", wrapper_reset_edges);
+        $display("POWER CHECKS SRAM wrappers: %0d port 0 and %0d port 1 edges in reset",
+                 wrapper_port0_reset_edges, wrapper_port1_reset_edges);
         $display("POWER CHECKS registers: %0d capture, %0d history and %0d older loads, %0d drain words, %0d edges loading an update read and a drain word",
                  capture_loads, history_loads, older_loads, drain_words, update_with_drain);
         $display("POWER CHECKS units: %0d stream words, %0d responses, %0d arrivals, %0d slice accesses, %0d returns",

@@ -8,11 +8,15 @@ Fault                                       Message                             
 ==========================================  =========================================================  =================
 ``sram_port0_enable_low``                   reset_n low at an edge with no clk0 edge                   12 of 12
 ``sram_port0_no_write``                     csb0 low at an edge with no clk0 edge                      12 of 12
-``sram_port0_no_held_read``                 csb1 low at an address whose port 0 write is still held    9 of 12
+``sram_port0_no_closing_edge``              csb0 registered low with no clk0 edge to close it          12 of 12
+``sram_port0_no_held_read``                 csb1 low at an address whose port 0 write is still held    3 of 12
 ``sram_port0_shut_in_reset``                reset_n low at an edge with no clk0 edge                   12 of 12
-``sram_port1_enable_low``                   csb1 low at an edge with no clk1 edge                      12 of 12
-``checks_wrapper_only``                     the held write, from the wrapper's binding alone           9 of 12
-``bank_capture_on_modify``                  capture_word does not take the read data                   10 of 12
+``sram_port1_enable_low``                   reset_n low at an edge with no clk1 edge                   12 of 12
+``sram_port1_no_read``                      csb1 low at an edge with no clk1 edge                      12 of 12
+``sram_port1_no_closing_edge``              csb1 registered low with no clk1 edge to close it          12 of 12
+``sram_port1_shut_in_reset``                reset_n low at an edge with no clk1 edge                   12 of 12
+``checks_wrapper_only``                     the held write, from the wrapper's binding alone           3 of 12
+``bank_capture_on_modify``                  capture_word does not take the read data                   11 of 12
 ``bank_history_updates_only``               the newest entry does not take a write                     12 of 12
 ``bank_older_between_writes``               older_word does not take the newest word                   11 of 12
 ``bank_drain_no_return_to_zero``            drain_data non-zero with drain_valid low                   10 of 12
@@ -31,8 +35,11 @@ Fault                                       Message                             
 
 Notes on single rows:
 
-* ``sram_port0_enable_low`` shuts the port 0 gate for good, and the reset check fires first because the bank's reset reaches the wrapper before any write. ``sram_port0_no_write`` drops only the write term and shows the select check.
-* ``sram_port0_no_held_read`` passes the ``commands``, ``overrun`` and ``saturation`` runs, because none of them reads an address while port 0 still holds a write to it. ``checks_wrapper_only`` was run together with it.
-* ``bank_drain_gate_closed_in_reset`` (review item PW-1) shows only from a random register start, since the bench's RTL runs start from zero. With ``+verilator+rand+reset+2`` added to every run, 12 of 12 runs failed, and the sources without a fault passed all 12 from the same start.
+* ``sram_port0_enable_low`` and ``sram_port1_enable_low`` shut a port's gate for good, and the reset check fires first because the bank's reset reaches the wrapper before any access. ``sram_port0_no_write`` and ``sram_port1_no_read`` drop only the access term and show the select checks.
+* The two closing faults drop the copy's term (``write_held``, ``read_held``) from the port's enable. The check at the macro pins stops every run at the first edge without an access after one.
+* The closing checks start at each port's first edge. A port that is not clocked in reset (``sram_port0_shut_in_reset``, ``sram_port1_shut_in_reset``) therefore fails the reset check at the wrapper and not a closing check at the pins.
+* ``sram_port0_no_held_read`` adds a copy of the write address to the wrapper and drops port 0's closing edge only where port 1 reads the held address. The held-read check is tested before the closing check at the same edge, so it fires first. Only the ``forwarding``, ``enables`` and ``overflow`` runs read an address at the edge after its write, and the other nine pass. ``checks_wrapper_only`` was run together with it.
+* ``bank_drain_gate_closed_in_reset`` (review item PW-1) shows only from a random register start, since the bench's RTL runs start from zero. With ``+verilator+rand+reset+2`` added to every run, 12 of 12 runs failed, and the sources without a fault passed all 12 from the same start. From the zero start the fault passes all 12.
 * ``bank_engine_renamed_file`` deletes ``rtl/bank_engine.sv``, so its run takes a design file that lists ``rtl/bank_unit.sv`` in its place.
-* ``checks_wrapper_reference_read_cycles`` stops 11 runs at the wrapper's select checks (csb1 in 8, csb0 in 3) and the last one at the compare of the macro and wrapper edge counts.
+* ``checks_wrapper_reference_read_cycles`` stops 11 runs at the wrapper's csb0 select check and the ``saturation`` run at the compare of the macro and wrapper edge counts.
+* ``bank_history_updates_only`` and ``bank_older_between_writes`` no longer applied after c8 rewrote the comment above the history enables, and ``bank_engine_renamed_file`` no longer applied after c9 changed the bank engine. All three were made again on the current sources with the same change. ``sram_port0_enable_low`` and ``checks_wrapper_reference_read_cycles`` apply with a line offset.

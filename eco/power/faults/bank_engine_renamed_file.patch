@@ -1,7 +1,7 @@
 diff -ruN a/rtl/bank_engine.sv b/rtl/bank_engine.sv
---- a/rtl/bank_engine.sv	2026-12-24 17:00:19.106272714 +0000
+--- a/rtl/bank_engine.sv
 +++ b/rtl/bank_engine.sv	1970-01-01 00:00:00.000000000 +0000
-@@ -1,363 +0,0 @@
+@@ -1,387 +0,0 @@
 -// Histogram bank engine with read-modify-write forwarding, drain reads and reset clear.
 -module bank_engine
 -  import tdc_pkg::*;
@@ -36,10 +36,13 @@ diff -ruN a/rtl/bank_engine.sv b/rtl/bank_engine.sv
 -  logic                          input_valid;
 -  logic [BANK_ADDRESS_WIDTH-1:0] input_address;
 -  logic                          input_half;
+-  logic                          input_clk;
 -
 -  logic [4:0]                    pending;
 -  logic                          turn_held;
 -  logic [7:0]                    word_count;
+-  logic                          count_load;
+-  logic                          count_clk;
 -  logic                          drain_issue;
 -  logic                          final_issue;
 -  logic                          final_read;
@@ -98,8 +101,8 @@ diff -ruN a/rtl/bank_engine.sv b/rtl/bank_engine.sv
 -  end
 -
 -  // INPUT REGISTER
--  // The input register, drain counters and turn run on the free clock because updates and
--  // requests can arrive while the gate is closed.
+-  // The input register, drain counters and turn run on the free clock or on gates of their
+-  // own on it, because updates and requests can arrive while the bank's gate is closed.
 -  always_ff @(posedge clk) begin
 -    if (!reset_n) begin
 -      input_valid <= 1'b0;
@@ -108,7 +111,15 @@ diff -ruN a/rtl/bank_engine.sv b/rtl/bank_engine.sv
 -    end
 -  end
 -
--  always_ff @(posedge clk) begin
+-  // Address and half are read only with input_valid, so they load only with an update.
+-  clock_gate u_input_clock_gate (
+-    .clk       (clk),
+-    .enable    (upd_valid),
+-    .scan_en   (scan_en),
+-    .gated_clk (input_clk)
+-  );
+-
+-  always_ff @(posedge input_clk) begin
 -    input_address <= {upd_frame, upd_macropixel, upd_bin[6:1]};
 -    input_half <= upd_bin[0];
 -  end
@@ -121,7 +132,6 @@ diff -ruN a/rtl/bank_engine.sv b/rtl/bank_engine.sv
 -    if (!reset_n) begin
 -      pending <= 5'd0;
 -      turn_held <= 1'b0;
--      word_count <= 8'd0;
 -      final_read <= 1'b0;
 -      turn_out <= 1'b0;
 -    end else begin
@@ -133,12 +143,26 @@ diff -ruN a/rtl/bank_engine.sv b/rtl/bank_engine.sv
 -        turn_held <= 1'b0;
 -      end
 -
--      if (drain_issue) begin
--        word_count <= word_count + 8'd1;
--      end
--
 -      final_read <= final_issue;
 -      turn_out <= final_read;
+-    end
+-  end
+-
+-  // Word count
+-  assign count_load = ~reset_n | drain_issue;
+-
+-  clock_gate u_count_clock_gate (
+-    .clk       (clk),
+-    .enable    (count_load),
+-    .scan_en   (scan_en),
+-    .gated_clk (count_clk)
+-  );
+-
+-  always_ff @(posedge count_clk) begin
+-    if (!reset_n) begin
+-      word_count <= 8'd0;
+-    end else begin
+-      word_count <= word_count + 8'd1;
 -    end
 -  end
 -
@@ -273,7 +297,7 @@ diff -ruN a/rtl/bank_engine.sv b/rtl/bank_engine.sv
 -    end
 -  end
 -
--  // Each entry is read only while its valid bit is set, so it loads only when that bit does.
+-  // The newest entry loads with each write, and the older one takes it while it is valid.
 -  assign newest_load = sram_write_enable;
 -  assign older_load = newest_valid;
 -
@@ -367,8 +391,8 @@ diff -ruN a/rtl/bank_engine.sv b/rtl/bank_engine.sv
 -endmodule
 diff -ruN a/rtl/bank_unit.sv b/rtl/bank_unit.sv
 --- a/rtl/bank_unit.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/bank_unit.sv	2026-12-24 17:00:19.112719072 +0000
-@@ -0,0 +1,363 @@
++++ b/rtl/bank_unit.sv
+@@ -0,0 +1,387 @@
 +// Histogram bank engine with read-modify-write forwarding, drain reads and reset clear.
 +module bank_unit
 +  import tdc_pkg::*;
@@ -403,10 +427,13 @@ diff -ruN a/rtl/bank_unit.sv b/rtl/bank_unit.sv
 +  logic                          input_valid;
 +  logic [BANK_ADDRESS_WIDTH-1:0] input_address;
 +  logic                          input_half;
++  logic                          input_clk;
 +
 +  logic [4:0]                    pending;
 +  logic                          turn_held;
 +  logic [7:0]                    word_count;
++  logic                          count_load;
++  logic                          count_clk;
 +  logic                          drain_issue;
 +  logic                          final_issue;
 +  logic                          final_read;
@@ -465,8 +492,8 @@ diff -ruN a/rtl/bank_unit.sv b/rtl/bank_unit.sv
 +  end
 +
 +  // INPUT REGISTER
-+  // The input register, drain counters and turn run on the free clock because updates and
-+  // requests can arrive while the gate is closed.
++  // The input register, drain counters and turn run on the free clock or on gates of their
++  // own on it, because updates and requests can arrive while the bank's gate is closed.
 +  always_ff @(posedge clk) begin
 +    if (!reset_n) begin
 +      input_valid <= 1'b0;
@@ -475,7 +502,15 @@ diff -ruN a/rtl/bank_unit.sv b/rtl/bank_unit.sv
 +    end
 +  end
 +
-+  always_ff @(posedge clk) begin
++  // Address and half are read only with input_valid, so they load only with an update.
++  clock_gate u_input_clock_gate (
++    .clk       (clk),
++    .enable    (upd_valid),
++    .scan_en   (scan_en),
++    .gated_clk (input_clk)
++  );
++
++  always_ff @(posedge input_clk) begin
 +    input_address <= {upd_frame, upd_macropixel, upd_bin[6:1]};
 +    input_half <= upd_bin[0];
 +  end
@@ -488,7 +523,6 @@ diff -ruN a/rtl/bank_unit.sv b/rtl/bank_unit.sv
 +    if (!reset_n) begin
 +      pending <= 5'd0;
 +      turn_held <= 1'b0;
-+      word_count <= 8'd0;
 +      final_read <= 1'b0;
 +      turn_out <= 1'b0;
 +    end else begin
@@ -500,12 +534,26 @@ diff -ruN a/rtl/bank_unit.sv b/rtl/bank_unit.sv
 +        turn_held <= 1'b0;
 +      end
 +
-+      if (drain_issue) begin
-+        word_count <= word_count + 8'd1;
-+      end
-+
 +      final_read <= final_issue;
 +      turn_out <= final_read;
++    end
++  end
++
++  // Word count
++  assign count_load = ~reset_n | drain_issue;
++
++  clock_gate u_count_clock_gate (
++    .clk       (clk),
++    .enable    (count_load),
++    .scan_en   (scan_en),
++    .gated_clk (count_clk)
++  );
++
++  always_ff @(posedge count_clk) begin
++    if (!reset_n) begin
++      word_count <= 8'd0;
++    end else begin
++      word_count <= word_count + 8'd1;
 +    end
 +  end
 +
@@ -640,7 +688,7 @@ diff -ruN a/rtl/bank_unit.sv b/rtl/bank_unit.sv
 +    end
 +  end
 +
-+  // Each entry is read only while its valid bit is set, so it loads only when that bit does.
++  // The newest entry loads with each write, and the older one takes it while it is valid.
 +  assign newest_load = sram_write_enable;
 +  assign older_load = newest_valid;
 +
@@ -733,9 +781,9 @@ diff -ruN a/rtl/bank_unit.sv b/rtl/bank_unit.sv
 +
 +endmodule
 diff -ruN a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
---- a/rtl/tdc_readout.sv	2026-12-24 17:00:19.106330934 +0000
-+++ b/rtl/tdc_readout.sv	2026-12-24 17:00:19.115109937 +0000
-@@ -423,7 +423,7 @@
+--- a/rtl/tdc_readout.sv
++++ b/rtl/tdc_readout.sv
+@@ -428,7 +428,7 @@
    assign scan_out[SCAN_CHAINS-1:SLICES*SLICE_SCAN_CHAINS] = '0;
  
    // BANK ENGINES
@@ -744,7 +792,7 @@ diff -ruN a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[0]),
      .scan_en        (scan_en),
-@@ -440,7 +440,7 @@
+@@ -445,7 +445,7 @@
      .drain_data     (drain_data[0])
    );
  
@@ -753,7 +801,7 @@ diff -ruN a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[0]),
      .scan_en        (scan_en),
-@@ -457,7 +457,7 @@
+@@ -462,7 +462,7 @@
      .drain_data     (drain_data[1])
    );
  
@@ -762,7 +810,7 @@ diff -ruN a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[1]),
      .scan_en        (scan_en),
-@@ -474,7 +474,7 @@
+@@ -479,7 +479,7 @@
      .drain_data     (drain_data[2])
    );
  
@@ -771,7 +819,7 @@ diff -ruN a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[1]),
      .scan_en        (scan_en),
-@@ -491,7 +491,7 @@
+@@ -496,7 +496,7 @@
      .drain_data     (drain_data[3])
    );
  
@@ -780,7 +828,7 @@ diff -ruN a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[2]),
      .scan_en        (scan_en),
-@@ -508,7 +508,7 @@
+@@ -513,7 +513,7 @@
      .drain_data     (drain_data[4])
    );
  
@@ -789,7 +837,7 @@ diff -ruN a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[2]),
      .scan_en        (scan_en),
-@@ -525,7 +525,7 @@
+@@ -530,7 +530,7 @@
      .drain_data     (drain_data[5])
    );
  
@@ -798,7 +846,7 @@ diff -ruN a/rtl/tdc_readout.sv b/rtl/tdc_readout.sv
      .clk            (clk),
      .rst_n          (column_rst_n[3]),
      .scan_en        (scan_en),
-@@ -544,7 +544,7 @@
+@@ -549,7 +549,7 @@
  
    // The last bank passes its turn to no one.
    /* verilator lint_off PINCONNECTEMPTY */

@@ -1,10 +1,10 @@
 diff -u a/rtl/bank_engine.sv b/rtl/bank_engine.sv
 --- a/rtl/bank_engine.sv
 +++ b/rtl/bank_engine.sv
-@@ -270,7 +270,7 @@
+@@ -294,7 +294,7 @@
    end
  
-   // Each entry is read only while its valid bit is set, so it loads only when that bit does.
+   // The newest entry loads with each write, and the older one takes it while it is valid.
 -  assign newest_load = sram_write_enable;
 +  assign newest_load = modify_update;
    assign older_load = newest_valid;

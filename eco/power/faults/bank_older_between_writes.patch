@@ -1,9 +1,9 @@
 diff -u a/rtl/bank_engine.sv b/rtl/bank_engine.sv
 --- a/rtl/bank_engine.sv
 +++ b/rtl/bank_engine.sv
-@@ -271,7 +271,7 @@
+@@ -295,7 +295,7 @@
  
-   // Each entry is read only while its valid bit is set, so it loads only when that bit does.
+   // The newest entry loads with each write, and the older one takes it while it is valid.
    assign newest_load = sram_write_enable;
 -  assign older_load = newest_valid;
 +  assign older_load = newest_valid & ~sram_write_enable;

@@ -1,10 +1,10 @@
 diff -u a/eco/power/checks/sram_checks.sv b/eco/power/checks/sram_checks.sv
 --- a/eco/power/checks/sram_checks.sv
 +++ b/eco/power/checks/sram_checks.sv
-@@ -101,18 +101,6 @@
+@@ -140,18 +140,6 @@
  // Present in the RTL and in every netlist, with the top's free clock as the reference. The
- // bank's gate is open at every edge at which a port is selected and at the edge after a write,
- // so a free edge stands for a bank edge here. The bank's reset is not seen at the pins.
+ // bank's gate is open at every edge at which a port is selected and at the edge after every
+ // access, so a free edge stands for a bank edge here. The bank's reset is not seen at the pins.
 -bind sky130_sram_2kbyte_1rw1r_32x512_8 sram_clock_check #(.AT_WRAPPER(1'b0)) u_clock_check (
 -  .reference       (power_checks_pkg::reference_clock),
 -  .reset_n         (1'b1),
@@ -43,6 +43,6 @@ diff -u a/eco/power/checks/top_checks.sv b/eco/power/checks/top_checks.sv
        if (on_rtl) begin
 -        assert (port0_writes == wrapper_writes && port0_held_reads == wrapper_held_reads
 +        assert (1'b1 || port0_writes == wrapper_writes && port0_held_reads == wrapper_held_reads
-                 && port0_spared == wrapper_spared && port1_reads == wrapper_reads)
-           else $error("POWER CHECKS macros saw %0d, %0d, %0d and %0d port edges, the wrappers %0d, %0d, %0d and %0d",
-                       port0_writes, port0_held_reads, port0_spared, port1_reads,
+                 && port0_spared == wrapper_spared && port1_reads == wrapper_reads
+                 && port0_closing == wrapper_port0_closing && port1_closing == wrapper_port1_closing)
+           else $error("POWER CHECKS macros saw %0d, %0d, %0d, %0d, %0d and %0d port edges, the wrappers %0d, %0d, %0d, %0d, %0d and %0d",
