@@ -68,4 +68,4 @@ The 3,240 pins are the top's scan flops and clock gates and the four slices' ``s
 Other configurations
 --------------------
 
-The late change, the spare base, the metal-only change and the base-layer change (release 1.3, runs R1 and TR1) have not been signed off again under the new constraints. They use the same shift mode files, and their records will move by the count of timed endpoints as S7's and T22's did. Their rebuild, ``make signoff NUM_CORES=7 ECO_CORES=8`` from an empty build folder, had reached the late change's slice edge stage when this record was written. Until it ends, their rows in the README's table stand on sign-offs made before ``scan_en`` was timed, and no hold figure from ``scan_en`` exists for them, in particular for the hand edits after the flow that the late and later changes carry.
+The late change, the spare base, the metal-only change and the base-layer change (release 1.3, runs R1 and TR1) have not been signed off again under the new constraints. They use the same shift mode files, and their records will move by the count of timed endpoints as S7's and T22's did. Their rebuild, ``make signoff NUM_CORES=7 ECO_CORES=8`` from an empty build folder, was in the late change's slice repair rounds when this record was written. Until it ends, their rows in the README's table stand on sign-offs made before ``scan_en`` was timed, and no hold figure from ``scan_en`` exists for them, in particular for the hand edits after the flow that the late and later changes carry.
