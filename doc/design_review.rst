@@ -33,9 +33,9 @@ The plan was reviewed before design work by readers who had only the requirement
      - Whole words are forwarded on a word address match at distances 1 and 2, and whole words are written.
      - Bench run ``test=forwarding``
    * - DR-5
-     - The drain takes about 2,260 cycles, not 2,100, so a 2,112-cycle frame is held and the laser period grows.
+     - The drain takes up to 2,333 cycles, not 2,100, so a 2,112-cycle frame is held and the laser period grows.
      - Medium
-     - The plan states 2,300 cycles as the shortest frame that is never held, and a held FRAME holds the packets behind it.
+     - The plan states 2,333 cycles after the previous FRAME's execution as the shortest spacing that the drain never holds, and a held FRAME holds the packets behind it.
      - Bench runs ``test=workload`` and ``test=overrun``
    * - DR-6
      - A one-cycle drop of ``m_axis_tready`` finds about 11 cleared words in flight with nowhere to go.

@@ -46,16 +46,16 @@ Overflow code
 
   Code 4095 lies in the range, and so reached a histogram before release 1.1, when 4095 − RANGE_OFFSET < 128 × 2^BIN_WIDTH:
 
-  =========  ===================================  ======================================
+  =========  ====================================  ======================================
   BIN_WIDTH  RANGE_OFFSET that puts 4095 in range  Bin that took it before release 1.1
-  =========  ===================================  ======================================
-  0          3968 to 4095                         4095 − RANGE_OFFSET (127 at 3968)
-  1          3840 to 4095                         (4095 − RANGE_OFFSET) >> 1
-  2          3584 to 4095                         (4095 − RANGE_OFFSET) >> 2
-  3          3072 to 4095                         (4095 − RANGE_OFFSET) >> 3
-  4          2048 to 4095                         (4095 − RANGE_OFFSET) >> 4
-  5          0 to 4095                            (4095 − RANGE_OFFSET) >> 5
-  =========  ===================================  ======================================
+  =========  ====================================  ======================================
+  0          3968 to 4095                          4095 − RANGE_OFFSET (127 at 3968)
+  1          3840 to 4095                          (4095 − RANGE_OFFSET) >> 1
+  2          3584 to 4095                          (4095 − RANGE_OFFSET) >> 2
+  3          3072 to 4095                          (4095 − RANGE_OFFSET) >> 3
+  4          2048 to 4095                          (4095 − RANGE_OFFSET) >> 4
+  5          0 to 4095                             (4095 − RANGE_OFFSET) >> 5
+  =========  ====================================  ======================================
 
   For example, with RANGE_OFFSET 0 and BIN_WIDTH 5 every code has a bin, and 4095 fell in bin 127 together with codes 4064 to 4094. From release 1.1 a frame with n words of code 4094 and m words of code 4095 for one macropixel, and no other word, drains with n in bin 127 of that macropixel, and the slice's DROP_COUNT reads m more than before the frame (at most 65,535). With RANGE_OFFSET 2048 and BIN_WIDTH 4, 4095 fell in bin 127 (codes 4080 to 4095); now bin 127 counts codes 4080 to 4094 only. Where 4095 was already outside the range (RANGE_OFFSET 0 and BIN_WIDTH 4, say) nothing changes: the word was and is dropped and counted once. A word is counted in DROP_COUNT once, never twice, even when it is both out of range and the overflow code. A word with code 4095 from a subpixel that is masked (statically or as hot) or held off by its recharge timer or a neighbour's win is processed like any other accepted word from such a subpixel: the mask and the timer act on ``pix_enable`` only, so the word is dropped and counted, and counts as the subpixel's win.
 
@@ -105,7 +105,7 @@ Neighbour hold-off
 
   A hold-off is not a win. It does not count in the win counter, adds nothing to a histogram, and holds off no further subpixels. A win holds off its neighbours whatever the state of the enable terms of the winner or of its neighbours. A word from a masked subpixel, a word in a disabled macropixel (MACROPIXEL_ENABLE = 0) and a word dropped by bin mapping all hold off their neighbours like any other win. The timer of a masked or disabled neighbour loads and counts down in the same way. Its enable is already low, and if the mask clears or the macropixel is enabled while its timer runs, the enable stays low until the timer is 0, by the equation below. A word that is ignored because the readout is not live holds off nothing.
 
-  NEIGHBOUR is a slice register, like RECHARGE, and applies to all eight macropixels of its slice. A write to HOLDOFF changes RECHARGE and NEIGHBOUR at the same edge and follows the rule for every configuration write (see Registers). It applies to words sampled a few cycles after it has been accepted, and a word sampled close to it sees the old or the new value of both fields, which is free. A write never changes a running timer, so hold-offs loaded before NEIGHBOUR is written to 0 run to their end. A FRAME event leaves every timer running. A reset clears every timer and NEIGHBOUR, so a hold-off in progress ends with it, and ``pix_enable`` stays 0 after reset until software sets MACROPIXEL_ENABLE bits.
+  NEIGHBOUR is a slice register, like RECHARGE, and applies to all eight macropixels of its slice. A write to HOLDOFF changes RECHARGE and NEIGHBOUR at the same edge and follows the rule for every configuration write (see Registers). A word sees the old or the new value of both fields together. A write never changes a running timer, so hold-offs loaded before NEIGHBOUR is written to 0 run to their end. A FRAME event leaves every timer running. A reset clears every timer and NEIGHBOUR, so a hold-off in progress ends with it, and ``pix_enable`` stays 0 after reset until software sets MACROPIXEL_ENABLE bits.
 
   A sequence that never writes a non-zero value to HOLDOFF bits 12:8 gives the same trace at every port as the frozen design, edge for edge, as long as it presents no word of code 4095, which release 1.1 drops (see Overflow code). Once NEIGHBOUR has been non-zero, hold-offs that were loaded before it returned to 0 still run to their end.
 
@@ -116,7 +116,7 @@ The enable of subpixel s of macropixel m is registered and is
 
     ``pix_enable[16m+s]`` = MACROPIXEL_ENABLE[m] and not STATIC_MASK[m][s] and not HOT_MASK[m][s] and (timer of s is 0)
 
-where the configuration terms are those in force in the slice. The timer term covers both the recharge timer and the neighbour hold-off, which share the subpixel's one timer as described above.
+where the configuration terms are those in force in the slice. A MACROPIXEL_ENABLE or STATIC_MASK write reaches ``pix_enable`` after edge x+8, for a write executed at edge x. The timer term covers both the recharge timer and the neighbour hold-off, which share the subpixel's one timer as described above.
 
 Command link
 ------------
@@ -135,7 +135,7 @@ REG_READ     0x4     1           Send the addressed register's value as a read r
 A header with another opcode, or a LASER_FIRE or FRAME header whose bits 11:0 are not zero, is malformed. It is dropped alone, CMD_ERRORS counts it, and the next word is taken as a header. The word after a REG_WRITE header is always its data word, whatever its value. A write to an unmapped or read-only address has no effect, and a read of an unmapped address returns 0. Packets are executed in link order.
 
 LASER_FIRE
-  Accepted at edge a with no word waiting ahead of it, it makes ``pix_arm[m]`` high after edge a+7 and low after edge a+8, for every macropixel m whose MACROPIXEL_ENABLE bit is set in its slice. SHOT_COUNT increments, saturating at 65,535, and the frame guard restarts. ``cmd_ready`` is not lowered by a LASER_FIRE.
+  Accepted at edge a with no word waiting ahead of it, it makes ``pix_arm[m]`` high after edge a+7 and low after edge a+8, for every macropixel m whose MACROPIXEL_ENABLE bit is set in its slice. SHOT_COUNT increments, saturating at 65,535, and the frame guard restarts. ``cmd_ready`` is not lowered by a LASER_FIRE. It is low at the edge after a REG_WRITE's data word is accepted, while the write executes.
 
 FRAME
   A FRAME header is executed only when both of these hold. Until then it is held, and every packet behind it waits:
@@ -143,15 +143,15 @@ FRAME
   * at least FRAME_GUARD cycles have passed since the last LASER_FIRE was executed;
   * the drain of the previous frame has sent its last word into the output buffer.
 
-  On execution the active half of every bank changes, so the counts of the ended frame are frozen, HOT_MASK is recomputed and the win counters are cleared in every slice, and FRAME_NUMBER increments. The ended frame's number and its SHOT_COUNT are kept for its packet headers, and SHOT_COUNT restarts at 0. Every word sampled before the FRAME reaches a slice belongs to the ended frame. The guard and the array's arm-to-word bound make sure that every word of the frame's last shot is sampled first. The ended frame is then drained, bank 0 to bank 7.
+  On execution the active half of every bank changes, so the counts of the ended frame are frozen, HOT_MASK is recomputed and the win counters are cleared in every slice, and FRAME_NUMBER increments. The new hot masks act on ``pix_enable`` after edge x+8, for a FRAME executed at edge x. The ended frame's number and its SHOT_COUNT are kept for its packet headers, and SHOT_COUNT restarts at 0. Every word sampled before the FRAME reaches a slice belongs to the ended frame. The guard and the array's arm-to-word bound make sure that every word of the frame's last shot is sampled first. The ended frame is then drained, bank 0 to bank 7.
 
 REG_WRITE
   The data word is written to the register. Events and writes travel to every slice through pipelines of one depth, so a write takes effect in every slice after every packet that came before it on the link, and before every packet that follows. A write that follows a FRAME therefore applies to the next frame only.
 
 REG_READ
-  The value of the register, as it stands after every earlier packet has taken effect, is sent as one stream word with ``m_axis_tuser`` = 1. Up to 4 reads may be outstanding (executed and not yet sent on the stream). A fifth read is held until a response has been sent. A read within that limit never holds the link.
+  The value of the register, as it stands after every earlier packet has taken effect, is sent as one stream word with ``m_axis_tuser`` = 1. Up to 4 reads may be outstanding (executed and not yet sent on the stream). A fifth read is held until a response has been sent. A read within that limit never holds the link. While ``m_axis_tready`` stays high, the response is transferred 14 edges after the read executes.
 
-The link enters a two-word input buffer, and ``cmd_ready`` is a register that is high while the buffer can take a word. A held packet stays at the head of the buffer, so ``cmd_ready`` falls within two edges of the hold and at most one word behind the held header is accepted. ``cmd_ready`` is also low in reset and during the bank clear that follows reset.
+The link enters a two-word input buffer, and ``cmd_ready`` is a register that is high while the buffer can take a word. A held packet stays at the head of the buffer. ``cmd_ready`` falls after the edge at which a word behind it is accepted, so at most one word behind the held header is accepted. A held packet executes at the first edge at which its hold ends, and each packet behind it one edge after the packet ahead of it. ``cmd_ready`` is also low in reset and during the bank clear that follows reset.
 
 Registers
 ---------
@@ -182,7 +182,7 @@ Offset  Name                Access  Reset       Fields
 0x10+k  HOT_MASK k          RO      0           15:0 hot mask of macropixel 8p+k
 ======  ==================  ======  ==========  ==============================================
 
-HOLDOFF.NEIGHBOUR (bits 12:8, reset value 0) is the neighbour hold-off count. It reads back as written, so a read of HOLDOFF returns RECHARGE in bits 4:0, NEIGHBOUR in bits 12:8 and 0 in the other bits. In the frozen design bits 12:8 ignore writes and read 0, and a win holds off no neighbour. A configuration write changes the slice's behaviour from the word sampled a few cycles after it has been accepted. Software writes the mapping and masks between frames, behind a FRAME.
+HOLDOFF.NEIGHBOUR (bits 12:8, reset value 0) is the neighbour hold-off count. It reads back as written, so a read of HOLDOFF returns RECHARGE in bits 4:0, NEIGHBOUR in bits 12:8 and 0 in the other bits. In the frozen design bits 12:8 ignore writes and read 0, and a win holds off no neighbour. A configuration write applies to every word sampled 7 or more edges after it executes, and to no word sampled earlier. Software writes the mapping and masks between frames, behind a FRAME.
 
 Readout stream
 --------------
@@ -203,7 +203,7 @@ A read response is one word with ``m_axis_tuser`` = 1 and ``m_axis_tlast`` = 1, 
 Throughput
 ----------
 
-Each bank takes one update in every cycle to any bin, the same bin included, and loses none. At a laser period of 48 cycles, with every macropixel winning every shot, a bank sees at most 4 updates in 48 cycles, so its port 1 is free in at least 44 of them. A bank's 256 drain reads then take up to 280 cycles and the whole drain about 2,260. A FRAME that comes at least 2,300 cycles after the previous one is never held when ``m_axis_tready`` stays high. A FRAME that comes sooner is held until the drain ends, and the LASER_FIRE packets behind it wait with it. No update is lost in either case.
+Each bank takes one update in every cycle to any bin, the same bin included, and loses none. The drain reads a bank in the port cycles that no update uses, so a bank's 256 drain reads take 256 cycles plus one for each update that the bank takes during its turn. With LASER_FIRE packets at least 48 cycles apart and FRAME_GUARD up to 49, a bank's drain reads take up to 284 cycles, because a macropixel's words can come up to FRAME_GUARD − 4 cycles after their arm pulse and 7 of them can fall in one turn. A FRAME that comes at least 2,333 cycles after the previous FRAME was executed is then not held by the drain, as long as ``m_axis_tready`` stays high and no read is made during the drain. Each read response sent during the drain can delay its end by up to one cycle, and above 49 every further 44 cycles of FRAME_GUARD can add 4 cycles to each bank's reads. A FRAME that comes sooner is held until the drain ends, and the LASER_FIRE packets behind it wait with it. No update is lost in either case.
 
 Reset
 -----
@@ -235,7 +235,7 @@ Where requests meet
    * - Drain against updates
      - They never meet. Updates go to the active half, and the drain reads and clears the other half in port cycles that no update uses.
    * - FRAME while the previous drain runs
-     - The FRAME is held, ``cmd_ready`` falls, and every packet behind it waits. No count is lost.
+     - The FRAME is held and every packet behind it waits. ``cmd_ready`` falls once a word behind it has been accepted. No count is lost.
    * - FRAME directly after a LASER_FIRE
      - The FRAME waits for FRAME_GUARD cycles, so the shot's words belong to the ended frame.
    * - REG_WRITE directly after a FRAME
@@ -245,7 +245,7 @@ Where requests meet
    * - Fifth outstanding REG_READ
      - Held, like a held FRAME, until a response has been sent.
    * - Winner word and a configuration write in the same few cycles
-     - The word is processed with the old or the new configuration, which is free. Software writes configuration behind a FRAME.
+     - A word sampled 7 or more edges after the write executes sees the new configuration, and an earlier one the old. Software writes configuration behind a FRAME.
    * - Winner word in the cycle of a FRAME event in its slice
      - Not allowed by the array's arm-to-word bound.
    * - Winner word while the readout is not live

@@ -697,3 +697,13 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - ``-``
      - ``-``
      - ``power_top.rst``; delay cells before the leaves of a group's ungated registers where its gated ones stay late: port registers 0.34 ns from the mean (1.11 in LP5), 15.75 mW, about 109.0 mW in all
+   * - D1
+     - top, frozen RTL
+     - RTL simulation only
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``interface_timing.rst``; longest drain 2,329 edges measured against 2,333 derived, 284-cycle turns, link latencies of the interface specification
