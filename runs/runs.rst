@@ -707,3 +707,13 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - ``-``
      - ``-``
      - ``interface_timing.rst``; longest drain 2,329 edges measured against 2,333 derived, 284-cycle turns, link latencies of the interface specification
+   * - E6 to TR1 again
+     - slice, top
+     - rebuild and sign-off at 06b4960, shift mode with ``scan_en`` free
+     - +0.552 to +0.557, +0.501 to +0.510
+     - ``-``
+     - +0.116, +0.096 to +0.097
+     - ``-``
+     - 0
+     - ``-``
+     - ``scan_enable_timing.rst``; SIGNOFF PASS on six, OPEN on the two listed metal-only rows, record renewed with only the timed endpoints moved; worst hold from ``scan_en`` +0.118 to +0.120 ns in the slices and +0.499 ns at the tops; own checks pass on the four variants

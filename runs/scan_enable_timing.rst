@@ -68,4 +68,34 @@ The 3,240 pins are the top's scan flops and clock gates and the four slices' ``s
 Other configurations
 --------------------
 
-The late change, the spare base, the metal-only change and the base-layer change (release 1.3, runs R1 and TR1) have not been signed off again under the new constraints. They use the same shift mode files, and their records will move by the count of timed endpoints as S7's and T22's did. Their rebuild, ``make signoff NUM_CORES=7 ECO_CORES=8`` from an empty build folder, was in the late change's slice repair rounds when this record was written. Until it ends, their rows in the README's table stand on sign-offs made before ``scan_en`` was timed, and no hold figure from ``scan_en`` exists for them, in particular for the hand edits after the flow that the late and later changes carry.
+The late change, the spare base, the metal-only change and the base-layer change were rebuilt from an empty build folder by ``make signoff NUM_CORES=7 ECO_CORES=8`` at 06b4960, whose flow scripts build these configurations as HEAD does. The rebuild was stopped once by the end of a working session, in the late change's fourth slice repair round, and continued in the same checkout with ``make signoff-slice-branch NUM_CORES=8`` and ``make signoff-late SIGNOFF_RECORD=--record NUM_CORES=7 ECO_CORES=8``. Every configuration was signed off again with the record renewed:
+
+::
+
+    SIGNOFF PASS macropixel_slice_eco: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+    SIGNOFF PASS tdc_readout_eco: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS macropixel_slice_spare: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+    SIGNOFF PASS tdc_readout_spare: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF OPEN macropixel_slice_metal (not signed off): 28 passed; open: electrical; not applicable: macros, rebuilt, levels, faults, record
+    SIGNOFF OPEN tdc_readout_metal (not signed off): 30 passed; open: levels; not applicable: rebuilt, faults, record
+    SIGNOFF PASS macropixel_slice_respin: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+    SIGNOFF PASS tdc_readout_respin: 31 passed; not applicable: rebuilt, faults, record
+
+The two OPEN verdicts are the listed rows of the metal-only change (the slew miss on 12 pins of 3 nets, and the top's level check that reads the slice's verdict). Of the recorded figures only ``timed_endpoints`` moved, from 10,802 to 13,353 (E6, SP1), from 10,818 to 13,369 (M8, R1) and from 17,698 to 20,938 at every top. Setup, hold, power and every other recorded figure came out equal to the record. The own checks of the four variants passed, the new one included:
+
+==============  ======================  ===========================  ==========================
+Configuration   Pins from ``scan_en``   Worst setup from it, ss      Worst hold from it, ff
+==============  ======================  ===========================  ==========================
+E6              2,551                   +23.987 ns                   +0.120 ns
+TE3             3,240                   +25.756 ns                   +0.499 ns
+SP1             2,551                   +23.980 ns                   +0.118 ns
+TSP1            3,240                   +25.752 ns                   +0.499 ns
+M8              2,551                   +23.924 ns                   +0.119 ns
+TM3             3,240                   +25.701 ns                   +0.499 ns
+R1              2,551                   +23.926 ns                   +0.119 ns
+TR1             3,240                   +25.701 ns                   +0.499 ns
+==============  ======================  ===========================  ==========================
+
+In every slice the worst setup from ``scan_en`` is at a macropixel's clock gate and the worst hold at a win counter flop's SCE pin (``g_macropixel[1].u_macropixel/win_count[27]``). At the top it is the path to ``u_slice3/scan_en`` for setup and to ``u_bank0/input_address[8]`` for hold. The slices' hold figure fell from +0.208 ns (S7) to about +0.12 ns with the late change's repair rounds, which moved cells on that leaf. The hand edits of the later changes (the overflow flags' scan multiplexers, the spare tie reroutes and the base-layer buffers) left it within 0.002 ns. No path from ``scan_en`` misses at any configuration, so no ECO was made.
+
+The scan-enable paths of the delivered release were timed last, because the rebuild makes the late change, the spare base and the metal-only change first, and the base-layer change is built on them.

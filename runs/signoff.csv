@@ -27,7 +27,7 @@ macropixel_slice_eco,period_ns,13.333
 macropixel_slice_eco,power_mw,7.12955
 macropixel_slice_eco,setup_slack_ns,0.556875
 macropixel_slice_eco,synth_cells,23473
-macropixel_slice_eco,timed_endpoints,10802
+macropixel_slice_eco,timed_endpoints,13353
 macropixel_slice_eco,wire_length_um,1.04862e+06
 macropixel_slice_metal,bench_laser_period_cycles,48
 macropixel_slice_metal,bench_lost_updates,0
@@ -42,7 +42,7 @@ macropixel_slice_metal,period_ns,13.333
 macropixel_slice_metal,power_mw,7.19287
 macropixel_slice_metal,setup_slack_ns,0.554088
 macropixel_slice_metal,synth_cells,23526
-macropixel_slice_metal,timed_endpoints,10818
+macropixel_slice_metal,timed_endpoints,13369
 macropixel_slice_metal,wire_length_um,1.07844e+06
 macropixel_slice_respin,bench_laser_period_cycles,48
 macropixel_slice_respin,bench_lost_updates,0
@@ -57,7 +57,7 @@ macropixel_slice_respin,period_ns,13.333
 macropixel_slice_respin,power_mw,7.19261
 macropixel_slice_respin,setup_slack_ns,0.552082
 macropixel_slice_respin,synth_cells,23526
-macropixel_slice_respin,timed_endpoints,10818
+macropixel_slice_respin,timed_endpoints,13369
 macropixel_slice_respin,wire_length_um,1.07808e+06
 macropixel_slice_spare,bench_laser_period_cycles,48
 macropixel_slice_spare,bench_lost_updates,0
@@ -72,7 +72,7 @@ macropixel_slice_spare,period_ns,13.333
 macropixel_slice_spare,power_mw,7.13403
 macropixel_slice_spare,setup_slack_ns,0.553464
 macropixel_slice_spare,synth_cells,23473
-macropixel_slice_spare,timed_endpoints,10802
+macropixel_slice_spare,timed_endpoints,13353
 macropixel_slice_spare,wire_length_um,1.05766e+06
 tdc_readout,bench_laser_period_cycles,48
 tdc_readout,bench_lost_updates,0
@@ -102,7 +102,7 @@ tdc_readout_eco,period_ns,13.333
 tdc_readout_eco,power_mw,126.107
 tdc_readout_eco,setup_slack_ns,0.509727
 tdc_readout_eco,synth_cells,13111
-tdc_readout_eco,timed_endpoints,17698
+tdc_readout_eco,timed_endpoints,20938
 tdc_readout_eco,wire_length_um,1.45382e+06
 tdc_readout_metal,bench_laser_period_cycles,48
 tdc_readout_metal,bench_lost_updates,0
@@ -117,7 +117,7 @@ tdc_readout_metal,period_ns,13.333
 tdc_readout_metal,power_mw,126.363
 tdc_readout_metal,setup_slack_ns,0.501157
 tdc_readout_metal,synth_cells,13111
-tdc_readout_metal,timed_endpoints,17698
+tdc_readout_metal,timed_endpoints,20938
 tdc_readout_metal,wire_length_um,1.45735e+06
 tdc_readout_respin,bench_laser_period_cycles,48
 tdc_readout_respin,bench_lost_updates,0
@@ -132,7 +132,7 @@ tdc_readout_respin,period_ns,13.333
 tdc_readout_respin,power_mw,126.362
 tdc_readout_respin,setup_slack_ns,0.501157
 tdc_readout_respin,synth_cells,13111
-tdc_readout_respin,timed_endpoints,17698
+tdc_readout_respin,timed_endpoints,20938
 tdc_readout_respin,wire_length_um,1.45735e+06
 tdc_readout_spare,bench_laser_period_cycles,48
 tdc_readout_spare,bench_lost_updates,0
@@ -147,5 +147,5 @@ tdc_readout_spare,period_ns,13.333
 tdc_readout_spare,power_mw,126.127
 tdc_readout_spare,setup_slack_ns,0.503825
 tdc_readout_spare,synth_cells,13111
-tdc_readout_spare,timed_endpoints,17698
+tdc_readout_spare,timed_endpoints,20938
 tdc_readout_spare,wire_length_um,1.45735e+06
