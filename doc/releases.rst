@@ -17,7 +17,7 @@ Release  Commit   Signed off at both levels                     Open
 Release 1.3, commit f18ca28
 ---------------------------
 
-Release 1.3 signs off the overflow change as a base-layer change on M8's routed layout. A ``buf_2`` beside the driver of each of the three nets over the slew limit at ss takes the loads beyond 90 um, in place of fill, and only the changed nets are routed again. The runs are described in ``runs/respin.rst``, and the plan's "Spare cells" section says what M8 showed about the spare mix. The flow is that of commit f7a0f49, and the release is commit f18ca28, which the clean run C4 checked out.
+Release 1.3 signs off the overflow change as a base-layer change on M8's routed layout. A ``buf_2`` beside the driver of each of the three nets over the slew limit at ss takes the loads beyond 90 um, in place of fill, and only the changed nets are routed again. The runs are described in ``runs/respin.rst``, and the plan's "Spare cells" section says what M8 showed about the spare mix. The flow is that of commit f7a0f49, and the release is commit f18ca28, which the clean run C4 checked out. Since commit 4ea428f the shift mode times ``scan_en``. Under it R1 and TR1 were rebuilt and signed off again at 06b4960 with the same figures, and ``signoff run --release`` passed on both (``runs/scan_enable_timing.rst``).
 
 .. list-table::
    :header-rows: 1

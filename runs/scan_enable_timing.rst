@@ -98,4 +98,11 @@ TR1             3,240                   +25.701 ns                   +0.499 ns
 
 In every slice the worst setup from ``scan_en`` is at a macropixel's clock gate and the worst hold at a win counter flop's SCE pin (``g_macropixel[1].u_macropixel/win_count[27]``). At the top it is the path to ``u_slice3/scan_en`` for setup and to ``u_bank0/input_address[8]`` for hold. The slices' hold figure fell from +0.208 ns (S7) to about +0.12 ns with the late change's repair rounds, which moved cells on that leaf. The hand edits of the later changes (the overflow flags' scan multiplexers, the spare tie reroutes and the base-layer buffers) left it within 0.002 ns. No path from ``scan_en`` misses at any configuration, so no ECO was made.
 
+The delivered release then passed the release bars again on the new record, each run at 4 threads in its own output folder:
+
+::
+
+    SIGNOFF PASS macropixel_slice_respin: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS tdc_readout_respin: 32 passed; not applicable: rebuilt, faults
+
 The scan-enable paths of the delivered release were timed last, because the rebuild makes the late change, the spare base and the metal-only change first, and the base-layer change is built on them.
