@@ -203,7 +203,7 @@ A read response is one word with ``m_axis_tuser`` = 1 and ``m_axis_tlast`` = 1, 
 Throughput
 ----------
 
-Each bank takes one update in every cycle to any bin, the same bin included, and loses none. The drain reads a bank in the port cycles that no update uses, so a bank's 256 drain reads take 256 cycles plus one for each update that the bank takes during its turn. With LASER_FIRE packets at least 48 cycles apart and FRAME_GUARD up to 49, a bank's drain reads take up to 284 cycles, because a macropixel's words can come up to FRAME_GUARD − 4 cycles after their arm pulse and 7 of them can fall in one turn. A FRAME that comes at least 2,333 cycles after the previous FRAME was executed is then not held by the drain, as long as ``m_axis_tready`` stays high and no read is made during the drain. Each read response sent during the drain can delay its end by up to one cycle, and above 49 every further 44 cycles of FRAME_GUARD can add 4 cycles to each bank's reads. A FRAME that comes sooner is held until the drain ends, and the LASER_FIRE packets behind it wait with it. No update is lost in either case.
+Each bank takes one update in every cycle to any bin, the same bin included, and loses none. The drain reads a bank in the port cycles that no update uses, so a bank's 256 drain reads take 256 cycles plus one for each update that the bank takes during its turn. With LASER_FIRE packets at least 48 cycles apart and FRAME_GUARD up to 49, a bank's drain reads take up to 284 cycles, because a macropixel's words can come up to FRAME_GUARD − 4 cycles after their arm pulse and 7 of them can fall in one turn. A FRAME that comes at least 2,333 cycles after the previous FRAME was executed is then not held by the drain, as long as ``m_axis_tready`` stays high and no read is made during the drain. Each read response sent during the drain can delay its end by up to one cycle. Above a FRAME_GUARD of 49, every further 44 cycles of FRAME_GUARD can add 4 cycles to each bank's reads. A FRAME that comes sooner is held until the drain ends, and the LASER_FIRE packets behind it wait with it. No update is lost in either case.
 
 Reset
 -----
