@@ -35,7 +35,7 @@ The plan was reviewed before design work by readers who had only the requirement
    * - DR-5
      - The drain takes up to 2,333 cycles, not 2,100, so a 2,112-cycle frame is held and the laser period grows.
      - Medium
-     - The plan states 2,333 cycles after the previous FRAME's execution as the shortest spacing that the drain never holds, and a held FRAME holds the packets behind it.
+     - The plan states 2,333 cycles after the previous FRAME's execution as the shortest spacing that the drain never holds for FRAME_GUARD up to 49, and a held FRAME holds the packets behind it.
      - Bench runs ``test=workload`` and ``test=overrun``
    * - DR-6
      - A one-cycle drop of ``m_axis_tready`` finds about 11 cleared words in flight with nowhere to go.

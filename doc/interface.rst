@@ -135,7 +135,7 @@ REG_READ     0x4     1           Send the addressed register's value as a read r
 A header with another opcode, or a LASER_FIRE or FRAME header whose bits 11:0 are not zero, is malformed. It is dropped alone, CMD_ERRORS counts it, and the next word is taken as a header. The word after a REG_WRITE header is always its data word, whatever its value. A write to an unmapped or read-only address has no effect, and a read of an unmapped address returns 0. Packets are executed in link order.
 
 LASER_FIRE
-  Accepted at edge a with no word waiting ahead of it, it makes ``pix_arm[m]`` high after edge a+7 and low after edge a+8, for every macropixel m whose MACROPIXEL_ENABLE bit is set in its slice. SHOT_COUNT increments, saturating at 65,535, and the frame guard restarts. ``cmd_ready`` is not lowered by a LASER_FIRE. It is low at the edge after a REG_WRITE's data word is accepted, while the write executes.
+  Executed at edge a, it makes ``pix_arm[m]`` high after edge a+7 and low after edge a+8, for every macropixel m whose MACROPIXEL_ENABLE bit is set in its slice. SHOT_COUNT increments, saturating at 65,535, and the frame guard restarts. ``cmd_ready`` is not lowered by a LASER_FIRE. It is low at the edge after a REG_WRITE's data word is accepted.
 
 FRAME
   A FRAME header is executed only when both of these hold. Until then it is held, and every packet behind it waits:
@@ -151,7 +151,7 @@ REG_WRITE
 REG_READ
   The value of the register, as it stands after every earlier packet has taken effect, is sent as one stream word with ``m_axis_tuser`` = 1. Up to 4 reads may be outstanding (executed and not yet sent on the stream). A fifth read is held until a response has been sent. A read within that limit never holds the link. While ``m_axis_tready`` stays high, the response is transferred 14 edges after the read executes.
 
-The link enters a two-word input buffer, and ``cmd_ready`` is a register that is high while the buffer can take a word. A held packet stays at the head of the buffer. ``cmd_ready`` falls after the edge at which a word behind it is accepted, so at most one word behind the held header is accepted. A held packet executes at the first edge at which its hold ends, and each packet behind it one edge after the packet ahead of it. ``cmd_ready`` is also low in reset and during the bank clear that follows reset.
+The link enters a two-word input buffer, and ``cmd_ready`` is a register that is high while the buffer can take a word. A packet that is not held executes at the edge at which its last word is accepted, and every packet leaves the buffer at the edge after it executes. A held packet stays at the head of the buffer. ``cmd_ready`` falls after the edge at which a word behind it is accepted, so at most one word behind the held header is accepted. A held packet executes at the first edge at which its hold ends, and each packet behind it one edge after the packet ahead of it. ``cmd_ready`` is also low in reset and during the bank clear that follows reset.
 
 Registers
 ---------
@@ -203,7 +203,7 @@ A read response is one word with ``m_axis_tuser`` = 1 and ``m_axis_tlast`` = 1, 
 Throughput
 ----------
 
-Each bank takes one update in every cycle to any bin, the same bin included, and loses none. The drain reads a bank in the port cycles that no update uses, so a bank's 256 drain reads take 256 cycles plus one for each update that the bank takes during its turn. With LASER_FIRE packets at least 48 cycles apart and FRAME_GUARD up to 49, a bank's drain reads take up to 284 cycles, because a macropixel's words can come up to FRAME_GUARD − 4 cycles after their arm pulse and 7 of them can fall in one turn. A FRAME that comes at least 2,333 cycles after the previous FRAME was executed is then not held by the drain, as long as ``m_axis_tready`` stays high and no read is made during the drain. Each read response sent during the drain can delay its end by up to one cycle. Above a FRAME_GUARD of 49, every further 44 cycles of FRAME_GUARD can add 4 cycles to each bank's reads. A FRAME that comes sooner is held until the drain ends, and the LASER_FIRE packets behind it wait with it. No update is lost in either case.
+Each bank takes one update in every cycle to any bin, the same bin included, and loses none. The drain reads a bank in the port cycles that no update uses, so a bank's 256 drain reads take 256 cycles plus one for each update that the bank takes during its turn. With LASER_FIRE packets at least 48 cycles apart and FRAME_GUARD up to 49, a bank's drain reads take up to 284 cycles, because a macropixel's words can come up to FRAME_GUARD − 4 cycles after their arm pulse and 7 of them can fall in one turn. A FRAME that comes at least 2,333 cycles after the previous FRAME was executed is then not held by the drain, as long as ``m_axis_tready`` stays high and no read is made during the drain. Each read response sent during the drain can delay its end by up to one cycle. From a FRAME_GUARD of 50, and again from 94, 138, 182 and 226, each bank's reads can take 4 cycles more, so the spacing grows by 32 cycles at each of these values. A FRAME that comes sooner is held until the drain ends, and the LASER_FIRE packets behind it wait with it. No update is lost in either case.
 
 Reset
 -----

@@ -229,7 +229,7 @@ Forwarding distances
   Port 0 writes at e+2 for a read at e, so updates issued 1 and 2 cycles later read stale or undefined data and are forwarded. At 3 cycles the write has landed at the falling edge after e+2, before the read at e+3.
 
 Drain bound
-  A bank's drain reads use the port 1 cycles that no update takes, so a turn of 256 reads lasts 256 + U cycles, where U counts the bank's updates in that turn. Four updates in 48 cycles holds for each laser period but not over a sliding window. A macropixel presents one word per shot, shots are at least 48 cycles apart, and a word comes up to FRAME_GUARD − 4 cycles after its arm pulse and waits up to 3 more in the round-robin queue. A window of W cycles therefore holds at most ⌊(W + FRAME_GUARD − 2) / 48⌋ + 1 words of one macropixel, and with W = 256 + U and U = 4 words per macropixel this gives at most ⌊(FRAME_GUARD + 302) / 44⌋ words each. For FRAME_GUARD up to 49 that is 7, so U ≤ 28 and a turn lasts at most 284 cycles. The fixed part, from the 32-cycle start delay, the request path to bank 0, 3 idle port cycles at each of the 7 turn changes and the return of the last word to the output buffer, is 61 edges. The drain alone therefore holds no FRAME that comes 61 + 8 × 284 = 2,333 edges or more after the previous FRAME executed. The headers take no port cycles. The stream takes one word a cycle with ``m_axis_tready`` high and is not the limit, but a read response takes a stream cycle, so each response sent during the drain can delay its end by up to one cycle.
+  A bank's drain reads use the port 1 cycles that no update takes, so a turn of 256 reads lasts 256 + U cycles, where U counts the bank's updates in that turn. Four updates in 48 cycles holds for each laser period but not over a sliding window. A macropixel presents one word per shot, shots are at least 48 cycles apart, and a word comes up to FRAME_GUARD − 4 cycles after its arm pulse and waits up to 3 more in the round-robin queue. A window of W cycles therefore holds at most ⌊(W + FRAME_GUARD − 2) / 48⌋ + 1 words of one macropixel, and with W = 256 + U and U = 4 words per macropixel this gives at most ⌊(FRAME_GUARD + 302) / 44⌋ words each. For FRAME_GUARD up to 49 that is 7, so U ≤ 28 and a turn lasts at most 284 cycles. It is 8 from a FRAME_GUARD of 50 and one more from each of 94, 138, 182 and 226, and each step raises the bound on a turn by 4 cycles. The fixed part, from the 32-cycle start delay, the request path to bank 0, 3 idle port cycles at each of the 7 turn changes and the return of the last word to the output buffer, is 61 edges. The drain alone therefore holds no FRAME that comes 61 + 8 × 284 = 2,333 edges or more after the previous FRAME executed, for FRAME_GUARD up to 49, and each step adds 32 edges to that spacing, up to 61 + 8 × 304 = 2,493 for FRAME_GUARD 226 to 255. The headers take no port cycles. The stream takes one word a cycle with ``m_axis_tready`` high and is not the limit, but a read response takes a stream cycle, so each response sent during the drain can delay its end by up to one cycle.
 
 Output buffer round trip
   From the sequencer, east of slice 3, a request reaches bank 0 through 4 column registers and the engine input, is executed 2 edges later, and its data comes back through 4 merge registers. That is about 12 cycles, and the 16 credits cover it with room for the header.

@@ -717,3 +717,13 @@ Every run that decided something, in order. Slack is at ss_100C_1v60 with 0.4 ns
      - 0
      - ``-``
      - ``scan_enable_timing.rst``; SIGNOFF PASS on six, OPEN on the two listed metal-only rows, record renewed with only the timed endpoints moved; worst hold from ``scan_en`` +0.118 to +0.120 ns in the slices and +0.499 ns at the tops; own checks pass on the four variants
+   * - D2
+     - top, frozen RTL
+     - RTL simulation only
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``interface_timing.rst``; FRAME_GUARD 8 to 255: no FRAME held at the documented spacings, holds at 2,333 from FRAME_GUARD 80, turns up to 288 cycles from 75 and 302 at 255, longest drain 2,332 edges up to FRAME_GUARD 49; latencies counted from the edge that accepts a packet's last word
